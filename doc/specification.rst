@@ -1,0 +1,421 @@
+Nerite-HTF specification
+========================
+
+Nerite-HTF is the track finder of the drift-chamber Level-1 trigger. Every
+41.7 ns it takes one frame of segment hit maps from the five axial
+superlayers, votes them into a Hough plane of 128 phi0 columns by ``ROWS``
+curvature rows, clusters the cells that reach a programmable superlayer
+count, and sends the eight largest clusters as track words. Six SRAM rings
+keep the last 204 frames of hit maps and track words, and a Level-1 accept
+reads a window of them out on a valid/ready stream.
+
+This document gives every rule that the reference model, the RTL and the
+testbench follow. Ports and registers are listed in the interface
+description. The floorplan and the clock and power plans are in the
+physical design guide.
+
+Units and levels
+----------------
+
+The design has two levels. The top level ``nerite_htf`` holds the feeder,
+the sorter, the rings, the readout, the register file and four identical
+hardened tiles ``u_tile0`` to ``u_tile3``. Each tile ``htf_tile`` owns 32
+phi0 columns and all ``ROWS`` curvature rows of the plane. ``ROWS`` is set
+once, in the tile's own source, and is never overridden.
+
+======================  =======  ==========================================
+Unit                    Level    Function
+======================  =======  ==========================================
+``htf_feeder``          top      input register, slot tracking, windows
+``htf_vote``            tile     window register, superlayer masks
+``htf_threshold``       tile     active map
+``htf_cluster``         tile     one candidate cluster per seed column
+``htf_select``          tile     eight largest candidates of the tile
+``htf_trackback``       tile     nearest segment per superlayer
+``htf_sorter``          top      eight largest of the four tiles, track bus
+``htf_seg_ring``        top      hit-map ring, four SRAMs
+``htf_trk_ring``        top      header and track ring, two SRAMs
+``htf_readout``         top      accept queue, copy engine, output FIFO
+``htf_regfile``         top      register port and register bank
+``htf_cdc``             top      configuration and status copies
+======================  =======  ==========================================
+
+Wrappers hold every kit cell that the RTL instantiates: ``htf_sram_512x64``
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``, BIST port tied off, ``A_DLY`` tied to
+1), ``htf_clock_gate`` (``sg13g2_slgcp_1``), ``htf_sync`` (two-stage
+synchronizer) and ``htf_reset_sync`` (asynchronous assertion, two-stage
+synchronous release).
+
+Clocks and cycles
+-----------------
+
+``trg_clk`` runs at 120 MHz (8.333 ns) and ``cfg_clk`` at 40 MHz (25 ns).
+The two clocks are asynchronous. Every block in this document is clocked by
+``trg_clk`` unless it says otherwise.
+
+A value that is driven in cycle *n* is captured by the rising edge that ends
+cycle *n*. A register that captures it presents the result in cycle *n* + 1.
+Latencies below count cycles in this sense: a track beat "in cycle
+*E* + 17" is present on ``trk_*`` during cycle *E* + 17.
+
+Frames and slots
+----------------
+
+A frame is the slot of five consecutive cycles that starts with a beat
+carrying ``seg_first``. Slot cycle *k* (0 to 4) carries beat *k*. A beat is
+a cycle with ``seg_valid`` high, and its ``seg_layer`` names the superlayer
+(0 to 4) of its 128-bit hit map ``seg_hits``. Bit *i* of ``seg_hits`` is
+phi column *i*.
+
+A slot opens in these two cases only:
+
+* A beat with ``seg_first`` arrives while no slot is open. It is beat 0.
+* A slot ended in cycle *E*, cycle *E* + 1 has no beat, and cycle *E* + 2
+  has a beat without ``seg_first``. The slot then began in cycle *E* + 1
+  with its first beat missing, and the beat in cycle *E* + 2 is its beat 1.
+  A lost first beat therefore never loses the frame or shifts the frame
+  count.
+
+A beat is received when it lies inside a slot, does not carry ``seg_first``
+(beat 0 aside) and has a superlayer tag of 0 to 4. Only received beats vote.
+Every other beat votes nowhere and counts as one error in the error counter:
+a beat outside any slot, a beat with ``seg_first`` in slot cycle 1 to 4, or
+a beat with a tag of 5 to 7. A slot cycle without ``seg_valid`` leaves its
+beat missing. Because a slot always runs five cycles, frame ends are at least
+five cycles apart, and frames may be separated by any number of idle cycles.
+Several received beats may carry one superlayer. Their hit maps are ORed.
+
+Frames are numbered from 0, counting every slot opened since the trigger
+domain left reset (see Resets). The number is 24 bits wide and wraps.
+
+Each frame carries the settings captured in the cycle of its slot cycle 0
+(the threshold of the active configuration copy). A register write never
+changes a frame that has already started.
+
+Frame header
+^^^^^^^^^^^^
+
+Every frame has a 64-bit header, written to the track ring and sent first in
+its readout.
+
+=========  ============  ===================================================
+Bits       Field         Meaning
+=========  ============  ===================================================
+63:40      frame         frame number
+39:25      tags          beat *k*'s tag in bits 25+3k+2 to 25+3k, 0 if not
+                         received
+24:20      received      bit 20+k set when beat *k* was received
+19         lost          set only in readout, for a frame that is not sent
+18         error         a beat of this slot was not received because of its
+                         ``seg_first`` or its tag
+17         first_missing slot cycle 0 had no received beat
+16         truncated     at least one beat was not received
+15:13      threshold     the threshold that the frame used
+12:0       zero
+=========  ============  ===================================================
+
+Voting
+------
+
+The Hough plane has 128 phi0 columns *p* and ``ROWS`` curvature rows *r*.
+Row *r* has the signed curvature index *q* = 2\ *r* + 1 − ``ROWS``, so the
+rows are symmetric about zero curvature and hold both charges.
+
+A track of curvature κ from the beam line crosses superlayer *s* at radius
+*R*\ :sub:`s` displaced by κ\ *R*\ :sub:`s`/2 in phi (first order of the
+conformal mapping). The superlayer radii are 200, 270, 340, 410 and 500 mm,
+the largest curvature is 4.5 m\ :sup:`-1` (0.1 GeV/c in 1.5 T) and the phi
+bin is 2π/128. In bins, the displacement at the largest curvature is
+*G*\ :sub:`s`/1024 with the integer constants
+
+====================  =====  =====  =====  =====  =====
+superlayer *s*        0      1      2      3      4
+*G*\ :sub:`s`         9387   12673  15958  19244  23468
+====================  =====  =====  =====  =====  =====
+
+The shift of superlayer *s* in row *r* is the integer nearest to
+*G*\ :sub:`s` · *q* / (1024 · (``ROWS`` − 1)), with halves rounded away from
+zero. In integer arithmetic, with *D* = 1024 · (``ROWS`` − 1)::
+
+    shift(s, r) = sign(q) * floor((2 * G[s] * |q| + D) / (2 * D))
+
+The magnitude never exceeds round(23468/1024) = 23, so every shift lies
+within ±24 columns at every ``ROWS`` from 12 to 24. The table is computed at
+elaboration by a constant function in ``htf_vote`` and in the same way by the
+model.
+
+Cell (*p*, *r*) sets bit *s* of its 5-bit superlayer mask when a received
+beat of superlayer *s* has hit ``(p + shift(s, r)) mod 128``. The masks start
+from zero in each frame.
+
+Windows
+^^^^^^^
+
+The feeder cuts an 80-bit window for tile *t* (0 to 3) from each beat::
+
+    window[i] = seg_hits[(32*t - 24 + i) mod 128]     i = 0 .. 79
+
+Local column *c* (0 to 31) of tile *t* is global column 32\ *t* + *c*. Its
+hit for row *r* is ``window[c + 24 + shift(s, r)]``, which always lies inside
+the window. Tile *t* also keeps, for each superlayer, the OR of the frame's
+windows of that superlayer (*W*\ :sub:`s`), for track-back.
+
+Threshold
+^^^^^^^^^
+
+At the end of the frame, cell (*p*, *r*) is active when its mask has at least
+one bit set and at least ``threshold`` bits set. The threshold is a 3-bit
+setting (reset value 4). A threshold of 0 acts as 1, and 6 or 7 make no cell
+active.
+
+Clusters
+--------
+
+Each tile looks for one candidate cluster in each of its 32 columns. For
+local column *c* it uses the active cells of columns *c* − 1 to *c* + 3. The
+halo supplies the columns outside the tile: column −1 is the lower-phi
+neighbour's column 31, and columns 32 to 34 are the higher-phi neighbour's
+columns 0 to 2. Tile 3 and tile 0 are neighbours through the wraparound.
+
+Write *x*\ :sub:`k` (*k* = −1 to 3) for the set of active cells of column
+*c* + *k*. Two operations are used on a column:
+
+* dil(*v*) holds row *r* when *v* holds row *r* − 1, *r* or *r* + 1.
+* fill(*x*, *m*) is the union of the vertical runs of *x* (maximal sets of
+  active cells on consecutive rows) that contain a row of *m*.
+
+If *x*\ :sub:`0` is empty the column has no candidate. Otherwise the seed is
+the lowest run of *x*\ :sub:`0`, its lowest row *b* is the reference row, and
+the cluster is found by one pass east and one pass west::
+
+    e1 = fill(x1, dil(seed))
+    e2 = fill(x2, dil(e1))
+    e3 = fill(x3, dil(e2))
+    w2 = fill(x2, dil(e1) | dil(e3))
+    w1 = fill(x1, dil(seed) | dil(w2))
+    w0 = fill(x0, seed | dil(w1))
+    cluster = w0 + w1 + w2 + e3            (columns c to c+3)
+
+The candidate is valid when no cell of *w*\ :sub:`0` has an active
+8-neighbour in column *c* − 1, that is when *w*\ :sub:`0` and
+dil(*x*\ :sub:`−1`) share no row. Its size is the number of cells of the
+cluster, saturated at 15. A cluster that starts in the higher columns of
+one tile and ends in the next is found by the tile that holds its
+lowest-phi column, and the test against column *c* − 1 keeps every other
+column from reporting it again.
+
+The architecture's rule takes the whole 8-connected set within columns *c* to
+*c* + 3 and lets every run of column *c* seed. The stage evaluates one pass in
+each direction and one seed a column, because the unbounded rule did not fit
+its three cycles. The differences are listed in the design review.
+
+Selection
+^^^^^^^^^
+
+Each tile keeps its eight largest valid candidates, ordered by size
+(largest first) and then by column (lowest first). Slot 0 holds the first.
+Slots without a candidate are zero.
+
+Track-back
+^^^^^^^^^^
+
+For each kept candidate and each superlayer *s*, the predicted position in
+the window is ``i0 = c + 24 + shift(s, b)``. The offset is the first *d* in
+the order 0, −1, +1, −2, +2, −3, +3 for which ``i0 + d`` lies in 0 to 79 and
+*W*\ :sub:`s`\ [``i0 + d``] is set. It is coded in 3-bit two's complement.
+When no such *d* exists the code is ``100`` (none). All positions lie in the
+tile's own window, so the rule is exact in the tile.
+
+Candidate format
+^^^^^^^^^^^^^^^^
+
+A tile sends each kept candidate as 30 bits: valid (29), local column
+(28:24), reference row (23:19), size (18:15), offsets (14:0, superlayer *s*
+in bits 3s+2 to 3s).
+
+Track words
+-----------
+
+The sorter takes the four tiles' lists and keeps the eight largest by size,
+then lowest global column. Ties cannot go further, since each column has at
+most one candidate. A track word is 32 bits:
+
+=====  ========  ==========================================================
+Bits   Field     Meaning
+=====  ========  ==========================================================
+31     valid     the word holds a track
+30:24  phi0      global column 32\ *t* + *c*
+23:19  row       reference row *b*
+18:15  size      cluster size, saturated at 15
+14:0   offsets   superlayer *s* in bits 3s+2 to 3s, ``100`` for none
+=====  ========  ==========================================================
+
+Unused words are zero. Every frame, truncated or not, gives exactly four
+beats on the track bus. Beat *j* (0 to 3) carries words 2\ *j* in
+``trk_data[31:0]`` and 2\ *j* + 1 in ``trk_data[63:32]``, and ``trk_first``
+marks beat 0.
+
+Pipeline and latency
+--------------------
+
+Let *E* be the cycle of the slot's last cycle (slot cycle 4). Every frame
+follows this schedule, whether or not its beats were received.
+
+===================================================  =================
+Stage                                                Result in cycle
+===================================================  =================
+feeder input register                                *E* + 1
+tile window register, gate enables                   *E* + 2
+superlayer masks complete                            *E* + 3
+active map                                           *E* + 4
+halo registered out, registered in                   *E* + 5, *E* + 6
+cluster                                              *E* + 7 to *E* + 9
+selection and track-back                             *E* + 10 to *E* + 12
+tile candidate register                              *E* + 13
+sorter                                               *E* + 14 to *E* + 16
+track ring header write                              *E* + 16
+track beats 0 to 3 on ``trk_*``                      *E* + 17 to *E* + 20
+===================================================  =================
+
+The last track beat is therefore 20 cycles after the slot's last cycle and
+at most 24 cycles after the frame's last received beat, which is the
+trigger's latency budget. A frame that received only its first beat uses all
+of it. Every unit accepts one frame every five cycles.
+
+Rings
+-----
+
+Both rings have 1024 entries, and frame *f* uses entries
+``(5f + k) mod 1024`` for *k* = 0 to 4. Consecutive entries alternate
+between two banks (the entry's lowest bit), and the bank address is the
+entry's upper nine bits.
+
+The segment ring keeps beat *k* of frame *f* in entry 5\ *f* + *k*: the
+received hit map, or zero for a beat that was not received. Each bank is a
+pair of macros (bits 63:0 and 127:64). It writes one entry in each slot
+cycle.
+
+The track ring keeps the frame header in entry 5\ *f* and track beat *j* in
+entry 5\ *f* + 1 + *j*. Each bank is one macro. It writes the header in
+cycle *E* + 16 and beat *j* in cycle *E* + 17 + *j*.
+
+Every write of a frame goes to the other bank from the write before it, so a
+read waits at most one cycle for its bank. Writes never wait. Frame *f* + 204
+overwrites frame *f* in both rings, the segment ring first.
+
+Each macro's ``A_DOUT`` is captured in a register next to its pins in the
+cycle after the read, because clock to output is about 6.5 ns at the slow
+corner. The bank multiplexer follows one cycle later.
+
+Readout
+-------
+
+An accept is a cycle with ``l1a_valid`` high. It names frame *A*: the newest
+frame whose slot ended in or before the accept's cycle, minus ``ro_offset``.
+The event covers the ``ro_length`` frames that end with *A*, oldest first.
+``ro_offset`` (8 bits, reset 16) and ``ro_length`` (4 bits, reset 4, 0 acts
+as 1) are taken from the trigger domain's configuration in the accept's
+cycle. Every frame of the window has completed when the accept is taken,
+and its track words are written within the fixed latency, so an event never
+waits for input.
+
+The accept queue holds four accepts, each with its own *A* and length. An
+accept that finds the queue full is dropped and counted. Events are sent in
+the order of their accepts, without gaps between frames other than waits
+for the FIFO and the banks.
+
+Copy
+^^^^
+
+Frames are copied into a 16-word output FIFO, one frame at a time. A frame's
+copy starts only when its track words have been written and the FIFO has
+room for 15 words, so a copy that has started never stalls. When the copy
+starts, the frame is lost if it was not written since the trigger domain
+left reset, or if the newest frame that has started writing the segment ring
+is more than 199 frames younger than it. These 4 frames of margin cover the
+copy before frame *f* + 204 overwrites the segment entries.
+
+A frame that is sent gives 15 words: the header from the track ring, track
+beats 0 to 3, and then for beats 0 to 4 the segment entry's bits 63:0 and
+127:64. A lost frame gives only its header, with bit 19 set, the frame number
+*A* − ``ro_length`` + 1 + *i* (modulo 2\ :sup:`24`), and all other bits zero.
+``ro_last`` marks the last word of the event.
+
+Output stream
+^^^^^^^^^^^^^
+
+``ro_valid``, ``ro_data`` and ``ro_last`` come from an output register. A word
+is transferred in a cycle in which ``ro_valid`` and ``ro_ready`` are both
+high. ``ro_ready`` drives the register's hold enable directly, so the stream
+runs at one word a cycle while ``ro_ready`` is high, and a word is neither
+repeated nor lost when ``ro_ready`` changes. ``ro_valid`` never falls without
+a transfer. Back-pressure stalls the copy of the next frame, never the ring
+writers, the track bus or the input.
+
+Status counters
+---------------
+
+The trigger domain keeps five 16-bit counters that saturate at 65,535 and
+clear with ``trg_rst_n``: frames opened, error beats, accepts taken, accepts
+dropped, and frames sent as lost. They reach the register file through the
+status copy.
+
+Registers and crossings
+-----------------------
+
+The register port runs on ``cfg_clk`` with a four-phase ``reg_req`` and
+``reg_ack`` handshake and never waits on ``trg_clk``. Writes go to
+``cfg_clk`` registers. A toggle handshake copies the whole configuration into
+the trigger domain again and again, starting each copy as soon as the last
+one has completed. The ``trg_clk`` side samples a ``cfg_clk`` hold register
+that has no asynchronous reset and loads only between copies, so neither a
+write nor a ``cfg_rst_n`` can land in a half-sampled copy. A new setting takes
+effect at the first frame that starts after the copy carrying it has landed.
+A second toggle handshake copies the status counters back, and register
+reads return the ``cfg_clk`` copy.
+
+Every crossing is a two-stage synchronizer on a toggle, followed by the
+qualified capture of held data. Crossings are bounded in timing by a
+maximum delay of one ``trg_clk`` period.
+
+Resets
+------
+
+``trg_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. Each must stay
+asserted for at least four cycles of its own clock with that clock running,
+which clears every pipeline stage, handshake and synchronizer behind it.
+
+* ``trg_rst_n`` alone clears the trigger domain: frames in flight, the accept
+  queue, the FIFO, the frame count and the rings' written-frames count. The
+  track and readout outputs go low. After the release the domain counts as in
+  reset until the first configuration copy after the release has landed. Until
+  then it drops beats and accepts, uncounted, and frame numbering restarts at
+  0 with the first slot opened after it.
+* ``cfg_rst_n`` alone restores the register defaults and holds ``reg_ack``
+  low. The trigger domain runs on with its last copy, and the defaults reach
+  it with the first copy after the release.
+* Both together give the state after power-up.
+
+No port takes a transfer while the logic behind it is in reset: ``reg_ack``
+stays low, and beats and accepts are dropped.
+
+Clock gating
+------------
+
+Every register group is clocked through an ``htf_clock_gate``. Its enable
+comes from a register through little logic, computed a stage ahead, and is
+data dependent: a group is clocked only when its incoming data or its present
+content is nonzero, or when it must clear. Empty frames therefore clock little
+more than the frame counters and the trunk of the tree. The gate's test enable
+is ``scan_en``.
+
+Scan
+----
+
+All flops are muxed-D scan flops, inserted after synthesis. Chains stay within
+one clock domain and hold at most about 1,200 flops. The tile has eight chains
+on ``scan_in[7:0]`` and ``scan_out[7:0]``. The top passes each tile chain to its
+own pins and adds its own chains. With ``scan_mode`` high, every reset
+synchronizer is bypassed so that the reset pins control the flops directly.
+The SRAMs are not tested by scan.
