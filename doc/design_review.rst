@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by working concrete
+cases through it. Each finding below gives the failing case, its severity,
+the fix now in the specification (or the reason for none), and the testbench
+run or flow run that covers it. Run names are those of the top-level
+testbench (``designs/nerite_htf.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Active cells (40,5), (40,7), (41,6): both runs of column 40 seeded a
+       cluster of size 2 instead of one of size 3. The shape (40,5), (41,6),
+       (42,7), (41,8) seeded twice as well.
+     - serious
+     - The seed is the lowest run of the column, and the west pass brings
+       the other runs of the column into its cluster, so they seed nothing.
+     - ``test=cluster`` (both shapes in one tile and across the tile 3 to
+       tile 0 wraparound)
+   * - DR-2
+     - A registered ``ro_ready`` repeats a word after ready rises and loses
+       one after it falls.
+     - serious
+     - ``ro_ready`` drives the output register's hold enable directly. Its
+       budget is 8.333 − 4.2 − 0.25 = 3.9 ns.
+     - ``test=random`` (``ro_ready`` random every cycle, every word checked
+       once and in order)
+   * - DR-3
+     - A copy stalled by ``ro_ready`` resumes after frames *g* + 204 and
+       *g* + 205 have overwritten frame *g*'s hit maps, and sends them under
+       a good header.
+     - serious
+     - A copy starts only with room for all 15 words, so it never stalls,
+       and the age test counts from the segment ring's writer with a margin
+       of four frames.
+     - ``test=stall`` (ready held low past the ring's lifetime at the
+       largest ``ro_offset``)
+   * - DR-4
+     - After a trigger reset, an accept at frame 49 with ``ro_offset`` 120
+       reads stale ring entries as valid.
+     - serious
+     - A count of frames written since the release decides, and older frames
+       are sent as lost.
+     - ``test=trg_reset``
+   * - DR-5
+     - After an even number of copies, a trigger reset alone starts no copy,
+       and the trigger runs on defaults while reads show the programmed
+       values.
+     - serious
+     - The configuration is copied continuously, and the trigger domain
+       counts as in reset until the first copy after its release.
+     - ``test=trg_reset``, ``test=reset_min``
+   * - DR-6
+     - A frame with only its first beat needs 4 + 20 = 24 cycles, so no
+       stage may take a spare cycle.
+     - serious
+     - The pipeline is fixed at 20 cycles from the slot's last cycle.
+     - ``test=workload`` (``FIGURE latency``, truncated frames included),
+       ``test=random``
+   * - DR-7
+     - At 16 rows the tile's flops alone fill 74% of a 1.25 × 0.62 mm tile at
+       52%, and the column of tiles overflows the die.
+     - serious
+     - The outline is derived from the first synthesis of each level.
+     - Trial synthesis counts and the floorplan in the physical design
+       guide
+   * - DR-8
+     - Tile 3 seeds a cluster at phi 127 that grows into phi 0 to 2, whose
+       voters in a +24 row lie outside tile 3's window.
+     - serious
+     - Track-back is defined on the tile's own window (see DR-15).
+     - ``test=cluster`` (wraparound cluster and its offsets)
+   * - DR-9
+     - A threshold written during back-to-back frames reaches the active map
+       of the frame in flight only when there is no gap.
+     - moderate
+     - Every setting is captured with the frame's slot cycle 0, and each
+       accept keeps its own window.
+     - ``test=settings``
+   * - DR-10
+     - A ``cfg_rst_n`` during a copy lets the trigger side sample a mixed
+       threshold of 0 or 7.
+     - moderate
+     - The trigger side samples a hold register that has no asynchronous
+       reset and loads only between copies.
+     - ``test=cfg_reset``
+   * - DR-11
+     - ``ro_offset`` 1 and ``ro_length`` 4 named frames not yet received,
+       and the event waited without bound.
+     - moderate
+     - The window ends at the accepted frame, which has completed.
+     - ``test=stall`` (accept followed by an input pause)
+   * - DR-12
+     - Frame 100 without its first beat was lost and shifted every later
+       frame number.
+     - moderate
+     - A beat without ``seg_first`` one cycle after a back-to-back slot was
+       due opens that slot with its first beat missing.
+     - ``test=first_beat`` (frame numbers in readout headers)
+   * - DR-13
+     - 4,700 to 6,300 flops over four chains exceed the limit of about 1,200
+       a chain.
+     - moderate
+     - The tile has eight chains.
+     - Scan shift simulation through every chain (after scan stitching)
+   * - DR-14
+     - The rule that takes the whole 8-connected set in columns *c* to
+       *c* + 3 and lets every run of column *c* seed needs per-run flood
+       fills of up to 2 × ``ROWS`` steps, which do not fit the three cluster
+       cycles or the tile's area. A column whose lowest run is not connected
+       to a second cluster higher up (cells (40,2) and (40,9), column 41
+       empty) reports only the lower one.
+     - serious
+     - None in this revision. Each column seeds one cluster from its lowest
+       run, found by one pass east and one pass west. Shapes that need a
+       second turn, and second clusters in one column, are not reported. The
+       model follows the same rule.
+     - ``test=cluster`` (both limits as directed cases against the model).
+       Open item.
+   * - DR-15
+     - Finding the nearest voter among the segments that voted into the
+       cluster's own-column cells needs each kept cluster's cell set at
+       track-back, which the pipeline does not hold.
+     - moderate
+     - Track-back takes the nearest hit of the superlayer within ±3 columns
+       of the reference cell's prediction in the tile's window. Such a hit
+       can belong to another track.
+     - ``test=cluster``, ``test=random``. Open item.
