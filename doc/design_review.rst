@@ -41,8 +41,8 @@ testbench (``designs/nerite_htf.json``).
      - A copy starts only with room for all 15 words, so it never stalls,
        and the age test counts from the segment ring's writer with a margin
        of four frames.
-     - ``test=stall`` (ready held low past the ring's lifetime at the
-       largest ``ro_offset``)
+     - ``test=readout`` (ready held low for 1,100 cycles at
+       ``ro_offset`` 190, and an event at ``ro_offset`` 255)
    * - DR-4
      - After a trigger reset, an accept at frame 49 with ``ro_offset`` 120
        reads stale ring entries as valid.
@@ -57,7 +57,7 @@ testbench (``designs/nerite_htf.json``).
      - serious
      - The configuration is copied continuously, and the trigger domain
        counts as in reset until the first copy after its release.
-     - ``test=trg_reset``, ``test=reset_min``
+     - ``test=trg_reset``, ``test=both_resets``
    * - DR-6
      - A frame with only its first beat needs 4 + 20 = 24 cycles, so no
        stage may take a spare cycle.
@@ -84,27 +84,29 @@ testbench (``designs/nerite_htf.json``).
      - moderate
      - Every setting is captured with the frame's slot cycle 0, and each
        accept keeps its own window.
-     - ``test=settings``
+     - ``test=config``
    * - DR-10
      - A ``cfg_rst_n`` during a copy lets the trigger side sample a mixed
        threshold of 0 or 7.
      - moderate
      - The trigger side samples a hold register that has no asynchronous
        reset and loads only between copies.
-     - ``test=cfg_reset``
+     - ``test=config`` (``cfg_rst_n`` in twelve successive cycles of a
+       copy)
    * - DR-11
      - ``ro_offset`` 1 and ``ro_length`` 4 named frames not yet received,
        and the event waited without bound.
      - moderate
      - The window ends at the accepted frame, which has completed.
-     - ``test=stall`` (accept followed by an input pause)
+     - ``test=readout`` (accept followed by an input pause)
    * - DR-12
      - Frame 100 without its first beat was lost and shifted every later
        frame number.
      - moderate
      - A beat without ``seg_first`` one cycle after a back-to-back slot was
        due opens that slot with its first beat missing.
-     - ``test=first_beat`` (frame numbers in readout headers)
+     - ``test=readout``, ``test=random`` (frame numbers in readout
+       headers)
    * - DR-13
      - 4,700 to 6,300 flops over four chains exceed the limit of about 1,200
        a chain.
@@ -123,8 +125,8 @@ testbench (``designs/nerite_htf.json``).
        run, found by one pass east and one pass west. Shapes that need a
        second turn, and second clusters in one column, are not reported. The
        model follows the same rule.
-     - ``test=cluster`` (both limits as directed cases against the model).
-       Open item.
+     - ``test=cluster`` (random shapes at thresholds 2 to 4 against the
+       model, which follows the same rule). Open item.
    * - DR-15
      - Finding the nearest voter among the segments that voted into the
        cluster's own-column cells needs each kept cluster's cell set at

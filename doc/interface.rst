@@ -185,8 +185,9 @@ Port                Dir    Width     Function
 ``cand_data``       out    240       candidate *k* in bits 30k+29 to 30k
 ==================  =====  ========  =========================================
 
-The top registers the ``win_*`` signals in the feeder in cycle *n* + 1 for a
-beat in cycle *n*, and the tile registers them again in cycle *n* + 2.
+The feeder registers the pins in cycle *n* + 1 for a beat in cycle *n*, and
+drives ``win_*`` from that register and its slot state through a few gates.
+The tile registers them in cycle *n* + 2.
 ``win_valid`` is high for received beats only. ``win_end`` is high in the
 cycle that corresponds to slot cycle 4, whether or not that beat was received.
 The masks and the per-superlayer windows take the frame's last beat one cycle

@@ -103,13 +103,20 @@ module htf_cluster #(
         end
     endfunction
 
+    // Count the rows of a column in a balanced adder tree
     function [4:0] count_rows;
         input [ROWS-1:0] bits;
+        reg   [159:0] sums;
         integer row;
+        integer width;
         begin
-            count_rows = 5'd0;
+            sums = 160'd0;
             for (row = 0; row < ROWS; row = row + 1)
-                count_rows = count_rows + {4'd0, bits[row]};
+                sums[5*row] = bits[row];
+            for (width = 16; width >= 1; width = width / 2)
+                for (row = 0; row < width; row = row + 1)
+                    sums[5*row +: 5] = sums[10*row +: 5] + sums[10*row + 5 +: 5];
+            count_rows = sums[4:0];
         end
     endfunction
 
@@ -211,7 +218,8 @@ module htf_cluster #(
             wire [ROWS-1:0] third_seed = scan_up(third_low, third_x0);
             wire [ROWS-1:0] third_w0 = third_seed | fill(third_x0, dilate(west1));
             wire third_valid = (|third_x0) & ~(|(third_w0 & dilate(third_xm1)));
-            wire [6:0] third_total = {2'd0, count_rows(third_w0)} + {2'd0, count_rows(west1)} + {2'd0, count_rows(west2)} + {2'd0, count_rows(east3)};
+            wire [6:0] third_early = {2'd0, count_rows(west1)} + {2'd0, count_rows(west2)} + {2'd0, count_rows(east3)};
+            wire [6:0] third_total = third_early + {2'd0, count_rows(third_w0)};
             wire [3:0] third_size = (third_total > 7'd15) ? 4'd15 : third_total[3:0];
 
             assign unit_valid[unit] = third_valid;

@@ -37,7 +37,8 @@ module htf_regfile #(
         end
     end
 
-    // Capture the command as the request rises, since the host holds it until reg_ack
+    // Capture the command until the request register sets
+    // The host holds the command from the rise of reg_req, so the last load is the command.
     reg        command_write;
     reg [7:0]  command_address;
     reg [31:0] command_data;
@@ -45,7 +46,7 @@ module htf_regfile #(
 
     htf_clock_gate u_command_gate (
         .clk(cfg_clk),
-        .enable(reg_req & ~request),
+        .enable(~request),
         .test_enable(scan_en),
         .gated_clk(command_clk)
     );

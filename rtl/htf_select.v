@@ -11,13 +11,20 @@ module htf_select (
     output wire [119:0]  slots
 );
 
-    function [4:0] count_bits;
+    // Count the set bits in a balanced adder tree
+    function [5:0] count_bits;
         input [31:0] bits;
+        reg   [191:0] sums;
         integer index;
+        integer width;
         begin
-            count_bits = 5'd0;
+            sums = 192'd0;
             for (index = 0; index < 32; index = index + 1)
-                count_bits = count_bits + {4'd0, bits[index]};
+                sums[6*index] = bits[index];
+            for (width = 16; width >= 1; width = width / 2)
+                for (index = 0; index < width; index = index + 1)
+                    sums[6*index +: 6] = sums[12*index +: 6] + sums[12*index + 6 +: 6];
+            count_bits = sums[5:0];
         end
     endfunction
 
@@ -61,8 +68,8 @@ module htf_select (
 
     generate
         for (column = 0; column < 32; column = column + 1) begin : g_rank
-            wire [4:0] ahead = count_bits(beaten[32*column +: 32]);
-            wire chosen = (result[10*column + 5 +: 4] != 4'd0) & (ahead < 5'd8);
+            wire [5:0] ahead = count_bits(beaten[32*column +: 32]);
+            wire chosen = (result[10*column + 5 +: 4] != 4'd0) & (ahead < 6'd8);
             assign taken_next[column] = chosen;
             assign place_next[3*column +: 3] = {3{chosen}} & ahead[2:0];
         end

@@ -18,7 +18,7 @@ module htf_tile (
     cand_data
 );
 
-    localparam ROWS = 16;
+    localparam ROWS = 12;
 
     input  wire              trg_clk;
     input  wire              rst_n;

@@ -29,7 +29,7 @@ module nerite_htf (
 );
 
     // Must equal ROWS in htf_tile, which is never overridden
-    localparam integer TILE_ROWS = 16;
+    localparam integer TILE_ROWS = 12;
 
     // Resets
     wire trg_rst_sync_n;

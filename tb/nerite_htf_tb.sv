@@ -1,0 +1,541 @@
+// Nerite-HTF top-level testbench
+
+`timescale 1ns/1ps
+
+module nerite_htf_tb;
+
+  localparam int MAX_CYCLES = 32768;
+  localparam int MAX_FRAMES = 2048;
+  localparam int MAX_EVENTS = 256;
+  localparam int MAX_OPS = 1024;
+  localparam int MAX_VERSIONS = 256;
+  localparam int FRAME_LINES = 48;
+  localparam int EVENT_LINES = 33;
+  localparam logic [23:0] NONE = 24'hFFFFFF;
+  localparam int LOST_AGE = 200;
+
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_CFG_RESET = 3;
+  localparam int OP_CFG_RESET_READ = 4;
+  localparam int OP_READ_LOST = 5;
+  localparam int OP_READ_QUEUE = 6;
+
+  // clocks and resets
+  logic trg_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  // Start the resets high so that their assertion is an edge for every flop.
+  logic trg_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+
+  // segment input, accept, readout ready
+  logic seg_valid = 1'b0;
+  logic seg_first = 1'b0;
+  logic [2:0] seg_layer = 3'd0;
+  logic [127:0] seg_hits = '0;
+  logic l1a_valid = 1'b0;
+  logic ro_ready = 1'b0;
+
+  // register port
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = 8'd0;
+  logic [31:0] reg_wdata = 32'd0;
+
+  // scan held off
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+
+  // outputs
+  wire trk_valid;
+  wire trk_first;
+  wire [63:0] trk_data;
+  wire ro_valid;
+  wire ro_last;
+  wire [63:0] ro_data;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire [35:0] scan_out;
+
+  nerite_htf dut (
+    .trg_clk(trg_clk),
+    .cfg_clk(cfg_clk),
+    .trg_rst_n(trg_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .seg_valid(seg_valid),
+    .seg_first(seg_first),
+    .seg_layer(seg_layer),
+    .seg_hits(seg_hits),
+    .trk_valid(trk_valid),
+    .trk_first(trk_first),
+    .trk_data(trk_data),
+    .l1a_valid(l1a_valid),
+    .ro_valid(ro_valid),
+    .ro_ready(ro_ready),
+    .ro_last(ro_last),
+    .ro_data(ro_data),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // case data
+  logic [191:0] stim [0:MAX_CYCLES-1];
+  logic [63:0] frame_mem [0:MAX_FRAMES*FRAME_LINES-1];
+  logic [63:0] event_mem [0:MAX_EVENTS*EVENT_LINES-1];
+  logic [127:0] op_mem [0:MAX_OPS-1];
+  logic [31:0] version_mem [0:MAX_VERSIONS-1];
+  logic [31:0] params [0:15];
+
+  string test;
+  string folder;
+  int load;
+  real trg_period;
+  int cycles;
+  int frames;
+  int events;
+  int ops;
+  int versions;
+  int rows;
+  int figures;
+
+  // run state
+  int cycle = 0;
+  bit started = 1'b0;
+  bit ops_done = 1'b0;
+  int beats_checked = 0;
+  int words_checked = 0;
+  int lost_seen = 0;
+  int optional_skipped = 0;
+  int version_floor = 0;
+  logic [MAX_VERSIONS-1:0] version_mask [0:MAX_FRAMES-1];
+  int worst_latency = 0;
+  realtime traffic_from = 0.0;
+  realtime traffic_to = 0.0;
+  int first_track = -1;
+  int last_track = -1;
+
+  // readout state
+  int event_index = 0;
+  bit in_event = 1'b0;
+  bit live [0:1];
+  int alt_frame [0:1];
+  int alt_word [0:1];
+  int alt_threshold [0:1];
+  bit alt_lost [0:1];
+  bit held = 1'b0;
+  logic [63:0] held_data;
+  logic held_last;
+  string mismatch;
+
+  // Report only the first mismatch, since $finish lets the current time step run on.
+  bit failed = 1'b0;
+  task automatic fail(input string text);
+    if (!failed) $display("BENCH FAIL: %s: cycle %0d: %s", test, cycle, text);
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  function automatic int frame_line(input int gid, input int line);
+    return gid * FRAME_LINES + line;
+  endfunction
+
+  function automatic logic [2:0] version_threshold(input int v);
+    return version_mem[v][2:0];
+  endfunction
+
+  // load the case
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "random";
+    if (!$value$plusargs("load=%d", load)) load = 30;
+    if (!$value$plusargs("period_ns=%f", trg_period)) trg_period = 8.333;
+    folder = (test == "workload") ? $sformatf("tests/cases/workload_%0d", load) : {"tests/cases/", test};
+    $readmemh({folder, "/params.hex"}, params);
+    $readmemh({folder, "/cycles.hex"}, stim);
+    $readmemh({folder, "/frames.hex"}, frame_mem);
+    $readmemh({folder, "/events.hex"}, event_mem);
+    $readmemh({folder, "/ops.hex"}, op_mem);
+    $readmemh({folder, "/versions.hex"}, version_mem);
+    cycles = params[0];
+    frames = params[1];
+    events = params[2];
+    ops = params[3];
+    versions = params[4];
+    rows = params[5];
+    figures = params[6];
+    $display("bench: %s from %s, %0d cycles, %0d frames, %0d events, %0d register operations, ROWS %0d, trg_clk %0.3f ns",
+             test, folder, cycles, frames, events, ops, rows, trg_period);
+    if (cycles == 0 || cycles > MAX_CYCLES || frames > MAX_FRAMES || events > MAX_EVENTS || ops > MAX_OPS
+        || versions > MAX_VERSIONS)
+      fail("case files missing or too large");
+    started = 1'b1;
+  end
+
+  // clocks, asynchronous phase
+  initial begin
+    wait (started);
+    forever #(trg_period / 2.0) trg_clk = ~trg_clk;
+  end
+
+  initial begin
+    wait (started);
+    #3.7;
+    forever #12.5 cfg_clk = ~cfg_clk;
+  end
+
+  // watchdog
+  initial begin
+    wait (started);
+    #((cycles + 4000) * trg_period);
+    $display("BENCH FAIL: %s: watchdog at cycle %0d", test, cycle);
+    $finish;
+  end
+
+  // track bus check
+  task automatic check_track(input logic [191:0] line);
+    int gid;
+    int beat;
+    int lo;
+    int hi;
+    int last;
+    logic [MAX_VERSIONS-1:0] mask;
+    logic [63:0] expect_data;
+
+    if (!line[136]) begin
+      if (trk_valid !== 1'b0)
+        fail($sformatf("unexpected track beat %h", trk_data));
+      return;
+    end
+    gid = int'(line[159:140]);
+    beat = int'(line[139:138]);
+    if (trk_valid !== 1'b1 || trk_first !== line[137])
+      fail($sformatf("frame %0d beat %0d: trk_valid %b trk_first %b, expected 1 %b", gid, beat, trk_valid,
+                     trk_first, line[137]));
+
+    // resolve the threshold that the frame used
+    if (beat == 0) begin
+      lo = int'(frame_mem[frame_line(gid, 0)][31:24]);
+      hi = int'(frame_mem[frame_line(gid, 0)][39:32]);
+      if (lo < version_floor) lo = version_floor;
+      mask = '0;
+      for (int v = lo; v <= hi; v++) mask[v] = 1'b1;
+      if (mask == 0)
+        fail($sformatf("frame %0d: no configuration left after version %0d", gid, version_floor));
+      version_mask[gid] = mask;
+    end
+    mask = version_mask[gid];
+    expect_data = '0;
+    for (int v = versions - 1; v >= 0; v--) begin
+      if (mask[v]) begin
+        logic [63:0] candidate;
+        candidate = frame_mem[frame_line(gid, 2 + 4 * version_threshold(v) + beat)];
+        expect_data = candidate;
+        if (candidate !== trk_data) mask[v] = 1'b0;
+      end
+    end
+    if (mask == 0) begin
+      string seen;
+      seen = "";
+      for (int t = 0; t < 8; t++)
+        if (frame_mem[frame_line(gid, 2 + 4 * t + beat)] === trk_data) seen = {seen, $sformatf(" %0d", t)};
+      fail($sformatf("frame %0d (number %0d) beat %0d: expected %h, got %h (matches thresholds:%s)", gid,
+                     frame_mem[frame_line(gid, 0)][23:0], beat, expect_data, trk_data, seen));
+    end
+    version_mask[gid] = mask;
+    beats_checked++;
+    if (beat == 0) begin
+      if (first_track < 0) first_track = cycle;
+      last_track = cycle;
+    end
+    traffic_to = $realtime;
+    if (beat == 3) begin
+      int v;
+      v = 0;
+      while (!mask[v]) v++;
+      if (v > version_floor)
+        $display("bench: cycle %0d: frame %0d (number %0d) is the first on configuration %0d, threshold %0d",
+                 cycle, gid, frame_mem[frame_line(gid, 0)][23:0], v, version_threshold(v));
+      version_floor = v;
+      last = int'(frame_mem[frame_line(gid, 0)][63:40]);
+      if (frame_mem[frame_line(gid, 0)][63:40] != NONE && cycle - last > worst_latency)
+        worst_latency = cycle - last;
+    end
+  endtask
+
+  // expected readout word of one alternative; returns 0 on a mismatch
+  function automatic bit readout_word(input int a, input logic [63:0] data, input logic last,
+                                      input logic [191:0] line);
+    int base;
+    int length;
+    logic [63:0] entry;
+    logic [23:0] number;
+    logic [23:0] gid;
+    int w;
+    logic [63:0] expect_data;
+    logic expect_last;
+
+    base = event_index * EVENT_LINES + 1 + 16 * a;
+    length = int'(event_mem[base][3:0]);
+    if (alt_frame[a] >= length) begin
+      mismatch = "word after the end of the event";
+      return 1'b0;
+    end
+    entry = event_mem[base + 1 + alt_frame[a]];
+    number = entry[23:0];
+    gid = entry[47:24];
+    w = alt_word[a];
+    expect_last = 1'b0;
+    if (w == 0) begin
+      if (data[19]) begin
+        expect_data = {number, 40'd0} | 64'h80000;
+        alt_lost[a] = 1'b1;
+        if (gid != NONE) begin
+          logic [23:0] age;
+          age = line[183:160] - number;
+          if (!line[184] || age < LOST_AGE) begin
+            mismatch = $sformatf("frame %0d sent as lost at age %0d", number, age);
+            return 1'b0;
+          end
+        end
+        expect_last = (alt_frame[a] == length - 1);
+      end else begin
+        logic [63:0] threshold_set;
+        if (gid == NONE) begin
+          mismatch = $sformatf("frame %0d was never written and must be lost, got header %h", number, data);
+          return 1'b0;
+        end
+        alt_lost[a] = 1'b0;
+        alt_threshold[a] = int'(data[15:13]);
+        threshold_set = '0;
+        for (int v = 0; v < versions; v++)
+          if (version_mask[gid][v]) threshold_set[version_threshold(v)] = 1'b1;
+        if (!threshold_set[data[15:13]]) begin
+          mismatch = $sformatf("frame %0d header threshold %0d, not the one seen on the track bus", number,
+                               data[15:13]);
+          return 1'b0;
+        end
+        expect_data = frame_mem[frame_line(int'(gid), 1)] | (64'(data[15:13]) << 13);
+      end
+    end else if (w <= 4) begin
+      expect_data = frame_mem[frame_line(int'(gid), 2 + 4 * alt_threshold[a] + w - 1)];
+    end else begin
+      expect_data = frame_mem[frame_line(int'(gid), 34 + w - 5)];
+      expect_last = (w == 14 && alt_frame[a] == length - 1);
+    end
+    if (data !== expect_data || last !== expect_last) begin
+      mismatch = $sformatf("frame %0d word %0d: expected %h last %b, got %h last %b", number, w, expect_data,
+                           expect_last, data, last);
+      return 1'b0;
+    end
+    if (w == 0 && data[19]) begin
+      alt_frame[a]++;
+    end else if (w == 14) begin
+      alt_frame[a]++;
+      alt_word[a] = 0;
+    end else begin
+      alt_word[a]++;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic check_readout(input logic [191:0] line, input logic [191:0] previous);
+    bit any;
+    bit header;
+    bit first_word;
+    string first_mismatch;
+
+    // stream rules
+    if (!previous[135] && ro_valid !== 1'b0)
+      fail("ro_valid high after trg_rst_n");
+    if (held && previous[135]) begin
+      if (ro_valid !== 1'b1 || ro_data !== held_data || ro_last !== held_last)
+        fail($sformatf("readout word changed without a transfer: %h last %b to valid %b %h last %b", held_data,
+                       held_last, ro_valid, ro_data, ro_last));
+    end
+    held = (ro_valid === 1'b1) && !line[134];
+    held_data = ro_data;
+    held_last = ro_last;
+    if (!(ro_valid === 1'b1 && line[134])) return;
+
+    // transfer; an event that a full queue may have dropped is skipped when its first word does not fit
+    first_word = !in_event;
+    forever begin
+      if (!in_event) begin
+        if (event_index >= events)
+          fail($sformatf("readout word %h with no event expected", ro_data));
+        in_event = 1'b1;
+        for (int a = 0; a < 2; a++) begin
+          live[a] = a < int'(event_mem[event_index * EVENT_LINES][38:32]);
+          alt_frame[a] = 0;
+          alt_word[a] = 0;
+        end
+      end
+      header = live[0] ? (alt_word[0] == 0) : (alt_word[1] == 0);
+      any = 1'b0;
+      first_mismatch = "";
+      for (int a = 0; a < 2; a++) begin
+        if (live[a]) begin
+          if (readout_word(a, ro_data, ro_last, line)) begin
+            any = 1'b1;
+          end else begin
+            live[a] = 1'b0;
+            if (first_mismatch == "") first_mismatch = mismatch;
+          end
+        end
+      end
+      if (any || !first_word || !event_mem[event_index * EVENT_LINES][39] || failed) break;
+      $display("bench: cycle %0d: event %0d was dropped by a full queue", cycle, event_index);
+      optional_skipped++;
+      event_index++;
+      in_event = 1'b0;
+    end
+    if (!any)
+      fail($sformatf("event %0d (accept in cycle %0d): %s", event_index,
+                     event_mem[event_index * EVENT_LINES][31:0], first_mismatch));
+    words_checked++;
+    if (header && ro_data[19]) lost_seen++;
+    if (ro_last) begin
+      string which;
+      which = "";
+      if (event_mem[event_index * EVENT_LINES][38:32] > 1) which = live[0] ? ", first window" : ", second window";
+      $display("bench: cycle %0d: event %0d complete%s", cycle, event_index, which);
+      in_event = 1'b0;
+      event_index++;
+    end
+  endtask
+
+  // trigger side: check the outputs of a cycle, then drive its inputs
+  logic [191:0] previous_line = '0;
+  always @(negedge trg_clk) begin
+    if (failed) begin
+    end else if (started && cycle < cycles) begin
+      logic [191:0] line;
+      line = stim[cycle];
+
+      if (event_index < events && !in_event && event_mem[event_index * EVENT_LINES][39]
+          && cycle > int'(event_mem[event_index * EVENT_LINES][63:40])) begin
+        $display("bench: cycle %0d: event %0d was dropped by a full queue", cycle, event_index);
+        optional_skipped++;
+        event_index++;
+      end
+      if (event_index < events && cycle > int'(event_mem[event_index * EVENT_LINES][63:40]))
+        fail($sformatf("event %0d (accept in cycle %0d) not complete by cycle %0d", event_index,
+                       event_mem[event_index * EVENT_LINES][31:0], event_mem[event_index * EVENT_LINES][63:40]));
+      if (cycle > 0) check_track(line);
+
+      // drop the events that a trigger reset cuts; no word counts as taken in its first cycle
+      if (!line[135] && previous_line[135]) begin
+        in_event = 1'b0;
+        held = 1'b0;
+        lost_seen = 0;
+        optional_skipped = 0;
+        while (event_index < events && int'(event_mem[event_index * EVENT_LINES][31:0]) < cycle) event_index++;
+      end else if (cycle > 0) begin
+        check_readout(line, previous_line);
+      end
+
+      if (frames > 0 && cycle == int'(frame_mem[frame_line(0, 44)][31:0])) traffic_from = $realtime;
+      trg_rst_n <= line[135];
+      ro_ready <= line[134];
+      l1a_valid <= line[133];
+      seg_valid <= line[132];
+      seg_first <= line[131];
+      seg_layer <= line[130:128];
+      seg_hits <= line[127:0];
+      previous_line = line;
+      if (cycle % 500 == 0)
+        $display("bench: cycle %0d: %0d track beats, %0d readout words, %0d of %0d events checked", cycle,
+                 beats_checked, words_checked, event_index, events);
+      cycle++;
+    end else if (started && cycle == cycles) begin
+      if (in_event || event_index != events)
+        fail($sformatf("end of run with %0d of %0d events read out", event_index, events));
+      if (!ops_done)
+        fail("end of run with register operations pending");
+      if (figures != 0) begin
+        $display("FIGURE frame_interval %0.2f", real'(last_track - first_track) / real'(frames - 1));
+        $display("FIGURE latency %0d", worst_latency);
+        $display("FIGURE traffic_from_ns %0.1f", traffic_from);
+        $display("FIGURE traffic_to_ns %0.1f", traffic_to);
+      end
+      $display("bench: %0d track beats, %0d readout words, %0d events, %0d lost headers, worst latency %0d",
+               beats_checked, words_checked, events, lost_seen, worst_latency);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+  // register side
+  task automatic wait_cfg(input int count);
+    repeat (count) @(negedge cfg_clk);
+  endtask
+
+  // The acknowledge must follow each edge of the request by exactly two cycles, except after a cfg_rst_n.
+  task automatic handshake(input logic we, input logic [7:0] address, input logic [31:0] data,
+                           input bit check, input logic [31:0] expect_data, input bit strict);
+    int waited;
+    reg_we = we;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > 64) fail($sformatf("no reg_ack for address %h", address));
+    end while (reg_ack !== 1'b1);
+    if (strict && waited != 2)
+      fail($sformatf("reg_ack for address %h rose %0d cycles after reg_req", address, waited));
+    if (check && reg_rdata !== expect_data)
+      fail($sformatf("register %h: expected %h, got %h", address, expect_data, reg_rdata));
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > 64) fail($sformatf("reg_ack stuck high for address %h", address));
+    end while (reg_ack !== 1'b0);
+    if (waited != 2)
+      fail($sformatf("reg_ack for address %h fell %0d cycles after reg_req", address, waited));
+  endtask
+
+  initial begin
+    wait (started);
+    @(negedge cfg_clk);
+    for (int i = 0; i < ops; i++) begin
+      logic [127:0] op;
+      int at;
+      op = op_mem[i];
+      at = int'(op[127:96]);
+      while (cycle < at) @(negedge cfg_clk);
+      case (int'(op[95:88]))
+        OP_WRITE: handshake(1'b1, op[87:80], op[63:32], 1'b0, 32'd0, 1'b1);
+        OP_READ: handshake(1'b0, op[87:80], 32'd0, 1'b1, op[31:0], 1'b1);
+        OP_READ_LOST: handshake(1'b0, op[87:80], 32'd0, 1'b1, 32'(lost_seen), 1'b1);
+        OP_READ_QUEUE: handshake(1'b0, op[87:80], 32'd0, 1'b1,
+                                 (op[87:80] == 8'h07) ? op[31:0] + 32'(optional_skipped) : op[31:0] - 32'(optional_skipped),
+                                 1'b1);
+        OP_CFG_RESET, OP_CFG_RESET_READ: begin
+          cfg_rst_n = 1'b0;
+          repeat (int'(op[79:64])) begin
+            @(negedge cfg_clk);
+            if (reg_ack !== 1'b0) fail("reg_ack high during cfg_rst_n");
+          end
+          cfg_rst_n = 1'b1;
+          if (int'(op[95:88]) == OP_CFG_RESET_READ) handshake(1'b0, op[87:80], 32'd0, 1'b1, op[31:0], 1'b0);
+        end
+        default: fail($sformatf("unknown register operation %h", op));
+      endcase
+    end
+    ops_done = 1'b1;
+  end
+
+endmodule
