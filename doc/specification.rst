@@ -157,8 +157,11 @@ The feeder cuts an 80-bit window for tile *t* (0 to 3) from each beat::
 
 Local column *c* (0 to 31) of tile *t* is global column 32\ *t* + *c*. Its
 hit for row *r* is ``window[c + 24 + shift(s, r)]``, which always lies inside
-the window. Tile *t* also keeps, for each superlayer, the OR of the frame's
-windows of that superlayer (*W*\ :sub:`s`), for track-back.
+the window. Tile *t* keeps, for each superlayer, the OR of the frame's
+windows of that superlayer (*W*\ :sub:`s`). These five 80-bit registers hold
+every mask of the tile, because bit *s* of the mask of cell (*c*, *r*) is
+*W*\ :sub:`s`\ [``c + 24 + shift(s, r)``]. No separate mask register is
+needed, and the same registers serve track-back.
 
 Threshold
 ^^^^^^^^^
@@ -203,6 +206,11 @@ cluster, saturated at 15. A cluster that starts in the higher columns of
 one tile and ends in the next is found by the tile that holds its
 lowest-phi column, and the test against column *c* − 1 keeps every other
 column from reporting it again.
+
+Eleven cluster units serve the 32 columns in three batches, which enter in
+cycles *E* + 4, *E* + 5 and *E* + 6 and pass three register stages each. The
+columns that need the halo are in the last batch, so every result is
+registered in cycle *E* + 9.
 
 The architecture's rule takes the whole 8-connected set within columns *c* to
 *c* + 3 and lets every run of column *c* seed. The stage evaluates one pass in

@@ -499,6 +499,20 @@ def run_cluster(rows, seed=23):
     s.frame([(1, int(k == 0), k, hits[k]) for k in range(5)], accept_at=4)
     s.idle(10)
 
+    # tall vertical runs with an empty column on their left
+    for f in range(24):
+        cells = set()
+        for _ in range(s.rng.randrange(2, 6)):
+            phi = s.rng.randrange(128)
+            low = s.rng.randrange(rows - 3)
+            high = s.rng.randrange(low + 2, rows)
+            for column in range(s.rng.randrange(1, 4)):
+                for row in range(low, high + 1):
+                    if s.rng.random() < 0.9:
+                        cells.add(((phi + column) % 128, row))
+        hits = shape_hits(s.plane, sorted(cells))
+        s.frame([(1, int(k == 0), k, hits[k]) for k in range(5)], accept_at=4 if f % 12 == 11 else None)
+
     # random shapes in all columns, thresholds 2 to 5
     for threshold in (3, 2, 4):
         s.write(s.now(), REG_CONFIG, threshold)
@@ -558,6 +572,13 @@ def run_readout(rows, seed=31):
     traffic(s, 3, 0.2)
     s.accept()
     s.idle(4)
+
+    # accepts at offset 0, whose frame still waits for its track words
+    s.write(s.now(), REG_WINDOW, 0 | (2 << 8))
+    s.idle(CFG_BOUND + 10)
+    for _ in range(3):
+        s.frame(occupancy=0.2, accept_at=4)
+        traffic(s, 20, 0.2)
 
     # two accepts in consecutive cycles
     s.write(s.now(), REG_WINDOW, 3 | (1 << 8))

@@ -517,7 +517,7 @@ module nerite_htf_tb;
       at = int'(op[127:96]);
       while (cycle < at) @(negedge cfg_clk);
       case (int'(op[95:88]))
-        OP_WRITE: handshake(1'b1, op[87:80], op[63:32], 1'b0, 32'd0, 1'b1);
+        OP_WRITE: handshake(1'b1, op[87:80], op[63:32], 1'b1, 32'd0, 1'b1);
         OP_READ: handshake(1'b0, op[87:80], 32'd0, 1'b1, op[31:0], 1'b1);
         OP_READ_LOST: handshake(1'b0, op[87:80], 32'd0, 1'b1, 32'(lost_seen), 1'b1);
         OP_READ_QUEUE: handshake(1'b0, op[87:80], 32'd0, 1'b1,

@@ -1,0 +1,253 @@
+Physical design
+===============
+
+Nerite-HTF is built in two levels. The tile ``htf_tile`` is hardened once
+and placed four times in ``nerite_htf``, which sees it as a macro with the
+LEF and the slow and fast Liberty views written from the tile's placed
+database. The flow is OpenROAD-flow-scripts through synthesis, followed by
+the project's own Tcl scripts at the floorplan and placement hooks. This
+guide gives the floorplan, the clock and power plans and the port budgets,
+and shows how each size follows from the synthesized area.
+
+Running the flow
+----------------
+
+You build each level from the project's root:
+
+========================================  ==========================================
+Target                                    Result
+========================================  ==========================================
+``make tile-place``                       tile synthesized, floorplanned and placed
+``make tile-abstract``                    tile LEF and Liberty, one session a corner
+``make top-place``                        top synthesized, floorplanned and placed
+``make check-floorplan LEVEL=htf_tile``   floorplan and scan targets held
+``make ci-flow``                          the continuous-integration flow below
+========================================  ==========================================
+
+Every stage writes its database under ``build/flow/results``, so a change
+reruns only the stages after it. ``NUM_CORES`` sets the threads of each run
+(4 by default).
+
+The settings of each level are in ``flow/htf_tile/config.mk`` and
+``flow/nerite_htf/config.mk``. Both synthesize hierarchically with the
+area script of ABC and remove ABC's buffers at the floorplan, because the
+delay script gave slower logic on this kit. Both load the slow and the fast
+corner, so that repair sees both. The hooks are:
+
+===========================  ====================================================
+Hook                         Script
+===========================  ====================================================
+``MAKE_TRACKS``              ``flow/common/make_tracks.tcl``
+``FASTROUTE_TCL``            ``flow/LEVEL/fastroute.tcl``
+``POST_FLOORPLAN_TCL``       ``flow/LEVEL/floorplan.tcl`` (scan replacement)
+``IO_CONSTRAINTS``           ``flow/LEVEL/pins.tcl``
+``MACRO_PLACEMENT_TCL``      ``flow/nerite_htf/macro_place.tcl``
+``POST_MACRO_PLACE_TCL``     ``flow/nerite_htf/macro_halo.tcl``
+``PDN_TCL``                  ``flow/LEVEL/pdn.tcl``
+``POST_GLOBAL_PLACE_TCL``    ``flow/common/global_place.tcl`` (chains, report)
+``POST_DETAIL_PLACE_TCL``    ``flow/common/detail_place.tcl`` (report)
+===========================  ====================================================
+
+Routing tracks are set to 0.48 um in x and 0.42 um in y on Metal1 to Metal5,
+which matches the site and a ninth of the row. The global router derates
+Metal2 by 0.65 to leave room for pin access, Metal3 by 0.15 in the tile and
+0.50 at the top, and the upper layers by 0.15.
+
+Tile floorplan
+--------------
+
+The tile is sized from its synthesized area with every flop replaced by its
+scan flop (``sg13g2_sdfrbpq_1``, 14.5 um\ :sup:`2` larger than
+``sg13g2_dfrbpq_1``), at 52% utilization because the vote logic is bound by
+its wires.
+
+=====================================  ==================
+Quantity                               Value
+=====================================  ==================
+Cell area without ABC buffers          695,579 um\ :sup:`2`
+Flops (3,679) replaced by scan flops   +53,402 um\ :sup:`2`
+Area to place                          748,981 um\ :sup:`2`
+Core at 52%                            1,440,348 um\ :sup:`2`
+Core chosen                            1780.32 x 812.70 um (215 rows)
+Die                                    1800.48 x 835.38 um
+Utilization at the floorplan           51.8%
+=====================================  ==================
+
+The aspect ratio of 2.2 makes the die of the top, which holds four tiles in
+a column, close to square. The margins between die and core (10.08 um in x,
+11.34 um in y) hold the ends of the supply straps.
+
+The window enters on the west edge, facing the feeder. Bit 0 of
+``win_hits`` is at the north end, so the window runs in phi order from
+north to south like the ``seg_hits`` pins of the top.
+
+===========  ====================================================  =======
+Edge         Ports                                                 Layer
+===========  ====================================================  =======
+west         ``win_hits[0:39]``, ``win_valid``, ``win_layer``,     Metal3
+             ``win_end``, ``win_hits[40:79]``, north to south
+north        ``halo_lo_in``, ``halo_lo_out``                       Metal2
+south        ``halo_hi_out``, ``halo_hi_in``                       Metal2
+east         ``cand_data``, ``win_threshold``, ``trg_clk``,        Metal3
+             ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``,
+             ``scan_out``, north to south
+===========  ====================================================  =======
+
+Each row *r* has four halo pins on the north edge (``halo_lo_in[r]`` and
+``halo_lo_out`` bits *r*, R+\ *r* and 2R+\ *r*) and the four pins that they
+connect to on the south edge at the same x (``halo_hi_out[r]`` and the same
+bits of ``halo_hi_in``). A halo link between two tiles of the column is then
+a straight wire across the channel.
+
+Tile port budgets
+-----------------
+
+Every tile port is registered on both sides of the tile's edge, so a port
+path is a flop, a wire and a flop. A halo link has no register at the top,
+so it runs from a flop in one tile to a flop in the next. The cycle of
+8.333 ns, less the setup uncertainty of 0.25 ns, leaves 8.083 ns to share
+between the driving side, the top's wire and the receiving side.
+
+The tile keeps 40% of the period on each side of its edge and the outside
+gets 60%. Every tile input and output has a delay of 0.6 x 8.333 = 5.0 ns
+outside the tile (24.0 ns in shift), counted from the mean clock arrival at
+the registers. Inside the tile a port then has 8.083 - 5.0 = 3.08 ns.
+
+================================================  ==========
+Part of a tile-to-tile halo link                  Budget
+================================================  ==========
+Driving tile, clock to output pin                 3.08 ns
+Top wire and repeaters, with clock skew           1.92 ns
+Receiving tile, input pin to register             3.08 ns
+Total, one period less setup uncertainty          8.08 ns
+================================================  ==========
+
+The 1.92 ns of the top covers the wraparound link from tile 3 to tile 0,
+which is the longest at about 3.6 mm through the east strip, and the skew
+between the two tiles' registers (at most 0.5 ns next to macros). After
+placement the tile used at most 1.88 ns of its 3.08 ns on an output (a chain
+end at ``scan_out``, 1.71 ns on ``halo_lo_out``), and the shift enable took
+3.09 ns to reach its 3,646 flops before any tree was built. Feeder and
+sorter registers that face a tile pin use far less than their 5.0 ns.
+
+Top floorplan
+-------------
+
+The die is an L, with the northeast notch left to the chip's link
+serializer. The polygon itself keeps cells, pins and wires out of the notch,
+and OpenROAD adds a blockage and an obstruction on every layer over it.
+
+The tiles stand in one column in phi order, tile 0 at the north. The
+channels between them are ten rows (37.8 um), the most rows within the
+40 um limit, and one more channel above tile 0 carries the wraparound halo. The
+feeder strip lies west of the column and the east strip, with the sorter,
+between the column and the notch. The width of the column and its strips is
+60% of the die, so the notch takes the other 40%.
+
+=========================================  ======================
+Quantity                                   Value
+=========================================  ======================
+Feeder strip                               80 um
+Tile                                       1800.48 x 835.38 um
+East strip                                 160 um
+West part of the die, 60%                  2050.08 um
+Die width                                  3417.12 um
+Column: 4 tiles, 4 channels                3492.72 um
+South strip                                71.82 um
+Die height                                 3587.22 um
+Notch                                      1367.04 x 1436.40 um (40.0% x 40.0%)
+Die area, less the notch                   10.29 mm\ :sup:`2`
+=========================================  ======================
+
+The top's own logic (about 455,000 um\ :sup:`2` with scan flops) is small
+beside the tiles, so the strips are set by the tile column and by the wires
+that leave it, not by cell area.
+
+The six SRAMs (784.48 x 191.34 um) lie under the notch, flush with the east
+edge of the core, as three pairs. The lower macro of each pair is mirrored
+(MX) and the upper one upright (R0), so the pins of both, which are all on
+one edge, face the 60 um of capture logic between them. Pairs are 40 um
+apart. The segment ring takes the two lower pairs and the track ring the top
+pair, nearest the readout register under the notch. The stack ends 670 um
+below the notch, which leaves room for the readout logic.
+
+Macros keep standard cells 2 um (tiles) and 5 um (SRAMs) away by hard
+blockages, added after macro placement.
+
+=======================  ===============================================  =======
+Edge                     Ports                                            Layer
+=======================  ===============================================  =======
+west                     ``seg_hits[0:63]``, ``seg_valid``,               Metal3
+                         ``seg_first``, ``seg_layer``,
+                         ``seg_hits[64:127]``, north to south
+notch, facing east       ``trk_valid``, ``trk_first``, ``trk_data``       Metal3
+notch, facing north      ``ro_valid``, ``ro_ready``, ``ro_last``,         Metal2
+                         ``ro_data``
+south                    ``scan_in``, ``scan_out``, ``scan_en``,          Metal2
+                         ``scan_mode``, resets, clocks, register port,
+                         ``l1a_valid``, west to east
+=======================  ===============================================  =======
+
+Clock plan
+----------
+
+``trg_clk`` and ``cfg_clk`` enter on the south edge. The tile's clock pin is
+on its east edge, next to the sorter's strip. The clock tree is built with
+clusters of 8 sinks and buffers every 100 um, because the kit's Liberty
+limits every net, clocks included, to a fanout of 8. Every register group
+sits behind an ``htf_clock_gate``, whose test enable is ``scan_en``.
+
+Power plan
+----------
+
+==========  ==================================  =================================
+Level       Straps                              Supply pins
+==========  ==================================  =================================
+tile        Metal1 rails, Metal4 1.8 um at      Metal5
+            50.4 um, Metal5 2.6 um at 37.8 um
+top         Metal1 rails, TopMetal1 2.2 um at   TopMetal1
+            37.8 um, Metal5 2.0 um at 20 um
+            over each SRAM
+==========  ==================================  =================================
+
+At the top, TopMetal1 crosses the tiles' Metal5 pins and the Metal5 stripes
+over the SRAMs cross their upright Metal4 pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``). The stripe pitch of 20 um lands on the 39 um ``VDD!`` segment in
+either orientation. The top's logic has no Metal5 straps, because a
+horizontal strap over a rail of the other supply blocks that rail's vias to
+TopMetal1. TopMetal2 is left to the chip.
+
+Scan
+----
+
+Every flop is replaced by its muxed-D scan flop at the floorplan, before the
+power grid, because ``scan_replace`` fails on this kit once the grid exists.
+The shift enable of each scan flop is tied to ``scan_en`` then. After global
+placement each clock's flops are ordered row by row in alternate directions
+and cut into chains of equal length. A synchronizer's second stage always
+follows its first stage, so no chain carries a first stage's output
+elsewhere.
+
+==========  ======  ===================  ==========================
+Level       Clock   Chains               Flops per chain
+==========  ======  ===================  ==========================
+tile        trg     0 to 7               455 to 456
+top         trg     32 to 34             1,281 to 1,282
+top         cfg     35                   227
+==========  ======  ===================  ==========================
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds a placed database to the targets
+above: utilization, the free notch, the channels and the tile column, the
+SRAM orientations, every pin's edge and the order of the hit map, the halo
+pin alignment, scan replacement, the enable and the chain lengths, and the
+routing and supply layers. ``flow/common/check_place.tcl`` reads each mode's
+constraints on the placed database and fails on an object query that
+matches nothing, on any finding of ``check_setup`` (an unconstrained
+endpoint among them), on an illegal macro and on an unconnected supply pin.
+
+``make ci-flow`` runs the tile through global placement and the top through
+synthesis, with the tile as a black box, and then both checks and the early
+sign-off run of each level.
