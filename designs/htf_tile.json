@@ -53,7 +53,8 @@
       "+test=config",
       "+test=trg_reset",
       "+test=cfg_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,13 +64,15 @@
       "+test=config",
       "+test=trg_reset",
       "+test=cfg_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/htf_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "htf_tile"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

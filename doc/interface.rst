@@ -38,13 +38,14 @@ Port                Dir    Width     Clock      Function
 ``reg_rdata``       out    32        cfg_clk    read data, valid with ack
 ``scan_en``         in     1         both       scan shift enable
 ``scan_mode``       in     1         static     test mode, bypasses resets
-``scan_in``         in     36        both       chain inputs
-``scan_out``        out    36        both       chain outputs
+``scan_in``         in     37        both       chain inputs
+``scan_out``        out    37        both       chain outputs
 ==================  =====  ========  =========  ============================
 
 Scan chains 0 to 31 are the tiles' (tile *t*, chain *k* on bit 8\ *t* + *k*).
-Chains 32 to 34 are the top's ``trg_clk`` chains and chain 35 its ``cfg_clk``
-chain. Before scan insertion the RTL ties the top's own ``scan_out`` bits low.
+Chains 32 to 35 are the top's ``trg_clk`` chains and chain 36 its ``cfg_clk``
+chain. The top's own ``trg_clk`` domain has about 3,850 flops, so four chains
+keep each under 1,000. Before scan insertion the RTL ties the top's own ``scan_out`` bits low.
 
 Segment input
 ^^^^^^^^^^^^^

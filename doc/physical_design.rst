@@ -64,16 +64,17 @@ its wires.
 =====================================  ==================
 Quantity                               Value
 =====================================  ==================
-Cell area without ABC buffers          695,579 um\ :sup:`2`
-Flops (3,679) replaced by scan flops   +53,402 um\ :sup:`2`
-Area to place                          748,981 um\ :sup:`2`
-Core at 52%                            1,440,348 um\ :sup:`2`
-Core chosen                            1780.32 x 812.70 um (215 rows)
-Die                                    1800.48 x 835.38 um
-Utilization at the floorplan           51.8%
+Cells without ABC buffers (ROWS = 12)  54,689
+Cell area without ABC buffers          608,178 um\ :sup:`2`
+Flops (3,301) replaced by scan flops   +47,915 um\ :sup:`2`
+Area to place                          656,092 um\ :sup:`2`
+Core at 52%                            1,261,715 um\ :sup:`2`
+Core chosen                            1552.80 x 812.70 um (215 rows)
+Die                                    1572.96 x 835.38 um
+Utilization at the floorplan           52.0%
 =====================================  ==================
 
-The aspect ratio of 2.2 makes the die of the top, which holds four tiles in
+The aspect ratio of 1.9 makes the die of the top, which holds four tiles in
 a column, close to square. The margins between die and core (10.08 um in x,
 11.34 um in y) hold the ends of the supply straps.
 
@@ -125,9 +126,9 @@ Total, one period less setup uncertainty          8.08 ns
 The 1.92 ns of the top covers the wraparound link from tile 3 to tile 0,
 which is the longest at about 3.6 mm through the east strip, and the skew
 between the two tiles' registers (at most 0.5 ns next to macros). After
-placement the tile used at most 1.88 ns of its 3.08 ns on an output (a chain
-end at ``scan_out``, 1.71 ns on ``halo_lo_out``), and the shift enable took
-3.09 ns to reach its 3,646 flops before any tree was built. Feeder and
+placement the tile used at most 1.91 ns of its 3.08 ns on an output
+(``cand_data``), and the shift enable took 3.15 ns to reach its 3,269 flops
+before any tree was built. Feeder and
 sorter registers that face a tile pin use far less than their 5.0 ns.
 
 Top floorplan
@@ -148,18 +149,18 @@ between the column and the notch. The width of the column and its strips is
 Quantity                                   Value
 =========================================  ======================
 Feeder strip                               80 um
-Tile                                       1800.48 x 835.38 um
+Tile                                       1572.96 x 835.38 um
 East strip                                 160 um
-West part of the die, 60%                  2050.08 um
-Die width                                  3417.12 um
+West part of the die, 60%                  1822.56 um
+Die width                                  3037.92 um
 Column: 4 tiles, 4 channels                3492.72 um
 South strip                                71.82 um
 Die height                                 3587.22 um
-Notch                                      1367.04 x 1436.40 um (40.0% x 40.0%)
-Die area, less the notch                   10.29 mm\ :sup:`2`
+Notch                                      1215.36 x 1436.40 um
+Die area, less the notch                   9.15 mm\ :sup:`2`
 =========================================  ======================
 
-The top's own logic (about 455,000 um\ :sup:`2` with scan flops) is small
+The top's own logic (about 440,000 um\ :sup:`2` with scan flops) is small
 beside the tiles, so the strips are set by the tile column and by the wires
 that leave it, not by cell area.
 
@@ -231,9 +232,9 @@ elsewhere.
 ==========  ======  ===================  ==========================
 Level       Clock   Chains               Flops per chain
 ==========  ======  ===================  ==========================
-tile        trg     0 to 7               455 to 456
-top         trg     32 to 34             1,281 to 1,282
-top         cfg     35                   227
+tile        trg     0 to 7               408 to 409
+top         trg     32 to 35             about 960
+top         cfg     36                   227
 ==========  ======  ===================  ==========================
 
 Checks

@@ -17,6 +17,8 @@ TOOL = "model/gen_cases.py"
 CFG_BOUND = 80
 TRG_BOUND = 100
 CFG_RATIO = 3
+STATUS_BOUND = 80
+STATUS_AFTER = 16
 STATUS_QUIET = 400
 EVENT_START = 40
 FRAME_GAP = 20
@@ -43,6 +45,7 @@ OP_CFG_RESET = 3
 OP_CFG_RESET_READ = 4
 OP_READ_LOST = 5
 OP_READ_QUEUE = 6
+OP_READ_RANGE = 7
 
 
 class Scenario:
@@ -123,6 +126,10 @@ class Scenario:
 
     def read(self, at, address, expect):
         self.ops.append((at, OP_READ, address, 0, 0, expect))
+
+    def read_moving(self, at, address):
+        """Status read in traffic; its bounds are filled in once the model has run."""
+        self.ops.append((at, OP_READ_RANGE, address, 0, 0, 0))
 
     def read_lost(self, at):
         self.ops.append((at, OP_READ_LOST, REG_LOST, 0, 0, 0))
@@ -272,7 +279,33 @@ class Scenario:
             self.read_lost(at)
             at += 30
         self.idle(at + 60 - self.now())
-        return self.build()
+        domain = self.build()
+        self.bound_moving_reads(domain)
+        return domain
+
+    def bound_moving_reads(self, domain):
+        """A status read returns a count reached between STATUS_BOUND cycles before it and STATUS_AFTER after."""
+        epochs = []
+        epoch = 0
+        for n, c in enumerate(self.cycles):
+            if not c.trg_reset_n and (n == 0 or self.cycles[n - 1].trg_reset_n):
+                epoch += 1
+            epochs.append(epoch)
+
+        def count(address, n):
+            n = min(max(n, 0), len(self.cycles) - 1)
+            if address == REG_FRAMES:
+                total = sum(1 for f in domain.frames if f.epoch == epochs[n] and f.start <= n)
+            else:
+                total = sum(1 for c, e in domain.error_cycles if e == epochs[n] and c <= n)
+            return min(total, 0xFFFF)
+
+        for i, (at, op, address, arg, value, expect) in enumerate(self.ops):
+            if op == OP_READ_RANGE:
+                if epochs[max(at - STATUS_BOUND, 0)] != epochs[min(at + STATUS_AFTER, len(epochs) - 1)]:
+                    raise ValueError(f"{self.name}: status read at {at} meets a trg_rst_n")
+                self.ops[i] = (at, op, address, arg, count(address, at + STATUS_AFTER),
+                               count(address, at - STATUS_BOUND))
 
     # files
     def write_files(self, folder):
@@ -449,6 +482,64 @@ def shape_frame(s, cells):
     return s.frame([(1, int(k == 0), k, hits[k]) for k in range(5)])
 
 
+def scan_shapes(s, rows):
+    """Second runs of the seed column, reached from one end only, in every cluster unit."""
+    # Place the reached end on every row, so that the fill crosses every block boundary of
+    # the unit's segmented scan. Sizes stay below 15, because a saturated size hides a lost row.
+    shapes = []
+    for b in range(rows):
+        for t in range(b + 3, min(b + 7, rows - 1)):
+            # marked at the top through column c+1, filled downwards
+            shapes.append([(0, b)] + [(0, r) for r in range(b + 2, t + 1)] + [(1, b), (1, t + 1)]
+                          + [(2, r) for r in range(b + 1, t + 1)])
+        for t in range(b + 2, min(b + 14, rows)):
+            # marked at the bottom, filled upwards
+            shapes.append([(0, b)] + [(0, r) for r in range(b + 2, t + 1)] + [(1, b + 1)])
+    waiting = []
+    for i, cells in enumerate(shapes):
+        for unit in range(11):
+            batch = (i + unit) % 3
+            if batch == 2 and unit == 10:
+                batch = 0
+            column = (1 + unit, 12 + unit, 0 if unit == 0 else 22 + unit)[batch]
+            waiting.append((i, column, cells))
+
+    # pack one shape per tile into each frame, keeping only those that light up alone
+    def lit(active, region):
+        return sorted((p, r) for p in region for r in range(rows) if active[p] >> r & 1)
+
+    placed = 0
+    skipped = 0
+    while waiting:
+        groups = []
+        regions = []
+        tiles = set()
+        later = []
+        for i, column, cells in waiting:
+            tile = (i + column) % hm.TILES
+            if tile in tiles:
+                later.append((i, column, cells))
+                continue
+            base = hm.TILE_COLUMNS * tile + column
+            shape = sorted(((base + dc) % 128, r) for dc, r in cells)
+            region = [(base + dc) % 128 for dc in range(-1, 4)]
+            trial = groups + [shape]
+            active = s.plane.active_map(shape_hits(s.plane, [c for group in trial for c in group]), 5)
+            if all(lit(active, where) == group for where, group in zip(regions + [region], trial)):
+                groups.append(shape)
+                regions.append(region)
+                tiles.add(tile)
+            elif groups:
+                later.append((i, column, cells))
+            else:
+                skipped += 1
+        if groups:
+            shape_frame(s, [c for group in groups for c in group])
+            placed += len(groups)
+        waiting = later
+    print(f"cluster: {placed} scan shapes placed, {skipped} left out for stray active cells")
+
+
 def run_cluster(rows, seed=23):
     s = Scenario("cluster", rows, seed, "cluster shapes, wraparound and track-back")
     shapes = []
@@ -529,6 +620,12 @@ def run_cluster(rows, seed=23):
             hits = shape_hits(s.plane, sorted(cells))
             hits = [h | s.hits(0.04) for h in hits]
             s.frame([(1, int(k == 0), k, hits[k]) for k in range(5)], accept_at=4 if f % 10 == 9 else None)
+
+    # scan shapes at the seed-rule threshold
+    s.write(s.now(), REG_CONFIG, 5)
+    s.idle(CFG_BOUND + 10)
+    scan_shapes(s, rows)
+    s.accept()
     s.finish()
     return s
 
@@ -579,6 +676,14 @@ def run_readout(rows, seed=31):
     for _ in range(3):
         s.frame(occupancy=0.2, accept_at=4)
         traffic(s, 20, 0.2)
+
+    # single frames at offset 0 after a pause: every older frame is written, this one not yet
+    s.write(s.now(), REG_WINDOW, 0 | (1 << 8))
+    s.idle(CFG_BOUND + 10)
+    for _ in range(3):
+        s.idle(40)
+        s.frame(occupancy=0.2, accept_at=4)
+        traffic(s, 4, 0.2)
 
     # two accepts in consecutive cycles
     s.write(s.now(), REG_WINDOW, 3 | (1 << 8))
@@ -730,6 +835,36 @@ def run_both_resets(rows, seed=71):
     s.finish()
     return s
 
+def run_counters(rows, seed=81):
+    s = Scenario("counters", rows, seed, "status counters past 2,048 frames, read while they move")
+    s.ready_mode = "random"
+    rng = s.rng
+    next_read = s.now() + 100
+    address = REG_FRAMES
+    for f in range(2100):
+        # one error beat in every frame: a bad tag, or seg_first after slot cycle 0
+        bad = rng.randrange(5)
+        beats = []
+        for k in range(5):
+            hits = s.hits(0.05)
+            if k != bad:
+                beats.append((1, int(k == 0), k, hits))
+            elif k == 0 or rng.random() < 0.5:
+                beats.append((1, int(k == 0), rng.randrange(5, 8), hits))
+            else:
+                beats.append((1, 1, k, hits))
+        s.frame(beats, accept_at=4 if f % 150 == 149 else None)
+        s.idle(rng.choice((0, 0, 0, 0, 1, 3)))
+
+        # read FRAMES and ERRORS in turn while both move
+        if s.now() >= next_read:
+            s.read_moving(s.now(), address)
+            address = REG_ERRORS if address == REG_FRAMES else REG_FRAMES
+            next_read = s.now() + rng.randrange(OP_CYCLES + 10, 300)
+    s.finish()
+    return s
+
+
 RUNS = {
     "random": lambda rows: run_random(rows),
     "workload_30": lambda rows: run_workload(rows, 30),
@@ -741,6 +876,7 @@ RUNS = {
     "trg_reset": lambda rows: run_trg_reset(rows),
     "cfg_reset": lambda rows: run_cfg_reset(rows),
     "both_resets": lambda rows: run_both_resets(rows),
+    "counters": lambda rows: run_counters(rows),
 }
 
 

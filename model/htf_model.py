@@ -85,7 +85,7 @@ class Plane:
         self.shift = shift_table(rows)
         self.weights = np.array([1 << r for r in range(rows)], dtype=np.int64)
 
-    # column helpers
+    # column operations
     def dil(self, v):
         return (v | (v << 1) | (v >> 1)) & self.full
 
@@ -298,6 +298,11 @@ class TriggerDomain:
         self.frames_opened = 0
         self.accepts_taken = 0
         self.accepts_dropped = 0
+        self.error_cycles = []
+
+    def _error(self, n, epoch):
+        self.errors += 1
+        self.error_cycles.append((n, epoch))
 
     def run(self, cycles):
         epoch = 0
@@ -332,7 +337,7 @@ class TriggerDomain:
                 k = n - slot.start
                 if cycle.valid:
                     if cycle.first or cycle.layer > 4:
-                        self.errors += 1
+                        self._error(n, epoch)
                         slot.error = True
                     else:
                         self._receive(slot, k, cycle, n)
@@ -343,19 +348,19 @@ class TriggerDomain:
             elif cycle.valid and cycle.first:
                 slot = self._open(n, epoch, epoch_base)
                 if cycle.layer > 4:
-                    self.errors += 1
+                    self._error(n, epoch)
                     slot.error = True
                 else:
                     self._receive(slot, 0, cycle, n)
             elif cycle.valid and last_end is not None and n == last_end + 2 and not beat_after_end:
                 slot = self._open(n - 1, epoch, epoch_base)
                 if cycle.layer > 4:
-                    self.errors += 1
+                    self._error(n, epoch)
                     slot.error = True
                 else:
                     self._receive(slot, 1, cycle, n)
             elif cycle.valid:
-                self.errors += 1
+                self._error(n, epoch)
             if last_end is not None and n == last_end + 1 and cycle.valid:
                 beat_after_end = True
 

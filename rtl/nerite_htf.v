@@ -24,8 +24,8 @@ module nerite_htf (
     output wire [31:0]  reg_rdata,
     input  wire         scan_en,
     input  wire         scan_mode,
-    input  wire [35:0]  scan_in,
-    output wire [35:0]  scan_out
+    input  wire [36:0]  scan_in,
+    output wire [36:0]  scan_out
 );
 
     // Must equal ROWS in htf_tile, which is never overridden
@@ -209,7 +209,7 @@ module nerite_htf (
     );
 
     // Top-level chains stay tied low until scan insertion
-    assign scan_out[35:32] = 4'd0;
+    assign scan_out[36:32] = 5'd0;
 
     // Sorter and track bus
     wire        trk_write_valid;

@@ -15,3 +15,22 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 workload = "test=workload"
 from_ns = "traffic_from_ns"
 to_ns = "traffic_to_ns"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/htf_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/htf_tile.shift.sdc"]
+
+# Port budgets
+# Every tile port is registered on both sides of the edge, and the top's
+# flop and wire take 60% of the period (physical design guide).
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

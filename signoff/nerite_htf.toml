@@ -9,8 +9,44 @@ gds = "build/nerite_htf/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Hardened tile, views from its own run
+[[macro]]
+name = "htf_tile"
+
 # Power from the 30% workload, over its frames only
 [power]
 workload = "test=workload"
 from_ns = "traffic_from_ns"
 to_ns = "traffic_to_ns"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/nerite_htf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/nerite_htf.shift.sdc"]
+
+# Crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["trg_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["trg_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the reset pins drive the flops directly under test"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_request", "u_cdc.config_ack", "u_cdc.status_request", "u_cdc.status_ack"]
+reason = "toggles of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.config_hold", "u_cdc.status_hold"]
+reason = "hold registers that load only between copies, captured under the synchronized toggle"

@@ -4,8 +4,8 @@
 
 module nerite_htf_tb;
 
-  localparam int MAX_CYCLES = 32768;
-  localparam int MAX_FRAMES = 2048;
+  localparam int MAX_CYCLES = 65536;
+  localparam int MAX_FRAMES = 4096;
   localparam int MAX_EVENTS = 256;
   localparam int MAX_OPS = 1024;
   localparam int MAX_VERSIONS = 256;
@@ -20,6 +20,7 @@ module nerite_htf_tb;
   localparam int OP_CFG_RESET_READ = 4;
   localparam int OP_READ_LOST = 5;
   localparam int OP_READ_QUEUE = 6;
+  localparam int OP_READ_RANGE = 7;
 
   // clocks and resets
   logic trg_clk = 1'b0;
@@ -45,7 +46,7 @@ module nerite_htf_tb;
   // scan held off
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [35:0] scan_in = '0;
+  logic [36:0] scan_in = '0;
 
   // outputs
   wire trk_valid;
@@ -56,7 +57,7 @@ module nerite_htf_tb;
   wire [63:0] ro_data;
   wire reg_ack;
   wire [31:0] reg_rdata;
-  wire [35:0] scan_out;
+  wire [36:0] scan_out;
 
   nerite_htf dut (
     .trg_clk(trg_clk),
@@ -479,9 +480,11 @@ module nerite_htf_tb;
   endtask
 
   // The acknowledge must follow each edge of the request by exactly two cycles, except after a cfg_rst_n.
+  // The read data must lie in low to high when reg_ack rises and hold that value for as long as reg_ack is high.
   task automatic handshake(input logic we, input logic [7:0] address, input logic [31:0] data,
-                           input bit check, input logic [31:0] expect_data, input bit strict);
+                           input bit check, input logic [31:0] low, input logic [31:0] high, input bit strict);
     int waited;
+    logic [31:0] taken;
     reg_we = we;
     reg_addr = address;
     reg_wdata = data;
@@ -494,14 +497,20 @@ module nerite_htf_tb;
     end while (reg_ack !== 1'b1);
     if (strict && waited != 2)
       fail($sformatf("reg_ack for address %h rose %0d cycles after reg_req", address, waited));
-    if (check && reg_rdata !== expect_data)
-      fail($sformatf("register %h: expected %h, got %h", address, expect_data, reg_rdata));
+    taken = reg_rdata;
+    if (check && low == high && taken !== low)
+      fail($sformatf("register %h: expected %h, got %h", address, low, taken));
+    if (check && low != high && (^taken === 1'bx || taken < low || taken > high))
+      fail($sformatf("register %h: expected %0d to %0d, got %0d", address, low, high, taken));
     reg_req = 1'b0;
     waited = 0;
     do begin
       @(negedge cfg_clk);
       waited++;
       if (waited > 64) fail($sformatf("reg_ack stuck high for address %h", address));
+      if (reg_ack === 1'b1 && reg_rdata !== taken)
+        fail($sformatf("register %h: reg_rdata changed from %h to %h while reg_ack was high", address, taken,
+                       reg_rdata));
     end while (reg_ack !== 1'b0);
     if (waited != 2)
       fail($sformatf("reg_ack for address %h fell %0d cycles after reg_req", address, waited));
@@ -517,12 +526,15 @@ module nerite_htf_tb;
       at = int'(op[127:96]);
       while (cycle < at) @(negedge cfg_clk);
       case (int'(op[95:88]))
-        OP_WRITE: handshake(1'b1, op[87:80], op[63:32], 1'b1, 32'd0, 1'b1);
-        OP_READ: handshake(1'b0, op[87:80], 32'd0, 1'b1, op[31:0], 1'b1);
-        OP_READ_LOST: handshake(1'b0, op[87:80], 32'd0, 1'b1, 32'(lost_seen), 1'b1);
-        OP_READ_QUEUE: handshake(1'b0, op[87:80], 32'd0, 1'b1,
-                                 (op[87:80] == 8'h07) ? op[31:0] + 32'(optional_skipped) : op[31:0] - 32'(optional_skipped),
-                                 1'b1);
+        OP_WRITE: handshake(1'b1, op[87:80], op[63:32], 1'b1, 32'd0, 32'd0, 1'b1);
+        OP_READ: handshake(1'b0, op[87:80], 32'd0, 1'b1, op[31:0], op[31:0], 1'b1);
+        OP_READ_RANGE: handshake(1'b0, op[87:80], 32'd0, 1'b1, op[31:0], op[63:32], 1'b1);
+        OP_READ_LOST: handshake(1'b0, op[87:80], 32'd0, 1'b1, 32'(lost_seen), 32'(lost_seen), 1'b1);
+        OP_READ_QUEUE: begin
+          logic [31:0] count;
+          count = (op[87:80] == 8'h07) ? op[31:0] + 32'(optional_skipped) : op[31:0] - 32'(optional_skipped);
+          handshake(1'b0, op[87:80], 32'd0, 1'b1, count, count, 1'b1);
+        end
         OP_CFG_RESET, OP_CFG_RESET_READ: begin
           cfg_rst_n = 1'b0;
           repeat (int'(op[79:64])) begin
@@ -530,7 +542,8 @@ module nerite_htf_tb;
             if (reg_ack !== 1'b0) fail("reg_ack high during cfg_rst_n");
           end
           cfg_rst_n = 1'b1;
-          if (int'(op[95:88]) == OP_CFG_RESET_READ) handshake(1'b0, op[87:80], 32'd0, 1'b1, op[31:0], 1'b0);
+          if (int'(op[95:88]) == OP_CFG_RESET_READ)
+            handshake(1'b0, op[87:80], 32'd0, 1'b1, op[31:0], op[31:0], 1'b0);
         end
         default: fail($sformatf("unknown register operation %h", op));
       endcase

@@ -1,0 +1,35 @@
+# htf_tile scan shift mode
+
+set trg_period 40.0
+
+# Clock
+create_clock -name trg_clk -period $trg_period [get_ports trg_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks trg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks trg_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold every flop on its scan input
+set_case_analysis 1 [get_ports scan_en]
+# Bypass the reset retiming
+set_case_analysis 1 [get_ports scan_mode]
+
+# Boundary drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets
+# Every port is registered on both sides of the tile edge. The outside
+# takes 60% of the period and the tile keeps the rest, as derived in the
+# physical design guide.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival trg_clk]
+set tile_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max [expr {0.6 * $trg_period}] $tile_inputs
+set_input_delay {*}$outside -min 0.0 $tile_inputs
+set_output_delay {*}$outside -max [expr {0.6 * $trg_period}] [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

@@ -1,0 +1,81 @@
+# nerite_htf scan shift mode
+
+set trg_period 40.0
+set cfg_period 40.0
+
+# Clocks
+create_clock -name trg_clk -period $trg_period [get_ports trg_clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold every flop on its scan input
+set_case_analysis 1 [get_ports scan_en]
+# Bypass both reset synchronizers
+set_case_analysis 1 [get_ports scan_mode]
+
+# Boundary drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set trg_outside [at_mean_arrival trg_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# Functional ports
+# In shift every port has 30% of its clock's period.
+set trg_inputs [get_ports {seg_valid seg_first seg_layer[*] seg_hits[*] l1a_valid ro_ready}]
+set trg_outputs [get_ports {trk_valid trk_first trk_data[*] ro_valid ro_last ro_data[*]}]
+set cfg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set cfg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$trg_outside -max [expr {0.3 * $trg_period}] $trg_inputs
+set_input_delay {*}$trg_outside -min 0.0 $trg_inputs
+set_output_delay {*}$trg_outside -max [expr {0.3 * $trg_period}] $trg_outputs
+set_output_delay {*}$trg_outside -min 0.0 $trg_outputs
+set_input_delay {*}$cfg_outside -max [expr {0.3 * $cfg_period}] $cfg_inputs
+set_input_delay {*}$cfg_outside -min 0.0 $cfg_inputs
+set_output_delay {*}$cfg_outside -max [expr {0.3 * $cfg_period}] $cfg_outputs
+set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
+
+# Scan
+# Chains 0 to 35 shift on trg_clk and chain 36 on cfg_clk. The enable and
+# the test mode are timed against trg_clk alone, and reach the cfg_clk flops
+# under the crossing bound below.
+set trg_scan_in {}
+set trg_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend trg_scan_in "scan_in\[$chain\]"
+  lappend trg_scan_out "scan_out\[$chain\]"
+}
+set trg_scan_inputs [get_ports [concat $trg_scan_in scan_en scan_mode]]
+set_input_delay {*}$trg_outside -max [expr {0.3 * $trg_period}] $trg_scan_inputs
+set_input_delay {*}$trg_outside -min 0.0 $trg_scan_inputs
+set_input_delay {*}$cfg_outside -max [expr {0.3 * $cfg_period}] [get_ports {scan_in[36]}]
+set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[36]}]
+set_output_delay {*}$trg_outside -max [expr {0.3 * $trg_period}] [get_ports $trg_scan_out]
+set_output_delay {*}$trg_outside -min 0.0 [get_ports $trg_scan_out]
+set_output_delay {*}$cfg_outside -max [expr {0.3 * $cfg_period}] [get_ports {scan_out[36]}]
+set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[36]}]
+
+# Resets
+# Both resets are asserted asynchronously and released through a
+# synchronizer in their own domain, so each is bounded by one trg_clk period
+# to the flops it clears and not checked for hold.
+set_max_delay $trg_period -ignore_clock_latency -from [get_ports trg_rst_n]
+set_false_path -hold -from [get_ports trg_rst_n]
+set_max_delay $trg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# Configuration and status crossings
+# The toggle handshakes sample settled hold registers, so a crossing needs
+# only a bound of one trg_clk period on its wire and no hold check.
+set_max_delay $trg_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks trg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks trg_clk]
+set_max_delay $trg_period -ignore_clock_latency -from [get_clocks trg_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks trg_clk] -to [get_clocks cfg_clk]

@@ -1,0 +1,3 @@
+# htf_tile floorplan hook
+
+source $::env(FLOW_DIR)/common/scan_replace.tcl

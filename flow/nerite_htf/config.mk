@@ -1,0 +1,75 @@
+# nerite_htf flow settings
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = nerite_htf
+export DESIGN_NICKNAME = nerite_htf
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+TILE_RESULTS ?= $(WORK_HOME)/results/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+# Synthesis
+# The tile enters as a hardened macro, from the views of its placed database.
+# Continuous integration synthesizes the top with the tile as a black box
+# instead, so that it need not wait for the tile's views.
+TILE_SOURCES = htf_tile.v htf_vote.v htf_threshold.v htf_cluster.v htf_select.v htf_trackback.v
+TILE_BLACKBOX ?= 0
+ifeq ($(TILE_BLACKBOX),1)
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+export SYNTH_BLACKBOXES = htf_tile
+TILE_VIEWS =
+else
+export VERILOG_FILES = $(filter-out $(addprefix $(RTL_DIR)/,$(TILE_SOURCES)),$(sort $(wildcard $(RTL_DIR)/*.v)))
+TILE_VIEWS = $(TILE_RESULTS)/htf_tile
+endif
+export SDC_FILE = $(FLOW_DIR)/constraints/nerite_htf.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Macros
+# The SRAM views come from the run-time copies that the Makefile corrects.
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+KIT_DIR ?= $(PROJECT_DIR)/build/kit
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(addsuffix .lef,$(TILE_VIEWS))
+export ADDITIONAL_SLOW_LIBS = $(KIT_DIR)/$(SRAM)_slow_1p08V_125C.lib $(addsuffix _slow.lib,$(TILE_VIEWS))
+export ADDITIONAL_FAST_LIBS = $(KIT_DIR)/$(SRAM)_fast_1p32V_m55C.lib $(addsuffix _fast.lib,$(TILE_VIEWS))
+export ADDITIONAL_TYP_LIBS = $(KIT_DIR)/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# Corners
+export CORNERS = slow fast
+
+# Floorplan
+# An L-shaped die. The polygon leaves the notch out, and the floorplan adds
+# a placement blockage and an obstruction on every layer over it.
+export DIE_AREA = 0 0 3037.92 0 3037.92 2150.82 1822.56 2150.82 1822.56 3587.22 0 3587.22
+export CORE_AREA = 9.60 11.34 3028.32 11.34 3028.32 2139.48 1812.96 2139.48 1812.96 3575.88 9.60 3575.88
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/common/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/nerite_htf/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/nerite_htf/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/nerite_htf/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/nerite_htf/macro_place.tcl
+export MACRO_PLACE_HALO = 20 20
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/nerite_htf/macro_halo.tcl
+export PDN_TCL = $(FLOW_DIR)/nerite_htf/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_place.tcl
+
+# Scan chains by clock, stitched after global placement
+export SCAN_CHAINS = trg_clk {32 33 34 35} cfg_clk {36}
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/detail_place.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03

@@ -1,0 +1,3 @@
+# nerite_htf floorplan hook
+
+source $::env(FLOW_DIR)/common/scan_replace.tcl
