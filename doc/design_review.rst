@@ -70,8 +70,8 @@ testbench (``designs/nerite_htf.json``).
        52%, and the column of tiles overflows the die.
      - serious
      - The outline is derived from the first synthesis of each level.
-     - Trial synthesis counts and the floorplan in the physical design
-       guide
+     - Trial synthesis counts (runs R01 and R03) and the floorplan in the
+       physical design guide
    * - DR-8
      - Tile 3 seeds a cluster at phi 127 that grows into phi 0 to 2, whose
        voters in a +24 row lie outside tile 3's window.

@@ -45,7 +45,7 @@ Hook                         Script
 ``POST_MACRO_PLACE_TCL``     ``flow/nerite_htf/macro_halo.tcl``
 ``PDN_TCL``                  ``flow/LEVEL/pdn.tcl``
 ``POST_GLOBAL_PLACE_TCL``    ``flow/common/global_place.tcl`` (chains, report)
-``POST_DETAIL_PLACE_TCL``    ``flow/common/detail_place.tcl`` (report)
+``POST_DETAIL_PLACE_TCL``    ``flow/common/detail_place.tcl`` (setup repair, report)
 ===========================  ====================================================
 
 Routing tracks are set to 0.48 um in x and 0.42 um in y on Metal1 to Metal5,

@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run that decided something. Timing is the slow corner, setup,
+with 5% OCV and 0.25 ns uncertainty. Hold, overflow and DRC stay empty
+until a run reaches the clock tree and routing.
+
+====  ==========  ===========  ========  =========  ========  ====  ========  ===  ==========  =====================
+Run   Level       Stage        ROWS      WNS (ns)   TNS (ns)  Hold  Overflow  DRC  Area (um2)  Record
+====  ==========  ===========  ========  =========  ========  ====  ========  ===  ==========  =====================
+R01   htf_tile    synthesis    12/16/20                                            512,119     r01_trial_synthesis
+R02   htf_tile    placement    16        -1.13      -113.8                         n/a         r02_tile_place_rows16
+R03   htf_tile    placement    12        -0.023     -0.140                         768,083     r03_placement_rows12
+R03   nerite_htf  placement    12        -0.008     -0.050                         6,664,690   r03_placement_rows12
+====  ==========  ===========  ========  =========  ========  ====  ========  ===  ==========  =====================
+
+The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
+placed instance area, with the SRAMs and tiles at the top.
