@@ -41,7 +41,7 @@ clocks, so they are estimates until the routed run.
 | Line and branch coverage 90% | top 100% / 99.2%, tile 100% / 98.5% | `signoff --only coverage`, not in CI |
 | Static IR drop, power at three loads, hold, DRC, LVS | not run yet | |
 
-The figures come from the tree of commit `COMMIT`.
+The figures come from the tree of commit `139e8d5`.
 
 ## What is closed and what is open
 
