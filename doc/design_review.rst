@@ -112,7 +112,9 @@ testbench (``designs/nerite_htf.json``).
        a chain.
      - moderate
      - The tile has eight chains.
-     - Scan shift simulation through every chain (after scan stitching)
+     - Chain lengths from ``scripts/check_floorplan.tcl`` on the placed
+       tile (eight chains of at most 409 flops, run R03). The scan shift
+       simulation through every chain is still to be written.
    * - DR-14
      - The rule that takes the whole 8-connected set in columns *c* to
        *c* + 3 and lets every run of column *c* seed needs per-run flood
