@@ -12,6 +12,7 @@ R01   htf_tile    synthesis    12/16/20                                         
 R02   htf_tile    placement    16        -1.13      -113.8                         n/a         r02_tile_place_rows16
 R03   htf_tile    placement    12        -0.023     -0.140                         768,083     r03_placement_rows12
 R03   nerite_htf  placement    12        -0.008     -0.050                         6,664,690   r03_placement_rows12
+R04   nerite_htf  floorplan    12                                                 n/a         r04_top_metal5_straps
 ====  ==========  ===========  ========  =========  ========  ====  ========  ===  ==========  =====================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
