@@ -28,8 +28,8 @@ TILE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
-	tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
-	top-route top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
+	tile-grt tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
+	top-grt top-route top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
 all: views
@@ -85,9 +85,20 @@ tile-cts: tile-place
 # route without room (GRT-0232, run R07).
 ROUTE_SETTINGS = SKIP_ANTENNA_REPAIR=1
 
-tile-route: tile-cts
-	$(STAGE) $(STAMPS)/htf_tile-route "$(TILE_RESULTS)/4_cts.odb $(TILE_FLOW)" \
-		$(TILE_ORFS) $(ROUTE_SETTINGS) do-route
+# Global and detailed routing are separate stages, so that a detailed
+# route that stops restarts from the saved global route. Detailed routing
+# runs at its own fixed thread count: it is most of the tile's run time
+# (about 2.5 hours on 8 threads, run R07).
+TILE_ROUTE_CORES ?= 12
+TILE_DRT_ORFS = $(call ORFS_WITH,$(TILE_ROUTE_CORES)) DESIGN_CONFIG=$(TILE_CONFIG)
+
+tile-grt: tile-cts
+	$(STAGE) $(STAMPS)/htf_tile-grt "$(TILE_RESULTS)/4_cts.odb $(TILE_FLOW)" \
+		$(TILE_ORFS) $(ROUTE_SETTINGS) do-5_1_grt
+
+tile-route: tile-grt
+	$(STAGE) $(STAMPS)/htf_tile-route "$(TILE_RESULTS)/5_1_grt.odb $(TILE_FLOW)" \
+		$(TILE_DRT_ORFS) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 tile-finish: tile-route
 	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_route.odb $(TILE_FLOW)" \
@@ -140,9 +151,18 @@ top-cts: top-place
 	$(STAGE) $(STAMPS)/nerite_htf-cts "$(TOP_RESULTS)/3_place.odb $(TOP_FLOW)" \
 		$(TOP_ORFS) do-cts
 
-top-route: top-cts
-	$(STAGE) $(STAMPS)/nerite_htf-route "$(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)" \
-		$(TOP_ORFS) $(ROUTE_SETTINGS) do-route
+top-grt: top-cts
+	$(STAGE) $(STAMPS)/nerite_htf-grt "$(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)" \
+		$(TOP_ORFS) $(ROUTE_SETTINGS) do-5_1_grt
+
+# The top's detailed route stops after 40 iterations, so that a route
+# that does not converge ends with its violations written down instead of
+# running on for hours; the tile's converged after 38 at 17 (run R07).
+TOP_ROUTE_SETTINGS = $(ROUTE_SETTINGS) DETAILED_ROUTE_END_ITERATION=40
+
+top-route: top-grt
+	$(STAGE) $(STAMPS)/nerite_htf-route "$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)" \
+		$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-finish: top-route
 	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/5_route.odb $(TOP_FLOW)" \

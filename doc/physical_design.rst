@@ -55,10 +55,15 @@ Hook                         Script
 ``MACRO_PLACEMENT_TCL``      ``flow/nerite_htf/macro_place.tcl``
 ``POST_MACRO_PLACE_TCL``     ``flow/nerite_htf/macro_halo.tcl``
 ``PDN_TCL``                  ``flow/LEVEL/pdn.tcl``
-``POST_GLOBAL_PLACE_TCL``    ``flow/common/global_place.tcl`` (chains, report)
+``POST_GLOBAL_PLACE_TCL``    ``flow/common/global_place.tcl`` (chains, report);
+                             at the top ``flow/nerite_htf/global_place.tcl``,
+                             which places the SRAM pins' cells and the
+                             wraparound links first
 ``POST_DETAIL_PLACE_TCL``    ``flow/common/detail_place.tcl`` (setup repair, report)
 ``POST_CTS_TCL``             ``flow/common/post_cts.tcl`` (SDC read again, repair)
-``PRE_GLOBAL_ROUTE_TCL``     ``flow/nerite_htf/tile_antennas.tcl`` (top only)
+``PRE_GLOBAL_ROUTE_TCL``     ``flow/nerite_htf/global_route.tcl`` (top only: tile
+                             antennas, layer range)
+``POST_GLOBAL_ROUTE_TCL``    ``flow/nerite_htf/global_route_done.tcl`` (top only)
 ===========================  ====================================================
 
 Routing tracks are set to 0.48 um in x and 0.42 um in y on Metal1 to Metal5,
@@ -67,6 +72,11 @@ on Metal2 to Metal4 and keeps Metal5 for its straps, so Metal3 is its only
 horizontal layer. The global router derates Metal2 by 0.60 in the tile and
 0.65 at the top to leave room for pin access, Metal3 by 0.08 in the tile and
 0.15 at the top, and the upper layers by 0.10 and 0.15 (runs R05, R06).
+At the top the global router routes with TopMetal1 in its layer range at
+no capacity, and the range returns to Metal2-Metal5 before the detailed
+route: with Metal5 as its top layer the router gave Metal5 no capacity over
+any macro whose obstructions reach Metal4, so no route crossed a tile or an
+SRAM from west to east (run R08).
 Antennas are repaired after the detailed route, with up to five rounds of
 diodes. The tile's abstract carries no antenna areas, so the top places an
 ``sg13g2_antennanp`` beside every tile input and beside every gate that a
@@ -188,12 +198,46 @@ that leave it, not by cell area.
 The six SRAMs (784.48 x 191.34 um) lie under the notch, flush with the east
 edge of the core, as three pairs. The lower macro of each pair is mirrored
 (MX) and the upper one upright (R0), so the pins of both, which are all on
-one edge, face the 120 um of capture logic between them. Pairs are 160 um
-apart, so the rings' logic has room between the macros and a way out to
-the west, since no vertical layer crosses a macro (run R06). The segment
-ring takes the two lower pairs and the track ring the top pair, nearest the
-readout register under the notch. The stack ends about 1,050 um below the
-notch, which leaves room for the readout logic.
+one edge, face the 120 um gap between them. Pairs are 160 um apart. The
+segment ring takes the two lower pairs and the track ring the top pair,
+nearest the readout register under the notch. The stack ends about
+1,050 um below the notch.
+
+No vertical layer crosses an SRAM, so the column that the SRAMs stand in
+is no place for logic that joins other logic: a wire from one gap to the
+next must leave the column to the west and come back (run R08). A soft
+blockage covers the whole column, from the core's south edge up to the
+notch, and the rings' and the readout's logic lies west of it. After global
+placement ``flow/nerite_htf/sram_pins.tcl`` puts back only what belongs at
+the macros' pins, in the gap that the pins face:
+
+==========================================  ==========================================
+Cells                                       Place
+==========================================  ==========================================
+``capture[k]`` of each SRAM (384)           25 um from the pin edge, under or over
+                                            ``A_DOUT[k]``, since the macro's
+                                            clock-to-output leaves 1.5 ns of the period
+Tie cells of the BIST port, bit mask and    beside their pins
+delay select (1,242)
+One buffer per enable, address and write    at the gap's west mouth, so that nets
+data pin (456)                              shared by several SRAMs branch west of
+                                            the column
+==========================================  ==========================================
+
+The SRAMs' output and functional input nets are held ``dont_touch`` from
+the floorplan to the end of global placement, since timing-driven global
+placement otherwise buffers them towards the registers' first places and
+the buffers stay behind. The detailed placer, which does not honour soft
+blockages, then legalizes the cells in the gaps.
+
+The 48 wraparound halo links join tile 0's north edge to tile 3's south
+edge. ``flow/nerite_htf/halo_wrap.tcl`` holds them untouched until global
+placement and then buffers each along its path (channel above tile 0, a
+lane of its own in the east strip, channel below tile 3) with buffers at
+most 700 um apart, 530 in all. Left to the resizer they were buffered on
+the straight line through the tiles, and their buffers stood in the
+channels between the tiles, from which no route leaves north or south
+(run R08).
 
 Macros keep standard cells 2 um (tiles) and 5 um (SRAMs) away by hard
 blockages, added after macro placement.

@@ -63,7 +63,7 @@ export PDN_TCL = $(FLOW_DIR)/nerite_htf/pdn.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/nerite_htf/global_place.tcl
 
 # Scan chains by clock, stitched after global placement
 export SCAN_CHAINS = trg_clk {32 33 34 35} cfg_clk {36}
@@ -81,7 +81,11 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/nerite_htf/tile_antennas.tcl
+# The global route is let through with overflow, so that the detailed
+# router and the layout show where the top still lacks room.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/nerite_htf/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/nerite_htf/global_route_done.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS = 1

@@ -16,3 +16,32 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
 }
+
+# Keep logic out of the SRAM column
+# No vertical layer crosses an SRAM. Logic that the placer put between the
+# SRAMs, below the column or above it joined the SRAMs' pins and other
+# logic across the macros, and the global route overflowed over them (run
+# R08). A soft blockage over the whole column, from the core's south edge
+# up to the notch, keeps the placer's logic west of it, where the routes
+# run north and south. The capture registers are then put back at their
+# SRAMs' pins after global placement (sram_capture.tcl), since the
+# detailed placer does not honour soft blockages.
+source $::env(FLOW_DIR)/common/outline.tcl
+lassign [die_outline] die_xmin die_ymin die_xmax die_ymax notch_x notch_y
+set core [$block getCoreArea]
+set column_xmin {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+  set box [$inst getBBox]
+  if {$column_xmin eq "" || [$box xMin] < $column_xmin} {
+    set column_xmin [$box xMin]
+  }
+}
+if {$column_xmin eq ""} {
+  error "macro_halo: no SRAM found"
+}
+set column_xmin [expr {$column_xmin - round(5.0 * $dbu)}]
+set column [odb::dbBlockage_create $block $column_xmin [$core yMin] [$core xMax] \
+  [expr {round($notch_y * $dbu)}]]
+$column setSoft
+puts "macro_halo: soft blockage over the SRAM column, up to the notch at $notch_y um"
