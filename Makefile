@@ -87,10 +87,14 @@ ROUTE_SETTINGS = SKIP_ANTENNA_REPAIR=1
 
 # Global and detailed routing are separate stages, so that a detailed
 # route that stops restarts from the saved global route. Detailed routing
-# runs at its own fixed thread count: it is most of the tile's run time
-# (about 2.5 hours on 8 threads, run R07).
-TILE_ROUTE_CORES ?= 12
+# runs at its own fixed thread count, beside the top's. The tile's detailed
+# route stops after 12 iterations: it reached 17 violations after 38
+# iterations in 2.2 hours and then made no progress, while its "stubborn"
+# iterations ran for over 15 minutes each on one thread (runs R07, R08).
+# The violations that remain are listed, for an ECO on the routed database.
+TILE_ROUTE_CORES ?= 9
 TILE_DRT_ORFS = $(call ORFS_WITH,$(TILE_ROUTE_CORES)) DESIGN_CONFIG=$(TILE_CONFIG)
+TILE_ROUTE_SETTINGS = $(ROUTE_SETTINGS) DETAILED_ROUTE_END_ITERATION=12
 
 tile-grt: tile-cts
 	$(STAGE) $(STAMPS)/htf_tile-grt "$(TILE_RESULTS)/4_cts.odb $(TILE_FLOW)" \
@@ -98,7 +102,7 @@ tile-grt: tile-cts
 
 tile-route: tile-grt
 	$(STAGE) $(STAMPS)/htf_tile-route "$(TILE_RESULTS)/5_1_grt.odb $(TILE_FLOW)" \
-		$(TILE_DRT_ORFS) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		$(TILE_DRT_ORFS) $(TILE_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 tile-finish: tile-route
 	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_route.odb $(TILE_FLOW)" \
@@ -151,18 +155,27 @@ top-cts: top-place
 	$(STAGE) $(STAMPS)/nerite_htf-cts "$(TOP_RESULTS)/3_place.odb $(TOP_FLOW)" \
 		$(TOP_ORFS) do-cts
 
+# The top's global route takes 20 congestion iterations and no repair:
+# with an overflow that cannot reach zero, each incremental route after a
+# repair ran every congestion iteration again, and the first had not ended
+# after 30 minutes (run R08). Timing is repaired on the routed database.
+TOP_GRT_SETTINGS = $(ROUTE_SETTINGS) SKIP_INCREMENTAL_REPAIR=1 \
+	GLOBAL_ROUTE_ARGS="-congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose"
+
 top-grt: top-cts
 	$(STAGE) $(STAMPS)/nerite_htf-grt "$(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)" \
-		$(TOP_ORFS) $(ROUTE_SETTINGS) do-5_1_grt
+		$(TOP_ORFS) $(TOP_GRT_SETTINGS) do-5_1_grt
 
 # The top's detailed route stops after 40 iterations, so that a route
 # that does not converge ends with its violations written down instead of
-# running on for hours; the tile's converged after 38 at 17 (run R07).
+# running on for hours. It runs at its own thread count, beside the tile's.
+TOP_ROUTE_CORES ?= 6
+TOP_DRT_ORFS = $(call ORFS_WITH,$(TOP_ROUTE_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS)
 TOP_ROUTE_SETTINGS = $(ROUTE_SETTINGS) DETAILED_ROUTE_END_ITERATION=40
 
 top-route: top-grt
 	$(STAGE) $(STAMPS)/nerite_htf-route "$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)" \
-		$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		$(TOP_DRT_ORFS) $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-finish: top-route
 	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/5_route.odb $(TOP_FLOW)" \

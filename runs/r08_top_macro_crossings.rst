@@ -1,0 +1,109 @@
+R08 Top routes across and around the macros
+============================================
+
+R06 left the top's global route overflowing on about 20,000 edges, nearly
+all of them edges with no capacity at all over the tiles and the SRAMs.
+This run found three causes, one in the global router and two in the
+placement, and fixed each. The top ran from the tile's clock-tree views
+(``TILE_ABSTRACT_SOURCE=4_cts``) while the tile routed.
+
+Metal5 over the macros
+----------------------
+
+The tile's abstract blocks Metal1 to Metal4 and leaves Metal5 open between
+its supply straps, yet the global router reported horizontal edges with no
+capacity over every tile. Global routes of the R07 top placement, two
+congestion iterations each, read from the same DEF with edited copies of
+the tile's LEF:
+
+==========================================  ==========  ====================
+Tile LEF, router's layer range              Metal5      Horizontal overflow
+                                            resources   over the tiles
+==========================================  ==========  ====================
+as written (OBS Metal1-4), Metal2-Metal5    1,355,231   9,853 edges
+supply pins cut to one point each           1,356,703   9,881 edges
+OBS on Metal1-3 only                        2,605,306   none
+OBS on Metal1-2 only                        2,605,306   none
+as written, Metal2-TopMetal1, TopMetal1     1,903,855   18 edges
+at no capacity
+==========================================  ==========  ====================
+
+So the router withdraws its top layer over a macro whose obstructions reach
+the layer below it; the tile's supply pins play no part. The top now
+routes globally with TopMetal1 in the range at an adjustment of 1.0, so
+that TopMetal1 takes no route, and sets the range back to Metal2-Metal5
+before the detailed route (``flow/nerite_htf/global_route.tcl`` and
+``global_route_done.tcl``). TopMetal1 carries the supply straps and stays
+out of the detailed router's range.
+
+Wraparound halo links
+---------------------
+
+With Metal5 open, the remaining overflow over the tiles was vertical. The
+48 links between tile 0's north edge and tile 3's south edge had been
+buffered on the straight line through the tiles, and the detailed placer
+had put the buffers in the channel between tiles 1 and 2 (for example
+``net20277``, ``u_tile3/halo_hi_in[3]`` from a buffer at (533, 2464) um,
+190 overflowing edges alone). The links are now held ``dont_touch`` from
+the floorplan to the end of global placement and then buffered along their
+real path, each in a lane of its own in the east strip, with buffers at
+most 700 um apart (``flow/nerite_htf/halo_wrap.tcl``, 530 buffers).
+
+The SRAM column
+---------------
+
+No vertical layer crosses an SRAM. The attempts, in order, each judged at
+the clock tree (slow corner, placement parasitics) or at the fifth
+congestion iteration of the global route:
+
+=================================================  ================================
+Placement of the SRAM column                        Result
+=================================================  ================================
+soft blockages over the five gaps                   logic moved below and above
+                                                    the stack; 8,737 vertical edges
+                                                    overflowing over the SRAMs
+soft blockage over the whole column                 capture registers up to 3 mm
+                                                    from their pins; WNS -2.53 ns
+                                                    (``A_DOUT`` clock-to-output
+                                                    6.8 ns)
+exclusive fences over the pairs' gaps for the       global placement diverged
+capture registers                                   (GPL-0304)
+whole column blocked, capture registers moved to    buffers that timing-driven
+their pins after global placement                   placement had added stayed on
+                                                    the old path; WNS -5.06 ns
+the same, with the SRAM outputs held                WNS +0.020 ns after the tree;
+``dont_touch`` until then                           5,783 vertical edges over the
+                                                    SRAMs, from tie cells placed
+                                                    anywhere and from the resizer's
+                                                    buffers on shared inputs
+=================================================  ================================
+
+The last step puts the tie cells beside their pins and gives each
+functional input pin a buffer at its gap's west mouth, with the input nets
+held as well (``flow/nerite_htf/sram_pins.tcl``).
+
+Global route
+------------
+
+With all three fixes the top's global route (Metal2 derated by 0.65,
+Metal3 to Metal5 by 0.15) converged over its 30 congestion iterations:
+
+=========  =========================  ==========
+Iteration  Overflowing edges          Overflow
+=========  =========================  ==========
+5          5,319                      6,701
+10         4,598                      4,834
+15         3,831                      3,968
+20         68                         80
+30         (final report)             66
+=========  =========================  ==========
+
+At the fifth iteration what remained lay over the tiles (3,042 vertical
+edges, from ``cand_data`` and the sorter's nets) and in the east strip
+(1,488 edges with some capacity), and only 108 edges over the SRAMs. The
+final overflow is 60 on Metal4, 4 on Metal5 and 2 on Metal2. A trial with
+Metal2 derated by 0.45 and Metal4 by 0.10 on the same database was down to
+35 edges at the 25th iteration; it was not needed.
+
+Timing after the tree and its repair, slow corner, placement parasitics
+(estimates): WNS -0.234 ns, TNS -0.34 ns.
