@@ -159,11 +159,14 @@ top-cts: top-place
 # with an overflow that cannot reach zero, each incremental route after a
 # repair ran every congestion iteration again, and the first had not ended
 # after 30 minutes (run R08). Timing is repaired on the routed database.
-TOP_GRT_SETTINGS = $(ROUTE_SETTINGS) SKIP_INCREMENTAL_REPAIR=1 \
+# Its hook (flow/nerite_htf/route/global_route.tcl) also allows congestion
+# in the flow's incremental routes, which drop the flag.
+TOP_GRT_TCL = $(PROJECT_DIR)/flow/nerite_htf/route/global_route.tcl
+TOP_GRT_SETTINGS = $(ROUTE_SETTINGS) SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(TOP_GRT_TCL) \
 	GLOBAL_ROUTE_ARGS="-congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose"
 
 top-grt: top-cts
-	$(STAGE) $(STAMPS)/nerite_htf-grt "$(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)" \
+	$(STAGE) $(STAMPS)/nerite_htf-grt "$(TOP_RESULTS)/4_cts.odb $(TOP_FLOW) $(TOP_GRT_TCL)" \
 		$(TOP_ORFS) $(TOP_GRT_SETTINGS) do-5_1_grt
 
 # The top's detailed route stops after 40 iterations, so that a route

@@ -61,8 +61,8 @@ Hook                         Script
                              wraparound links first
 ``POST_DETAIL_PLACE_TCL``    ``flow/common/detail_place.tcl`` (setup repair, report)
 ``POST_CTS_TCL``             ``flow/common/post_cts.tcl`` (SDC read again, repair)
-``PRE_GLOBAL_ROUTE_TCL``     ``flow/nerite_htf/global_route.tcl`` (top only: tile
-                             antennas, layer range)
+``PRE_GLOBAL_ROUTE_TCL``     ``flow/nerite_htf/route/global_route.tcl`` (top only:
+                             tile antennas, layer range, congestion allowed)
 ``POST_GLOBAL_ROUTE_TCL``    ``flow/nerite_htf/global_route_done.tcl`` (top only)
 ===========================  ====================================================
 
