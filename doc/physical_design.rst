@@ -18,7 +18,8 @@ You build each level from the project's root:
 Target                                    Result
 ========================================  ==============================================
 ``make tile-place``, ``tile-cts``         tile synthesized, placed, clock tree built
-``make tile-route``, ``tile-gds``         tile routed, filled, GDS written
+``make tile-grt``, ``tile-route``         tile routed globally, then in detail
+``make tile-gds``                         tile filled, GDS written
 ``make tile-abstract``                    tile LEF and Liberty (slow, typical, fast),
                                           one session a corner
 ``make top-route``, ``top-gds``           the same for the top, against the tile's views
@@ -34,8 +35,9 @@ Each stage runs the flow's own steps and records the SHA-1 of its inputs
 ``build/stamps``. A stage runs again only when that sum changes, whatever
 the files' dates, and a change to a level's ``config.mk`` therefore reruns
 that level from synthesis. Each level runs at a fixed thread count
-(``TILE_CORES`` and ``TOP_CORES``, 8 by default), because the flow's
-results repeat exactly only at the same count. The top reads the tile's
+(``TILE_CORES`` and ``TOP_CORES``, 8 by default, and 9 and 6 for the
+detailed routes, which run side by side), because the flow's results
+repeat exactly only at the same count. The top reads the tile's
 views from its final database; ``TILE_ABSTRACT_SOURCE=4_cts`` lets it start
 from the tile's clock-tree database while the tile routes.
 

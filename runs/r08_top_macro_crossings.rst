@@ -107,3 +107,47 @@ Metal2 derated by 0.45 and Metal4 by 0.10 on the same database was down to
 
 Timing after the tree and its repair, slow corner, placement parasitics
 (estimates): WNS -0.234 ns, TNS -0.34 ns.
+
+Detailed routes
+---------------
+
+The global route that the top then ran took 20 congestion iterations and
+no repair (``TOP_GRT_SETTINGS``), because the flow's incremental route
+after the resizer's repair ran every congestion iteration again and had
+not ended after 30 minutes; its final overflow was 1,594 (583 on Metal2,
+296 on Metal3, 606 on Metal4, 109 on Metal5). The flow's incremental
+routes drop ``-allow_congestion`` and stopped the first attempt with
+GRT-0116; the route's hook now adds it (``flow/nerite_htf/route``).
+
+The tile's detailed route of R07 reached 17 violations at the 38th
+iteration after 2.2 hours and then made no progress: its 43rd
+("stubborn") iteration ran over 16 minutes, most of it on one thread. It
+was stopped, and both detailed routes are now bounded: the tile's at 12
+iterations on 9 threads, the top's at 40 on 6, each followed by the flow's
+antenna repair and a further detailed route for each round.
+
+Violations at each iteration:
+
+=================  =========================================================
+Route              Violations
+=================  =========================================================
+tile, iterations   32,790 14,794 14,015 3,164 1,653 1,137 809 752 685 648
+0 to 12            567 489 425
+tile, antenna      149 antenna violations, 180 diodes; then 12,061 3,009
+round 1            2,709 1,572 1,260 1,153 1,045 974 853 846 789 775 773
+tile, antenna      12 antenna violations, 14 diodes; then 2,242 1,234 1,223
+round 2            1,140 1,124 (running)
+top, iterations    30,521 4,663 3,885 958 ... 448 (16) ... 311 (24) ...
+0 to 40            224 (32) ... 175 (40)
+top, antenna       853 antenna violations, 1,434 diodes; then 22,678 2,833
+round 1            2,416 364 317 311 310 310 310 310 304 (running)
+=================  =========================================================
+
+Each antenna round reroutes from the routed database and its diodes undo
+much of the last iterations' work, so a bounded route with up to five
+rounds takes longer than its main iterations. When this record was
+written neither level had left its detailed route, so neither has fill,
+extraction, GDS, hand-off views or a full sign-off run from this run.
+
+Not run here: timing after the global route (the top had no repair
+there), power, and the own checks on routed netlists.

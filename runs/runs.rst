@@ -16,6 +16,8 @@ R04   nerite_htf  floorplan    12                                               
 R05   htf_tile    global rte   12        -0.057     -0.469          958            n/a         r05_tile_congestion
 R06   nerite_htf  global rte   12        0.002      0.000           19,904         n/a         r06_top_congestion
 R07   htf_tile    det. route   12        -0.421     -17.3     0.05  0         17   n/a         r07_first_full_pass
+R08   nerite_htf  global rte   12        -0.234     -0.34           1,594     175  n/a         r08_top_macro_crossings
+R08   htf_tile    det. route   12                                   0         425  n/a         r08_top_macro_crossings
 ====  ==========  ===========  ========  =========  ========  ====  ========  ===  ==========  =====================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -23,4 +25,9 @@ placed instance area, with the SRAMs and tiles at the top. The timing of
 R05 and R06 is after the clock tree and its repair, with placement
 parasitics. Their overflow is the global route's total, which neither
 detailed route followed. R07's timing is at the global route, and its DRC
-count is the detailed route's after 38 iterations, still running.
+count is the detailed route's after 38 iterations, still running. R08's
+top timing is after the tree and its repair (placement parasitics); its
+overflow is the 20-iteration global route that its detailed route
+followed, and its DRC count is the detailed route's after 40 iterations,
+before antenna repair. The tile's R08 count is after 12 iterations, before
+antenna repair; both were still in antenna rounds when recorded.

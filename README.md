@@ -17,9 +17,13 @@ three facing pairs under the notch. Standard cells are not drawn.
 `scripts/layout_picture.py` makes the picture from the placed DEF with
 KLayout.
 
-**The design is not signed off.** The tile is placed with its clock tree and globally routed without overflow; its detailed route (run R07) had come down to 17 violations after 38 iterations and had not finished when these figures were taken, so it has no GDS or sign-off run yet. The top is placed with its
-clock tree, but its global route still overflows (run R06), so it has no
-detailed route, GDS or full sign-off run yet.
+**The design is not signed off.** Both levels are in their detailed routes
+(run R08), neither has a GDS or a full sign-off run yet. The top now routes
+across and around its macros: its global route ends with 1,594 overflow
+(down from about 20,000 in R06) and its detailed route had 175 violations
+after 40 iterations, before antenna repair. The tile's detailed route,
+bounded at 12 iterations, had 425 before antenna repair; both were in
+their antenna rounds when these figures were taken.
 
 The RTL is frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test.
@@ -30,7 +34,7 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.421 ns at the global route, -0.133 ns after its tree (estimates); top WNS +0.002 ns after its tree (estimate) | R07, R06 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.421 ns at the global route, -0.133 ns after its tree (estimates); top WNS -0.234 ns after its tree (estimate) | R07, R08 |
 | Hold at the fast corner | tile +0.053 ns at the global route (estimate) | R07 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
@@ -47,10 +51,11 @@ Figures that rest on placement parasitics are marked as estimates.
 | Mutants caught (26 of 30, 14 of 20 in control) | top 27 / 17, tile 29 / 14 | `make ci` |
 | About 18,000 cells a tile | 54,564 at ROWS 12 (open) | R07 |
 | About 11,000 cells at the top | about 25,000 (open) | R03 |
-| Static IR drop 2.0% tile, 1.0% top; DRC; LVS | not run: no routed database yet; top not run | R07 |
+| Static IR drop 2.0% tile, 1.0% top; DRC; LVS | not run: no finished route yet | R08 |
 | Flat timing across the hierarchy | not run: the top has no routed netlist | |
 
-The figures come from the tree of commit `676f131` (runs R06 and R07).
+The figures of R06 and R07 come from the tree of commit `676f131`, those of
+R08 from commit `ddd7008`.
 
 ## What is closed and what is open
 
@@ -66,12 +71,19 @@ input.
 
 Open, each with its figure in `signoff/pending`:
 
-- The tile's detailed route, GDS and full sign-off run, and then the
-  hand-off views from its final database (run R07 was still routing).
-- The top's global route overflows: the router gives no capacity across the
-  tiles and SRAMs, although the tile's abstract leaves Metal5 open between
-  the straps (run R06). No detailed route, GDS, flat timing or sign-off run
-  of the top yet.
+- The tile's detailed route, bounded at 12 iterations, ends with violations
+  (425 before antenna repair, run R08; R07's unbounded route stalled at 17
+  after 38 iterations); an ECO on the routed database, fill, GDS, the
+  hand-off views from its final database and its full sign-off run are
+  still to come.
+- The top's global route ends with 1,594 overflow after 20 congestion
+  iterations and no repair, and its detailed route with 175 violations
+  after 40 iterations, before antenna repair (run R08). The global router
+  withdrew Metal5 over every macro until TopMetal1 joined its range at no
+  capacity; the wraparound halo links and the SRAM pins' cells are now
+  placed by the project's scripts (`doc/physical_design.rst`). No GDS,
+  flat timing or sign-off run of the top yet. The top is built from the
+  tile's clock-tree views (`TILE_ABSTRACT_SOURCE=4_cts`).
 - The top's tree places its registers 2.2 to 6.1 ns after the clock pin, and
   the tiles' registers about 1 ns before the feeder and sorter registers
   that face them; repair closes the paths, the skew target does not.
