@@ -140,14 +140,17 @@ round 2            1,140 1,124 (running)
 top, iterations    30,521 4,663 3,885 958 ... 448 (16) ... 311 (24) ...
 0 to 40            224 (32) ... 175 (40)
 top, antenna       853 antenna violations, 1,434 diodes; then 22,678 2,833
-round 1            2,416 364 317 311 310 310 310 310 304 (running)
+round 1            2,416 364 317 311 310 310 310 310 304 ...
+top, rounds 2, 3   further rounds (the third: 10 antenna violations, 13
+                   diodes); the route ended with 233 violations
 =================  =========================================================
 
 Each antenna round reroutes from the routed database and its diodes undo
 much of the last iterations' work, so a bounded route with up to five
-rounds takes longer than its main iterations. When this record was
-written neither level had left its detailed route, so neither has fill,
-extraction, GDS, hand-off views or a full sign-off run from this run.
+rounds takes longer than its main iterations. The top's detailed
+route ended with 233 violations and its fill cells (stage done); the
+tile's was still in its second antenna round (about 1,200). Neither level
+has extraction, GDS, hand-off views or a full sign-off run from this run.
 
 Not run here: timing after the global route (the top had no repair
 there), power, and the own checks on routed netlists.

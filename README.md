@@ -21,9 +21,10 @@ KLayout.
 (run R08), neither has a GDS or a full sign-off run yet. The top now routes
 across and around its macros: its global route ends with 1,594 overflow
 (down from about 20,000 in R06) and its detailed route had 175 violations
-after 40 iterations, before antenna repair. The tile's detailed route,
+after 40 iterations, before antenna repair, and 233 once its antenna rounds
+ended. The tile's detailed route,
 bounded at 12 iterations, had 425 before antenna repair; both were in
-their antenna rounds when these figures were taken.
+their antenna rounds when the other figures were taken.
 
 The RTL is frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test.
