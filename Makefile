@@ -28,8 +28,8 @@ TILE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
-	tile-grt tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
-	top-grt top-route top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
+	tile-grt tile-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
+	top-grt top-route top-eco top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
 all: views
@@ -104,9 +104,22 @@ tile-route: tile-grt
 	$(STAGE) $(STAMPS)/htf_tile-route "$(TILE_RESULTS)/5_1_grt.odb $(TILE_FLOW)" \
 		$(TILE_DRT_ORFS) $(TILE_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-tile-finish: tile-route
-	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_route.odb $(TILE_FLOW)" \
-		$(TILE_ORFS) do-finish
+# Route repair: the detailed router runs again on the routed database,
+# with its own iteration bound, and the finish stage starts from its
+# result (flow/common/eco/route_eco.tcl).
+ROUTE_ECO_TCL = $(PROJECT_DIR)/flow/common/eco/route_eco.tcl
+ECO_ROUTE_ITERATIONS ?= 20
+ECO_CORES ?= 4
+ECO_RUN = RUN_SCRIPT=$(ROUTE_ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run
+TAKE_ECO = $(PROJECT_DIR)/scripts/take_eco.sh
+
+tile-eco: tile-route
+	$(STAGE) $(STAMPS)/htf_tile-eco "$(TILE_RESULTS)/5_2_route.odb $(ROUTE_ECO_TCL)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) $(ECO_RUN)
+
+tile-finish: tile-eco
+	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_4_eco.odb $(TILE_FLOW)" \
+		$(TAKE_ECO) $(TILE_RESULTS) $(TILE_ORFS) do-finish
 
 tile-gds: tile-finish
 	$(STAGE) $(STAMPS)/htf_tile-gds "$(TILE_RESULTS)/6_final.def $(TILE_FLOW)" \
@@ -180,9 +193,17 @@ top-route: top-grt
 	$(STAGE) $(STAMPS)/nerite_htf-route "$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)" \
 		$(TOP_DRT_ORFS) $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-top-finish: top-route
-	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/5_route.odb $(TOP_FLOW)" \
-		$(TOP_ORFS) do-finish
+# The final report's hook releases the notch's obstructions, which the
+# flow's report would otherwise fail to delete (ODB-1111).
+TOP_FINISH_TCL = $(PROJECT_DIR)/flow/nerite_htf/finish/final_report.tcl
+
+top-eco: top-route
+	$(STAGE) $(STAMPS)/nerite_htf-eco "$(TOP_RESULTS)/5_2_route.odb $(ROUTE_ECO_TCL)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) $(ECO_RUN)
+
+top-finish: top-eco
+	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/5_4_eco.odb $(TOP_FLOW) $(TOP_FINISH_TCL)" \
+		$(TAKE_ECO) $(TOP_RESULTS) $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FINISH_TCL) do-finish
 
 top-gds: top-finish tile-gds
 	$(STAGE) $(STAMPS)/nerite_htf-gds "$(TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TOP_FLOW)" \
