@@ -117,8 +117,8 @@ module htf_cdc (
         config_hold <= cfg_config;
     end
 
-    // Check that the sources do not reset in the cycle after a load
-    reg config_loaded;
+    // Sources must not reset in the cycle after a load (check starts clear)
+    reg config_loaded = 1'b0;
 
     always @(posedge cfg_clk) begin
         config_loaded <= config_load & ~scan_mode;
@@ -198,8 +198,8 @@ module htf_cdc (
         status_hold <= trg_status;
     end
 
-    // Check that the sources do not reset in the cycle after a load
-    reg status_loaded;
+    // Sources must not reset in the cycle after a load (check starts clear)
+    reg status_loaded = 1'b0;
 
     always @(posedge trg_clk) begin
         status_loaded <= status_load & ~scan_mode;
