@@ -32,6 +32,17 @@ workload = "test=workload"
 from_ns = "traffic_from_ns"
 to_ns = "traffic_to_ns"
 
+# Scan
+# Muxed-D scan flops replace every flop at the floorplan, and the chains are
+# stitched by placement after global placement. The RTL declares the scan
+# ports and ties scan_out low; the clock gates take scan_en as their test
+# enable. Functional comparisons hold scan_en at 0.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"
+
 # Modes
 [[mode]]
 name = "func"
