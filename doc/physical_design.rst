@@ -66,7 +66,18 @@ Hook                         Script
 ``PRE_GLOBAL_ROUTE_TCL``     ``flow/nerite_htf/route/global_route.tcl`` (top only:
                              tile antennas, layer range, congestion allowed)
 ``POST_GLOBAL_ROUTE_TCL``    ``flow/nerite_htf/global_route_done.tcl`` (top only)
+``PRE_FINAL_REPORT_TCL``     ``flow/nerite_htf/finish/final_report.tcl`` (top only:
+                             releases the notch's obstructions, renames the
+                             wraparound links' escaped names)
 ===========================  ====================================================
+
+Between the detailed route and the finish stage, a route-repair stage
+(``make tile-eco``, ``make top-eco``, ``flow/common/eco/route_eco.tcl``)
+reruns the detailed router on the routed database with its own bound of 20
+iterations, one antenna round if the rerouting breaks the rule, and the
+filler cells. The finish stage starts from its ``5_4_eco.odb``
+(``scripts/take_eco.sh``). On the top it took the 233 violations that the
+bounded route left to 4 (run R09).
 
 Routing tracks are set to 0.48 um in x and 0.42 um in y on Metal1 to Metal5,
 which matches the site and a ninth of the row. The tile routes its signals

@@ -5,20 +5,22 @@ One row per run that decided something. Timing is the slow corner, setup,
 with 5% OCV and 0.25 ns uncertainty. Hold, overflow and DRC stay empty
 until a run reaches the clock tree and routing.
 
-====  ==========  ===========  ========  =========  ========  ====  ========  ===  ==========  =====================
-Run   Level       Stage        ROWS      WNS (ns)   TNS (ns)  Hold  Overflow  DRC  Area (um2)  Record
-====  ==========  ===========  ========  =========  ========  ====  ========  ===  ==========  =====================
-R01   htf_tile    synthesis    12/16/20                                            512,119     r01_trial_synthesis
-R02   htf_tile    placement    16        -1.13      -113.8                         n/a         r02_tile_place_rows16
-R03   htf_tile    placement    12        -0.023     -0.140                         768,083     r03_placement_rows12
-R03   nerite_htf  placement    12        -0.008     -0.050                         6,664,690   r03_placement_rows12
-R04   nerite_htf  floorplan    12                                                  n/a         r04_top_metal5_straps
-R05   htf_tile    global rte   12        -0.057     -0.469          958            n/a         r05_tile_congestion
-R06   nerite_htf  global rte   12        0.002      0.000           19,904         n/a         r06_top_congestion
-R07   htf_tile    det. route   12        -0.421     -17.3     0.05  0         17   n/a         r07_first_full_pass
-R08   nerite_htf  global rte   12        -0.234     -0.34           1,594     175  n/a         r08_top_macro_crossings
-R08   htf_tile    det. route   12                                   0         425  n/a         r08_top_macro_crossings
-====  ==========  ===========  ========  =========  ========  ====  ========  ===  ==========  =====================
+===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  =======================
+Run  Level       Stage       ROWS      WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)  Record
+===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  =======================
+R01  htf_tile    synthesis   12/16/20                                             512,119     r01_trial_synthesis
+R02  htf_tile    placement   16        -1.13     -113.8                           n/a         r02_tile_place_rows16
+R03  htf_tile    placement   12        -0.023    -0.140                           768,083     r03_placement_rows12
+R03  nerite_htf  placement   12        -0.008    -0.050                           6,664,690   r03_placement_rows12
+R04  nerite_htf  floorplan   12                                                   n/a         r04_top_metal5_straps
+R05  htf_tile    global rte  12        -0.057    -0.469            958            n/a         r05_tile_congestion
+R06  nerite_htf  global rte  12        0.002     0.000             19,904         n/a         r06_top_congestion
+R07  htf_tile    det. route  12        -0.421    -17.3     0.05    0         17   n/a         r07_first_full_pass
+R08  nerite_htf  global rte  12        -0.234    -0.34             1,594     175  n/a         r08_top_macro_crossings
+R08  htf_tile    det. route  12                                    0         425  n/a         r08_top_macro_crossings
+R09  htf_tile    sign-off    12        -1.340    -140.7    -0.015  0         37   833,993     r09_first_signoff
+R09  nerite_htf  sign-off    12        -9.911    -1358     -0.525  1,594     n/a  n/a         r09_first_signoff
+===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  =======================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
 placed instance area, with the SRAMs and tiles at the top. The timing of
@@ -31,3 +33,10 @@ overflow is the 20-iteration global route that its detailed route
 followed, and its DRC count is the detailed route's after 40 iterations,
 before antenna repair. The tile's R08 count is after 12 iterations, before
 antenna repair; both were still in antenna rounds when recorded.
+
+R09's rows are sign-off runs on the routed, extracted levels: WNS and TNS
+at the slow corner, hold the worst over the corners, DRC the sign-off
+deck's count, area the placed standard-cell area. The tile's run is
+complete and judged its route before the route repair; the top's judged
+its route after it and had not ended its DRC when recorded. The tile's
+figures are in ``runs/signoff.csv``, which ``signoff run --record`` writes.

@@ -1,4 +1,4 @@
-# Layout picture of a placed level
+# Layout picture of a placed or routed level
 #
 # Run with: klayout -zz -r scripts/layout_picture.py -rd design=FILE -rd lefs=A.lef,B.lef -rd picture=OUT.png
 

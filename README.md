@@ -9,25 +9,29 @@ superlayer count, and sends the eight largest clusters as track words. Six
 Level-1 accept reads a window of them out on a valid/ready stream. The top
 level `nerite_htf` holds four copies of one hardened tile `htf_tile`.
 
-![Placed top level](doc/images/nerite_htf_placed.png)
+![Routed top level](doc/images/nerite_htf_routed.png)
 
-The placed top level (run R06): the L outline with its northeast notch, the
-four square tiles in one column, tile 0 to the north, and the six SRAMs in
-three facing pairs under the notch. Standard cells are not drawn.
-`scripts/layout_picture.py` makes the picture from the placed DEF with
+The routed top level (run R09): the L outline with its northeast notch, the
+four tiles in one column, tile 0 to the north, and the six SRAMs in three
+facing pairs under the notch, with the top's Metal2 and Metal3 routes.
+`scripts/layout_picture.py` makes the picture from the final DEF with
 KLayout.
 
-**The design is not signed off.** Both levels are in their detailed routes
-(run R08), neither has a GDS or a full sign-off run yet. The top now routes
-across and around its macros: its global route ends with 1,594 overflow
-(down from about 20,000 in R06) and its detailed route had 175 violations
-after 40 iterations, before antenna repair, and 233 once its antenna rounds
-ended. The tile's detailed route,
-bounded at 12 iterations, had 425 before antenna repair; both were in
-their antenna rounds when the other figures were taken.
+**The design is not signed off.** Both levels now reach GDS, their hand-off
+views and a `signoff run` in both modes and at all three corners (run R09):
+the tile's run is complete, and the top's had not ended its DRC, routing
+and drop checks. Every miss found stands in `signoff/pending`. The largest are the
+top's timing (setup -9.91 ns at the slow corner, on routed sorter nets that
+were never buffered after the global route), the tile's timing (setup
+-1.34 ns), the tile's gate-level runs, which fail from random starting
+states, and the tile's route (160 router violations in its sign-off run,
+before its route repair). A route-repair stage on the routed databases took
+the top's detailed route from 233 violations to 4.
 
 The RTL is frozen at commit `1d5ab44`. A later change to `rtl/` gives its
-reason in its commit: a report, a design review finding or a failing test.
+reason in its commit: a report, a design review finding or a failing test
+(`ea787df`: two assertion flags start cleared, after a failing gate-level
+run).
 
 ## Targets and results
 
@@ -35,28 +39,33 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.421 ns at the global route, -0.133 ns after its tree (estimates); top WNS -0.234 ns after its tree (estimate) | R07, R08 |
-| Hold at the fast corner | tile +0.053 ns at the global route (estimate) | R07 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -1.340 ns, top WNS -9.911 ns (sign-off, routed, extracted) (open) | R09 |
+| Hold at the fast corner | tile -0.015 ns, top -0.245 ns (sign-off) (open) | R09 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
 | Tiles start at 52% utilization | 52.0% at the floorplan (679,683 of 1,307,337 um2) | R07 |
 | Channels at most 40 um | 37.8 um between tiles | R06, `check_floorplan` |
 | L outline, notch about 40% | 40.0% of the width, 40.0% of the height; die 2818.56 x 4917.78 um | R06 |
 | Pin edges | every pin on its edge, `seg_hits` and `win_hits` in phi order | R06, `check_floorplan` |
-| Scan chains of at most about 1,200 flops | tile 8 of 411 to 412, top 4 of 974 and 1 of 230; every flop on a chain | R07, `make scan-shift` on the clock-tree databases |
-| No control output unknown after reset | none on the RTL and on the netlists | R07, `make xcheck` on the clock-tree databases |
-| At least 90% of flops behind clock gates | 97.6% over the chip (tile 98.6%, top 94.2%) | R07, `make gate-share` |
+| Scan chains of at most about 1,200 flops | tile 8 of 411 to 412, top 4 of 974 and 1 of 230; every flop on a chain | R09, `make scan-shift` on the final netlists |
+| No control output unknown after reset | none on the RTL and on the final netlists | R09, `make xcheck` |
+| At least 90% of flops behind clock gates | 97.6% over the chip (tile 98.6%, top 94.2%) | R09, `make gate-share` on the final databases |
 | Power with empty frames at most 15% of full load | 0.238 of full load (estimate) (open) | R07, `make power` on the clock-tree databases |
 | Power at 8% occupancy at most 45% of full load | 0.428 of full load (estimate) | R07, `make power` on the clock-tree databases |
 | Line and branch coverage 90% | top 100% / 97.9%, tile 100% / 98.5% | `make ci` |
 | Mutants caught (26 of 30, 14 of 20 in control) | top 27 / 17, tile 29 / 14 | `make ci` |
 | About 18,000 cells a tile | 54,564 at ROWS 12 (open) | R07 |
 | About 11,000 cells at the top | about 25,000 (open) | R03 |
-| Static IR drop 2.0% tile, 1.0% top; DRC; LVS | not run: no finished route yet | R08 |
-| Flat timing across the hierarchy | not run: the top has no routed netlist | |
+| Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins); top: its run had not ended | R09 |
+| DRC and LVS | tile: 37 spacing errors and 25 shorts before its route repair; top: one LVS short (VSS with two `cand_data` nets), its DRC had not ended (open) | R09 |
+| Gate-level runs from random starts | top 18 of 18 pass; tile 0 of 18 (open) | R09 |
+| Flat timing across the hierarchy | not run yet on the routed netlists | |
 
 The figures of R06 and R07 come from the tree of commit `676f131`, those of
-R08 from commit `ddd7008`.
+R08 from commit `ddd7008`, those of R09 from the flow of `ddd7008` to
+`ebc8959` (`runs/r09_first_signoff.rst`). The power figures are the
+clock-tree estimates of R07: the check on the final netlists did not finish
+in R09.
 
 ## What is closed and what is open
 
@@ -72,19 +81,22 @@ input.
 
 Open, each with its figure in `signoff/pending`:
 
-- The tile's detailed route, bounded at 12 iterations, ends with violations
-  (425 before antenna repair, run R08; R07's unbounded route stalled at 17
-  after 38 iterations); an ECO on the routed database, fill, GDS, the
-  hand-off views from its final database and its full sign-off run are
-  still to come.
-- The top's global route ends with 1,594 overflow after 20 congestion
-  iterations and no repair, and its detailed route with 175 violations
-  after 40 iterations, before antenna repair (run R08). The global router
-  withdrew Metal5 over every macro until TopMetal1 joined its range at no
-  capacity; the wraparound halo links and the SRAM pins' cells are now
-  placed by the project's scripts (`doc/physical_design.rst`). No GDS,
-  flat timing or sign-off run of the top yet. The top is built from the
-  tile's clock-tree views (`TILE_ABSTRACT_SOURCE=4_cts`).
+- Timing at both levels: no timing repair follows either route yet. The
+  top's sorter nets were routed without the repair that the global route
+  skipped (slew up to 10.04 ns, 1,290 fF), and the tile lost 0.9 ns from its
+  global route to sign-off. Hold misses at the top run into scan data pins.
+  A scripted timing ECO on the routed databases comes next (run R09).
+- The tile's gate-level runs fail from random and all-ones starts: the
+  first frames after reset carry stale words and frame counts, while the
+  RTL bench and the top's gate-level runs pass. The cause is not yet
+  traced, and its fix is an RTL change.
+- The tile's route: its sign-off run, made before its route repair, counts
+  160 router violations, 37 spacing errors and 25 shorts in its northeast
+  corner and along the track-back cones. The repair (149 router violations
+  left after 20 iterations) is not yet judged by sign-off. The top's
+  route repair left 4 Metal5 shorts with VSS at the tile's straps.
+- The tile's ten `scan_in` ports drive scan flops without a buffer, and 32
+  of its pins break the slew limit.
 - The top's tree places its registers 2.2 to 6.1 ns after the clock pin, and
   the tiles' registers about 1 ns before the feeder and sorter registers
   that face them; repair closes the paths, the skew target does not.
