@@ -33,7 +33,8 @@ module nerite_htf_tb;
   // clocks and resets
   logic trg_clk = 1'b0;
   logic cfg_clk = 1'b0;
-  // Start the resets high so that their assertion is an edge for every flop.
+  // Start the resets high, and keep them high through the power-up cycles below, so that their
+  // assertion is a falling edge on every register's reset pin.
   logic trg_rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
 
@@ -211,9 +212,24 @@ module nerite_htf_tb;
     forever #12.5 cfg_clk = ~cfg_clk;
   end
 
-  // watchdog
+  // Power-up: both clocks run for a few cycles with both resets high before the case starts. The reset
+  // synchronizers then release, and the case's first assertion of each reset falls on every register's
+  // reset pin. A two-state simulator applies an asynchronous reset only on its falling edge or on a clock
+  // edge, so a reset that is low from time zero, behind a synchronizer that starts at 0, leaves the
+  // registers behind closed clock gates at their random start values. In silicon the reset acts on its
+  // level.
+  localparam int POWER_UP_CFG_CYCLES = 4;
+  bit powered = 1'b0;
   initial begin
     wait (started);
+    repeat (POWER_UP_CFG_CYCLES) @(posedge cfg_clk);
+    @(posedge trg_clk);
+    powered = 1'b1;
+  end
+
+  // watchdog
+  initial begin
+    wait (powered);
     #((cycles + 4000) * trg_period);
     $display("BENCH FAIL: %s: watchdog at cycle %0d", test, cycle);
     $finish;
@@ -565,7 +581,7 @@ module nerite_htf_tb;
   logic [191:0] previous_line = '0;
   always @(negedge trg_clk) begin
     if (failed) begin
-    end else if (started && cycle < cycles) begin
+    end else if (powered && cycle < cycles) begin
       logic [191:0] line;
       line = stim[cycle];
 
@@ -608,7 +624,7 @@ module nerite_htf_tb;
         $display("bench: cycle %0d: %0d track beats, %0d readout words, %0d of %0d events checked", cycle,
                  beats_checked, words_checked, event_index, events);
       cycle++;
-    end else if (started && cycle == cycles) begin
+    end else if (powered && cycle == cycles) begin
       if (in_event || event_index != events)
         fail($sformatf("end of run with %0d of %0d events read out", event_index, events));
       if (!ops_done)
@@ -677,7 +693,7 @@ module nerite_htf_tb;
   endtask
 
   initial begin
-    wait (started);
+    wait (powered);
     @(negedge cfg_clk);
     for (int i = 0; i < ops; i++) begin
       logic [127:0] op;
