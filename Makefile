@@ -28,8 +28,8 @@ TILE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
-	tile-grt tile-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
-	top-grt top-route top-eco top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
+	tile-grt tile-eco tile-timing-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
+	top-grt top-route top-eco top-timing-eco top-timing-eco2 top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
 all: views
@@ -117,9 +117,28 @@ tile-eco: tile-route
 	$(STAGE) $(STAMPS)/htf_tile-eco "$(TILE_RESULTS)/5_2_route.odb $(ROUTE_ECO_TCL)" \
 		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) $(ECO_RUN)
 
-tile-finish: tile-eco
-	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_4_eco.odb $(TILE_FLOW)" \
-		$(TAKE_ECO) $(TILE_RESULTS) $(TILE_ORFS) do-finish
+# Timing repair on the routed database: extraction, repair_design and
+# repair_timing on its parasitics, placement of the new cells, and the
+# detailed router on the nets that changed (flow/common/eco/timing_eco.tcl).
+# Each level adds its own edits in flow/LEVEL/eco. The finish stage starts
+# from its result.
+TIMING_ECO_TCL = $(PROJECT_DIR)/flow/common/eco/timing_eco.tcl $(PROJECT_DIR)/flow/common/eco/extract.tcl
+TIMING_ECO_CORES ?= 8
+ECO_SETUP_MARGIN ?= 0.05
+TIMING_ECO_RUN = RUN_SCRIPT=$(firstword $(TIMING_ECO_TCL)) RUN_LOG_NAME_STEM=5_5_timing_eco \
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) run
+TILE_ECO_PRE = $(PROJECT_DIR)/flow/htf_tile/eco/timing_eco_pre.tcl
+TOP_ECO_POST = $(PROJECT_DIR)/flow/nerite_htf/eco/timing_eco_post.tcl
+TOP_ECO_LOAD = $(PROJECT_DIR)/flow/nerite_htf/eco/rename_wrap.tcl
+
+tile-timing-eco: tile-eco
+	$(STAGE) $(STAMPS)/htf_tile-timing-eco "$(TILE_RESULTS)/5_4_eco.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO_PRE) \
+		$(TIMING_ECO_RUN)
+
+tile-finish: tile-timing-eco
+	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_5_timing_eco.odb $(TILE_FLOW)" \
+		$(TAKE_ECO) $(TILE_RESULTS)/5_5_timing_eco.odb $(TILE_ORFS) do-finish
 
 tile-gds: tile-finish
 	$(STAGE) $(STAMPS)/htf_tile-gds "$(TILE_RESULTS)/6_final.def $(TILE_FLOW)" \
@@ -201,9 +220,24 @@ top-eco: top-route
 	$(STAGE) $(STAMPS)/nerite_htf-eco "$(TOP_RESULTS)/5_2_route.odb $(ROUTE_ECO_TCL)" \
 		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) $(ECO_RUN)
 
-top-finish: top-eco
-	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/5_4_eco.odb $(TOP_FLOW) $(TOP_FINISH_TCL)" \
-		$(TAKE_ECO) $(TOP_RESULTS) $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FINISH_TCL) do-finish
+top-timing-eco: top-eco
+	$(STAGE) $(STAMPS)/nerite_htf-timing-eco "$(TOP_RESULTS)/5_4_eco.odb $(TIMING_ECO_TCL) $(TOP_ECO_POST) $(TOP_ECO_LOAD)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_POST_TCL=$(TOP_ECO_POST) $(TIMING_ECO_RUN)
+
+# A second round at the top: the first one repairs on the routed nets'
+# parasitics, but its new nets are not extracted until it has routed them,
+# and the sorter's detours came back (run R10).
+top-timing-eco2: top-timing-eco
+	$(STAGE) $(STAMPS)/nerite_htf-timing-eco2 "$(TOP_RESULTS)/5_5_timing_eco.odb $(TIMING_ECO_TCL) $(TOP_ECO_POST) $(TOP_ECO_LOAD)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_POST_TCL=$(TOP_ECO_POST) \
+		ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_6_timing_eco2 \
+		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco2,$(TIMING_ECO_RUN))
+
+top-finish: top-timing-eco2
+	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/5_6_timing_eco2.odb $(TOP_FLOW) $(TOP_FINISH_TCL) $(TOP_ECO_LOAD)" \
+		$(TAKE_ECO) $(TOP_RESULTS)/5_6_timing_eco2.odb $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FINISH_TCL) do-finish
 
 top-gds: top-finish tile-gds
 	$(STAGE) $(STAMPS)/nerite_htf-gds "$(TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TOP_FLOW)" \

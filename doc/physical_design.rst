@@ -75,9 +75,43 @@ Between the detailed route and the finish stage, a route-repair stage
 (``make tile-eco``, ``make top-eco``, ``flow/common/eco/route_eco.tcl``)
 reruns the detailed router on the routed database with its own bound of 20
 iterations, one antenna round if the rerouting breaks the rule, and the
-filler cells. The finish stage starts from its ``5_4_eco.odb``
-(``scripts/take_eco.sh``). On the top it took the 233 violations that the
-bounded route left to 4 (run R09).
+filler cells. On the top it took the 233 violations that the bounded route
+left to 4 (run R09).
+
+A timing-repair stage follows (``make tile-timing-eco``, ``make
+top-timing-eco``, ``flow/common/eco/timing_eco.tcl``). It extracts the
+routed wires with the kit's OpenRCX rules and scales their capacitance by
+1.12 for the slow corner and 0.88 for the fast one, as sign-off does for
+maximum and minimum RC. The extraction runs in an OpenROAD session of its
+own (``flow/common/eco/extract.tcl``): OpenRCX rewrites the wires of the
+database that it extracts, and the detailed router then stopped on wires
+that it could not read back (DRT-1010) and counted nearly a million
+violations in its first iteration. On the tile's route this
+read a worst setup slack of -1.342 ns, 452 missed endpoints, 32 slew and 26
+capacitance violations, against sign-off's -1.340 ns, 434, 32 and 25 (run
+R09). It then runs ``repair_design`` and ``repair_timing`` for setup (0.05
+ns margin) and hold on those parasitics, places only the new and resized
+cells (every other cell is locked meanwhile), removes the wires of every net
+whose pins changed or moved, brings the global route up to date for them,
+and routes them with the detailed router among the routes that stand. Each
+level adds its own edits:
+
+=================================================  ===========================================
+Script                                             Edits
+=================================================  ===========================================
+``flow/htf_tile/eco/timing_eco_pre.tcl``           before the repair: a buffer at each input
+                                                   port that drives logic directly (the scan
+                                                   chains are stitched after the flow buffers
+                                                   the ports), and a buffer at the far end of
+                                                   each clock leaf whose register pins are
+                                                   over 0.2 ns of slew at the slow corner
+``flow/nerite_htf/eco/timing_eco_post.tcl``        after the repair: a diode beside each new
+                                                   gate that a tile output drives, and beside
+                                                   each tile input whose net lost its diode
+=================================================  ===========================================
+
+The finish stage starts from the timing repair's ``5_5_timing_eco.odb``
+(``scripts/take_eco.sh``).
 
 Routing tracks are set to 0.48 um in x and 0.42 um in y on Metal1 to Metal5,
 which matches the site and a ninth of the row. The tile routes its signals

@@ -1,15 +1,15 @@
 #!/bin/sh
-# Start the finish stage from the route repair's database
+# Start the finish stage from a repaired database
 #
-# usage: take_eco.sh RESULTS COMMAND...
-# Copies RESULTS/5_4_eco.odb to RESULTS/5_route.odb, where the flow's
-# finish step reads it, then runs the command.
+# usage: take_eco.sh DATABASE COMMAND...
+# Copies DATABASE (the last repair stage's result) to 5_route.odb in the
+# same folder, where the flow's finish step reads it, then runs the command.
 set -eu
-results=$1
+database=$1
 shift
-if [ ! -f "$results/5_4_eco.odb" ]; then
-    echo "take_eco: $results/5_4_eco.odb is missing" >&2
+if [ ! -f "$database" ]; then
+    echo "take_eco: $database is missing" >&2
     exit 1
 fi
-cp "$results/5_4_eco.odb" "$results/5_route.odb"
+cp "$database" "$(dirname "$database")/5_route.odb"
 exec "$@"

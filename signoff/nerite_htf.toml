@@ -26,6 +26,13 @@ gds = "build/handoff/htf_tile/6_final.gds"
 lib = { slow = "build/handoff/htf_tile/htf_tile_slow.lib", typical = "build/handoff/htf_tile/htf_tile_typ.lib", fast = "build/handoff/htf_tile/htf_tile_fast.lib" }
 report = "build/signoff/htf_tile/report.json"
 
+# DRC: the kit's main rules, without its extra rules, as a release run of
+# over 10,000 cells takes them. With the extra rules the top's flat GDS
+# (13.7 mm2 of core) did not finish: one extra deck was still running when
+# the command's 180-minute limit stopped it, after three hours (run R10).
+[decks]
+extra_rules = false
+
 # Power from the 30% workload, over its frames only
 [power]
 workload = "test=workload"

@@ -14,24 +14,5 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
 }
 puts "final_report: released $cleared notch obstructions"
 
-# The wrap links' buffers and nets took their names from bus bits, with the
-# bits' escape marks kept (halo_wrap_halo_lo_out\_18\__8_net). The SPEF
-# reader stops on those (STA-1670), so they are renamed without the marks
-# before the netlist, the DEF and the SPEF are written.
-set renamed 0
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[string match "halo_wrap_*" $name] && [string first "\\" $name] >= 0} {
-    $net rename [string map {"\\" ""} $name]
-    incr renamed
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match "halo_wrap_*" $name] && [string first "\\" $name] >= 0} {
-    $inst rename [string map {"\\" ""} $name]
-    incr renamed
-  }
-}
-puts "final_report: renamed $renamed wrap-link nets and buffers"
+# The wrap links' escaped names, renamed as for the timing repair
+source $::env(FLOW_DIR)/nerite_htf/eco/rename_wrap.tcl

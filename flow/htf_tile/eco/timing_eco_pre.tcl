@@ -1,0 +1,64 @@
+# htf_tile: edits ahead of the timing repair on the routed database
+#
+# Sourced by flow/common/eco/timing_eco.tcl, after the extraction.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# A buffer at each input port that drives logic directly
+# The scan chains are stitched after the flow buffers the ports, so each
+# chain's scan_in port drove its first scan flop across the tile (run R09:
+# ten ports, with rst_n and those whose net holds a diode). The buffer
+# stands just inside the core beside the port.
+# A hold delay cell counts as a buffer; a diode on the port's net does not,
+# so the port's whole net moves behind the new buffer.
+proc eco_is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] eq "trg_clk"} continue
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![eco_is_buffer [$iterm getInst]]} { set direct 1 }
+  }
+  if {!$direct} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_port_buf -net_name eco_port
+  incr buffered
+}
+puts "timing_eco: $buffered input ports buffered"
+
+# A buffer beside the far ends of a clock leaf whose slew is over the limit
+# Sign-off holds clock pins to 150 ps at the typical corner; ten register
+# pins at the end of one long track-back leaf had 372 ps (run R09). The
+# repair's slow corner reads about 1.2 times the typical slew, so each leaf
+# with register clock pins over 0.2 ns here gets a buffer at the centre of
+# those pins, which then drives them alone.
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.20} continue
+  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {name pins} $leaves {
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set n [llength $pins]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $pins \
+    -location [list [expr {$sx / $n / double($dbu)}] [expr {$sy / $n / double($dbu)}]] \
+    -buffer_name eco_clock_buf -net_name eco_clock
+  puts "timing_eco: clock leaf $name split, $n pins over 0.2 ns"
+}
