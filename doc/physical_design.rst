@@ -110,7 +110,15 @@ Script                                             Edits
                                                    each tile input whose net lost its diode
 =================================================  ===========================================
 
-The finish stage starts from the timing repair's ``5_5_timing_eco.odb``
+The stage repairs no antennas: after its incremental global route, the
+router refused the guides of ``repair_antennas`` as congested (DRT-0352) at
+both levels, and the session's work was lost. It reports them, for
+sign-off's antenna check. The top runs a second round
+(``make top-timing-eco2``) on the first one's result, whose new nets are
+then extracted: the first round repaired them on the parasitics of the
+nets they replaced, and the sorter's detours came back (run R10). The
+finish stage starts from the last round's database, ``5_5_timing_eco.odb``
+for the tile and ``5_6_timing_eco2.odb`` for the top
 (``scripts/take_eco.sh``).
 
 Routing tracks are set to 0.48 um in x and 0.42 um in y on Metal1 to Metal5,

@@ -113,3 +113,95 @@ nerite_htf  repair_design 210 buffers in 443 nets, 55 resized;
             -6.062 ns, 152 endpoints; 217 hold buffers; 63 diodes beside
             new gates that the tiles drive
 ==========  ===============================================================
+
+After the detailed route (20 iterations, 8 threads), on the stage's second
+extraction:
+
+==========  ==================  ===================  ===============  =========
+Level       Setup WNS / TNS     Missed endpoints     Slew / cap pins  Router
+            (slow, ns)          (setup; hold)                         count
+==========  ==================  ===================  ===============  =========
+htf_tile    -2.287 / -233.3     485; 5               26 / 27          8
+nerite_htf  -6.392 / -832.9     1,038; 0             953 / 92         80
+==========  ==================  ===================  ===============  =========
+
+The tile came out worse than it went in (-1.342 ns before). The stage
+rerouted 1,522 nets, nearly all of them only for a pin swap or an upsized
+cell, and in the tile's congested track-back area their new routes
+detoured: its worst path now runs through a repair buffer (``wire31319``)
+that drives 491 fF and a placement buffer (``place21130``) that drives
+542 fF into an ``inv_1`` and a ``nor2_2``, where the same nets were far
+shorter before. The repair's result is therefore not taken: the tile's
+finish stage, GDS and views stay those of its route repair, which the
+tile's sign-off run below judges. The next round must touch fewer nets:
+no pin swaps (``repair_timing -skip_pin_swap``), buffers and sizing on the
+failing paths only, and the wires of resized cells kept for the router to
+reconnect.
+
+The top's worst path after the round runs from ``u_tile1/cand_data[177]``
+(540 fF on the tile's output, 5.3 ns) through ``u_sorter/_19259_``, an
+``o21ai_1`` that drives one load 570 um away in placement through 558 fF of
+routed wire (8.3 ns of slew). ``repair_design`` buffers by the Steiner
+length of the placed pins, which it finds within the slew limit, so the
+routed detours in the sorter's congested area stay unbuffered (RSZ-0075,
+"makeBufferedNet failed", on such nets). A second round (``make top-timing-eco2``), whose new nets it then
+extracted, inserted 58 more buffers and 2 in repair_timing, upsized 498
+cells and swapped 353 pins: setup -6.268 ns, TNS -100.6 ns, 128 endpoints,
+no hold miss, 843 slew and 80 capacitance pins, 80 router violations and
+103 antenna nets. Its first attempt stopped on a diode name that the first
+round had taken; the hook now takes a free name. The next repair
+needs a bound on wire length (``repair_design -max_wire_length``) and relief
+of the sorter's congestion (1,594 overflow at the global route, R08).
+
+The top's antenna violations after the rounds are not repaired (see above).
+Neither round's database has been through the finish stage or sign-off:
+the top's views and sign-off figures stay those of R10's run.
+
+Power on the final netlists
+---------------------------
+
+``make power`` on copies of both levels' final databases and SPEF from the
+route repairs (before the timing repair), at the typical corner, with the
+workload's activity from gate-level simulation:
+
+=========  ==========================  ======================
+Load       Standard-cell power (mW)    Ratio to full load
+=========  ==========================  ======================
+30%        170.68 (SRAMs 19.00 apart)  1
+8%         70.40                       0.412 (limit 0.45)
+0%         38.57                       0.226 (limit 0.15)
+=========  ==========================  ======================
+
+At 0% the top's clock network takes 13.6 mW and each tile's 3.2 mW. The
+clock-tree estimates of R07 (0.238 and 0.428) are replaced.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``54df1ce`` with an empty home folder
+passed (``make ci``).
+
+Flat timing
+-----------
+
+``make flat-timing`` with the top's netlist and parasitics from its R10 run
+and the tile's from its R09 run (before its route repair, the last tile run
+with parasitics), copied aside: fail, 14 findings.
+
+=========  ======================  =====================================
+Mode and   Worst                   Where
+corner
+=========  ======================  =====================================
+func slow  setup -10.385 ns        tile outputs into the sorter (451 of
+                                   542 tile-to-top paths); inside a tile
+                                   -1.340 ns, as in the tile's own run
+func fast  hold -0.262 ns          30 of 192 halo links between tiles
+                                   (tile-to-tile skew 0.851 ns), and
+                                   -0.074 ns on 23 tile-to-top paths
+shift      hold -0.524 (slow),     the same paths; shift setup passes
+           -0.262 ns (fast)
+=========  ======================  =====================================
+
+The halo links' hold misses are not seen by either level's own run: the
+top times the tiles by their Liberty views and has no register at either
+end of a link.

@@ -5,9 +5,9 @@ One row per run that decided something. Timing is the slow corner, setup,
 with 5% OCV and 0.25 ns uncertainty. Hold, overflow and DRC stay empty
 until a run reaches the clock tree and routing.
 
-===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  =======================
+===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 Run  Level       Stage       ROWS      WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)  Record
-===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  =======================
+===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 R01  htf_tile    synthesis   12/16/20                                             512,119     r01_trial_synthesis
 R02  htf_tile    placement   16        -1.13     -113.8                           n/a         r02_tile_place_rows16
 R03  htf_tile    placement   12        -0.023    -0.140                           768,083     r03_placement_rows12
@@ -20,7 +20,11 @@ R08  nerite_htf  global rte  12        -0.234    -0.34             1,594     175
 R08  htf_tile    det. route  12                                    0         425  n/a         r08_top_macro_crossings
 R09  htf_tile    sign-off    12        -1.340    -140.7    -0.015  0         37   833,993     r09_first_signoff
 R09  nerite_htf  sign-off    12        -9.911    -1358     -0.525  1,594     n/a  n/a         r09_first_signoff
-===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  =======================
+R10  nerite_htf  sign-off    12        -9.911    -1357     -0.525  1,594     n/a  677,660     r10_top_signoff_timing_eco
+R10  htf_tile    timing ECO  12        -2.287    -233.3    -0.157            8                r10_top_signoff_timing_eco
+R10  nerite_htf  timing ECO  12        -6.392    -832.9    0.031             80               r10_top_signoff_timing_eco
+R10  nerite_htf  ECO rnd 2   12        -6.268    -100.6    0.013             80               r10_top_signoff_timing_eco
+===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
 placed instance area, with the SRAMs and tiles at the top. The timing of
@@ -40,3 +44,12 @@ deck's count, area the placed standard-cell area. The tile's run is
 complete and judged its route before the route repair; the top's judged
 its route after it and had not ended its DRC when recorded. The tile's
 figures are in ``runs/signoff.csv``, which ``signoff run --record`` writes.
+
+R10's sign-off row judges the same top database as R09, with the tile's GDS
+from its route repair merged in; its DRC was stopped at the command's
+180-minute limit, and its area is the standard-cell area that the command
+reports. The timing-ECO rows are the repair stage's own figures after its
+detailed route, on its own extraction (OpenRCX, capacitance scaled by 1.12
+for the slow corner and 0.88 for the fast, which read the same slack as
+sign-off before the repair); hold is the worst over the slow and fast
+corners, and DRC is the router's count after 20 iterations.

@@ -10,9 +10,15 @@
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set ::eco_diode_count 0
+set ::eco_diode_index 0
 
+# A name that an earlier round has not taken (dbInst_create gives NULL for
+# a name in use, and the second round stopped on it)
 proc eco_add_diode {block diode net iterm} {
-  set inst [odb::dbInst_create $block $diode "eco_tile_antenna_$::eco_diode_count"]
+  while {[$block findInst "eco_tile_antenna_$::eco_diode_index"] ne "NULL"} {
+    incr ::eco_diode_index
+  }
+  set inst [odb::dbInst_create $block $diode "eco_tile_antenna_$::eco_diode_index"]
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     set box [[$iterm getInst] getBBox]

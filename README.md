@@ -17,16 +17,23 @@ facing pairs under the notch, with the top's Metal2 and Metal3 routes.
 `scripts/layout_picture.py` makes the picture from the final DEF with
 KLayout.
 
-**The design is not signed off.** Both levels now reach GDS, their hand-off
-views and a `signoff run` in both modes and at all three corners (run R09):
-the tile's run is complete, and the top's had not ended its DRC, routing
-and drop checks. Every miss found stands in `signoff/pending`. The largest are the
-top's timing (setup -9.91 ns at the slow corner, on routed sorter nets that
-were never buffered after the global route), the tile's timing (setup
--1.34 ns), the tile's gate-level runs, which fail from random starting
-states, and the tile's route (160 router violations in its sign-off run,
-before its route repair). A route-repair stage on the routed databases took
-the top's detailed route from 233 violations to 4.
+**The design is not signed off.** Both levels reach GDS, their hand-off
+views and a full `signoff run` in both modes and at all three corners: the
+tile in run R09 and the top in run R10. The top's DRC did not end: a deck of
+the kit's extra rules passed the command's 180-minute limit, and the top's
+configuration now leaves the extra rules out, as a release run of its size
+does. Every miss found stands in `signoff/pending`. The largest are the
+top's timing (setup -9.91 ns at the slow corner, on sorter nets whose routes
+detour far beyond their placed length), the tile's timing (setup -1.34 ns),
+and the routes (the tile's 160 router violations in its run before its
+route repair; 4 Metal5 shorts at the top). The tile's gate-level runs, which
+failed from random starts in R09, pass: the cause was the bench's reset
+sequence in a two-state simulator, not the design (run R10).
+
+A timing-repair stage on the routed databases follows the route repair at
+both levels (run R10). Its extraction reads the same slack as sign-off
+before it repairs (tile -1.342 ns against -1.340, top -9.912 against
+-9.911).
 
 The RTL is frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
@@ -50,22 +57,21 @@ Figures that rest on placement parasitics are marked as estimates.
 | Scan chains of at most about 1,200 flops | tile 8 of 411 to 412, top 4 of 974 and 1 of 230; every flop on a chain | R09, `make scan-shift` on the final netlists |
 | No control output unknown after reset | none on the RTL and on the final netlists | R09, `make xcheck` |
 | At least 90% of flops behind clock gates | 97.6% over the chip (tile 98.6%, top 94.2%) | R09, `make gate-share` on the final databases |
-| Power with empty frames at most 15% of full load | 0.238 of full load (estimate) (open) | R07, `make power` on the clock-tree databases |
-| Power at 8% occupancy at most 45% of full load | 0.428 of full load (estimate) | R07, `make power` on the clock-tree databases |
+| Power with empty frames at most 15% of full load | 0.226 of full load: 38.6 of 170.7 mW (open) | R10, `make power` on the final netlists with extracted parasitics, before the timing repair |
+| Power at 8% occupancy at most 45% of full load | 0.412 of full load | R10, as above |
 | Line and branch coverage 90% | top 100% / 97.9%, tile 100% / 98.5% | `make ci` |
 | Mutants caught (26 of 30, 14 of 20 in control) | top 27 / 17, tile 29 / 14 | `make ci` |
 | About 18,000 cells a tile | 54,564 at ROWS 12 (open) | R07 |
 | About 11,000 cells at the top | about 25,000 (open) | R03 |
-| Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins); top: its run had not ended | R09 |
-| DRC and LVS | tile: 37 spacing errors and 25 shorts before its route repair; top: one LVS short (VSS with two `cand_data` nets), its DRC had not ended (open) | R09 |
-| Gate-level runs from random starts | top 18 of 18 pass; tile 0 of 18 (open) | R09 |
-| Flat timing across the hierarchy | not run yet on the routed netlists | |
+| Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.083% VSS, 0.068% VDD (sign-off, R10) | R09, R10 |
+| DRC and LVS | tile: 37 spacing errors and 25 shorts before its route repair (R09); top: one LVS short (VSS with two `cand_data` nets), 4 Metal5 router shorts, DRC stopped at the command's 180-minute limit (R10) (open) | R09, R10 |
+| Gate-level runs from random starts | top 18 of 18, tile 18 of 18 | R10 |
+| Flat timing across the hierarchy | setup -10.385 ns (slow), hold -0.262 ns on halo links between tiles (fast) (open) | R10, `make flat-timing` with the tile's R09 netlist |
 
 The figures of R06 and R07 come from the tree of commit `676f131`, those of
 R08 from commit `ddd7008`, those of R09 from the flow of `ddd7008` to
-`ebc8959` (`runs/r09_first_signoff.rst`). The power figures are the
-clock-tree estimates of R07: the check on the final netlists did not finish
-in R09.
+`ebc8959` (`runs/r09_first_signoff.rst`), and those of R10 from commits
+`387ca09` to `54df1ce` (`runs/r10_top_signoff_timing_eco.rst`).
 
 ## What is closed and what is open
 
@@ -81,28 +87,28 @@ input.
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing at both levels: no timing repair follows either route yet. The
-  top's sorter nets were routed without the repair that the global route
-  skipped (slew up to 10.04 ns, 1,290 fF), and the tile lost 0.9 ns from its
-  global route to sign-off. Hold misses at the top run into scan data pins.
-  A scripted timing ECO on the routed databases comes next (run R09).
-- The tile's gate-level runs fail from random and all-ones starts: the
-  first frames after reset carry stale words and frame counts, while the
-  RTL bench and the top's gate-level runs pass. The cause is not yet
-  traced, and its fix is an RTL change.
-- The tile's route: its sign-off run, made before its route repair, counts
-  160 router violations, 37 spacing errors and 25 shorts in its northeast
-  corner and along the track-back cones. The repair (149 router violations
-  left after 20 iterations) is not yet judged by sign-off. The top's
-  route repair left 4 Metal5 shorts with VSS at the tile's straps.
-- The tile's ten `scan_in` ports drive scan flops without a buffer, and 32
-  of its pins break the slew limit.
+- Timing at both levels. The timing-repair stage (run R10) buffers the
+  tile's ten unbuffered input ports, splits two clock leaves and repairs
+  slew, setup and hold on extracted parasitics. At the top its first round
+  took setup from -9.91 to -6.39 ns and hold to no miss on its own
+  extraction, but left 953 pins over the slew limit: the sorter's nets
+  detour far beyond their placed length (a one-load net of 570 um placed
+  distance came out at 558 fF), and the repair, which buffers by placed
+  length, does not see them. A bound on wire length in the repair, and
+  relief of the sorter's congestion, come next.
+- The routes: the tile's sign-off run judged its route before the repair
+  (160 router violations, 37 spacing errors, 25 shorts); the top keeps 4
+  Metal5 shorts with VSS at the tile's straps. The timing repair leaves
+  antenna violations to sign-off: its own antenna round stopped on
+  DRT-0352.
+- The top's DRC has not been judged to its end (see above).
 - The top's tree places its registers 2.2 to 6.1 ns after the clock pin, and
   the tiles' registers about 1 ns before the feeder and sorter registers
   that face them; repair closes the paths, the skew target does not.
-- Power with empty frames is 0.238 of full load against 0.15 (estimate).
-  At 0% the top's clock network is 16.1 of 39.6 mW, and the tile's hits
-  register is clocked on every received beat, empty or not.
+- Power with empty frames is 0.226 of full load against 0.15 (run R10, on
+  the final netlists). At 0% the top's clock network is 13.6 of 38.6 mW,
+  and the tile's hits register is clocked on every received beat, empty or
+  not.
 - The cell counts are about three times the specification's estimates, and
   the tile is 1.0% over the 1.5 times limit of the `size` check. `ROWS` is
   12, the nearest value. Selection, track-back and cluster are the targets
@@ -111,7 +117,6 @@ Open, each with its figure in `signoff/pending`:
   than four columns loses cells past the fourth (DR-16, `make cluster-wide`
   fails), and track-back takes the nearest hit rather than the nearest
   voter (DR-15).
-- The top's logic has no Metal5 straps, and static drop is not analysed.
 - Mutant survivors that no test catches yet: clock-gate enables whose only
   effect is power, reset values that are never read, and the status copy's
   load condition, whose loss zero-delay simulation does not show.
