@@ -136,9 +136,12 @@ tile-timing-eco: tile-eco
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO_PRE) \
 		$(TIMING_ECO_RUN)
 
-tile-finish: tile-timing-eco
-	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_5_timing_eco.odb $(TILE_FLOW)" \
-		$(TAKE_ECO) $(TILE_RESULTS)/5_5_timing_eco.odb $(TILE_ORFS) do-finish
+# The tile's finish starts from the route repair: its timing repair rerouted
+# 1,522 nets, whose new routes detoured, and setup went from -1.34 to
+# -2.29 ns (run R10). make tile-timing-eco runs it on its own.
+tile-finish: tile-eco
+	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_4_eco.odb $(TILE_FLOW)" \
+		$(TAKE_ECO) $(TILE_RESULTS)/5_4_eco.odb $(TILE_ORFS) do-finish
 
 tile-gds: tile-finish
 	$(STAGE) $(STAMPS)/htf_tile-gds "$(TILE_RESULTS)/6_final.def $(TILE_FLOW)" \

@@ -117,9 +117,11 @@ sign-off's antenna check. The top runs a second round
 (``make top-timing-eco2``) on the first one's result, whose new nets are
 then extracted: the first round repaired them on the parasitics of the
 nets they replaced, and the sorter's detours came back (run R10). The
-finish stage starts from the last round's database, ``5_5_timing_eco.odb``
-for the tile and ``5_6_timing_eco2.odb`` for the top
-(``scripts/take_eco.sh``).
+top's finish stage starts from the second round's ``5_6_timing_eco2.odb``
+(``scripts/take_eco.sh``). The tile's starts from the route repair's
+``5_4_eco.odb``: its timing repair rerouted 1,522 nets, nearly all for a pin
+swap or an upsized cell, their new routes detoured in the congested
+track-back area, and setup went from -1.34 to -2.29 ns (run R10).
 
 Routing tracks are set to 0.48 um in x and 0.42 um in y on Metal1 to Metal5,
 which matches the site and a ninth of the row. The tile routes its signals

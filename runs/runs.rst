@@ -24,6 +24,8 @@ R10  nerite_htf  sign-off    12        -9.911    -1357     -0.525  1,594     n/a
 R10  htf_tile    timing ECO  12        -2.287    -233.3    -0.157            8                r10_top_signoff_timing_eco
 R10  nerite_htf  timing ECO  12        -6.392    -832.9    0.031             80               r10_top_signoff_timing_eco
 R10  nerite_htf  ECO rnd 2   12        -6.268    -100.6    0.013             80               r10_top_signoff_timing_eco
+R11  htf_tile    sign-off    12        -1.342    -141.0    -0.025  0         31   n/a         r11_signoff_after_repairs
+R11  nerite_htf  sign-off    12        -6.268    -100.5    0.041             n/a  n/a         r11_signoff_after_repairs
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -53,3 +55,8 @@ detailed route, on its own extraction (OpenRCX, capacitance scaled by 1.12
 for the slow corner and 0.88 for the fast, which read the same slack as
 sign-off before the repair); hold is the worst over the slow and fast
 corners, and DRC is the router's count after 20 iterations.
+
+R11's tile row judges the tile's route repair; its hold column is the
+worst of hold and removal. R11's top row is a partial sign-off run (slack,
+electrical, clocks, routing and antenna) on the top's second timing-repair
+round; DRC and LVS were not run on it.

@@ -11,7 +11,7 @@ level `nerite_htf` holds four copies of one hardened tile `htf_tile`.
 
 ![Routed top level](doc/images/nerite_htf_routed.png)
 
-The routed top level (run R09): the L outline with its northeast notch, the
+The routed top level (run R09, before the timing repair): the L outline with its northeast notch, the
 four tiles in one column, tile 0 to the north, and the six SRAMs in three
 facing pairs under the notch, with the top's Metal2 and Metal3 routes.
 `scripts/layout_picture.py` makes the picture from the final DEF with
@@ -19,21 +19,24 @@ KLayout.
 
 **The design is not signed off.** Both levels reach GDS, their hand-off
 views and a full `signoff run` in both modes and at all three corners: the
-tile in run R09 and the top in run R10. The top's DRC did not end: a deck of
-the kit's extra rules passed the command's 180-minute limit, and the top's
-configuration now leaves the extra rules out, as a release run of its size
-does. Every miss found stands in `signoff/pending`. The largest are the
-top's timing (setup -9.91 ns at the slow corner, on sorter nets whose routes
-detour far beyond their placed length), the tile's timing (setup -1.34 ns),
-and the routes (the tile's 160 router violations in its run before its
-route repair; 4 Metal5 shorts at the top). The tile's gate-level runs, which
-failed from random starts in R09, pass: the cause was the bench's reset
-sequence in a two-state simulator, not the design (run R10).
+tile in runs R09 and R11 and the top in run R10. The top's DRC did not end:
+a deck of the kit's extra rules passed the command's 180-minute limit, and
+the top's configuration now leaves the extra rules out, as a release run of
+its size does. Every miss found stands in `signoff/pending`. The largest are
+the top's timing (setup -6.27 ns at the slow corner after its timing
+repair, R11, on sorter nets whose routes detour far beyond their placed
+length), the tile's timing (setup -1.34 ns), and the routes (the tile's 146
+router violations in its northeast corner; at the top, 82 after the timing
+repair and 103 antenna nets). The tile's gate-level runs, which failed from
+random starts in R09, pass: the cause was the bench's reset sequence in a
+two-state simulator, not the design (run R10).
 
 A timing-repair stage on the routed databases follows the route repair at
 both levels (run R10). Its extraction reads the same slack as sign-off
-before it repairs (tile -1.342 ns against -1.340, top -9.912 against
--9.911).
+(tile -1.342 ns against -1.340 before the repair, top -6.268 ns after it,
+equal). At the top its two rounds took setup from -9.91 to -6.27 ns, TNS
+from -1,357 to -100.5 ns and hold to no miss; on the tile it made setup
+worse, and its result is not taken.
 
 The RTL is frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
@@ -46,8 +49,8 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -1.340 ns, top WNS -9.911 ns (sign-off, routed, extracted) (open) | R09 |
-| Hold at the fast corner | tile -0.015 ns, top -0.245 ns (sign-off) (open) | R09 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -1.342 ns; top WNS -6.268 ns, TNS -100.5 ns after its timing repair (-9.911 ns before, R10) (sign-off, routed, extracted) (open) | R11 |
+| Hold at the fast corner | tile -0.016 ns, removal -0.025 ns (open); top met at every corner after its timing repair | R11 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
 | Tiles start at 52% utilization | 52.0% at the floorplan (679,683 of 1,307,337 um2) | R07 |
@@ -64,7 +67,7 @@ Figures that rest on placement parasitics are marked as estimates.
 | About 18,000 cells a tile | 54,564 at ROWS 12 (open) | R07 |
 | About 11,000 cells at the top | about 25,000 (open) | R03 |
 | Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.083% VSS, 0.068% VDD (sign-off, R10) | R09, R10 |
-| DRC and LVS | tile: 37 spacing errors and 25 shorts before its route repair (R09); top: one LVS short (VSS with two `cand_data` nets), 4 Metal5 router shorts, DRC stopped at the command's 180-minute limit (R10) (open) | R09, R10 |
+| DRC and LVS | tile: 31 DRC errors and 16 LVS shorts at the router's leftovers in its northeast corner (R11); top: one LVS short (VSS with two `cand_data` nets) and DRC stopped at the command's 180-minute limit (R10); after its timing repair 82 router violations and 103 antenna nets, DRC and LVS not run (R11) (open) | R10, R11 |
 | Gate-level runs from random starts | top 18 of 18, tile 18 of 18 | R10 |
 | Flat timing across the hierarchy | setup -10.385 ns (slow), hold -0.262 ns on halo links between tiles (fast) (open) | R10, `make flat-timing` with the tile's R09 netlist |
 
@@ -87,20 +90,21 @@ input.
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing at both levels. The timing-repair stage (run R10) buffers the
-  tile's ten unbuffered input ports, splits two clock leaves and repairs
-  slew, setup and hold on extracted parasitics. At the top its first round
-  took setup from -9.91 to -6.39 ns and hold to no miss on its own
-  extraction, but left 953 pins over the slew limit: the sorter's nets
-  detour far beyond their placed length (a one-load net of 570 um placed
-  distance came out at 558 fF), and the repair, which buffers by placed
-  length, does not see them. A bound on wire length in the repair, and
-  relief of the sorter's congestion, come next.
-- The routes: the tile's sign-off run judged its route before the repair
-  (160 router violations, 37 spacing errors, 25 shorts); the top keeps 4
-  Metal5 shorts with VSS at the tile's straps. The timing repair leaves
-  antenna violations to sign-off: its own antenna round stopped on
-  DRT-0352.
+- Timing at both levels. At the top the timing repair's two rounds reach
+  setup -6.27 ns (R11), with 843 pins over the slew limit: the sorter's
+  nets detour far beyond their placed length (a one-load net 570 um away in
+  placement came out at 560 fF), and the repair, which buffers by placed
+  length, does not see them. A bound on wire length in the repair and
+  relief of the sorter's congestion come next. On the tile the repair
+  rerouted 1,522 nets for pin swaps and sizing, their routes detoured and
+  setup went to -2.29 ns, so its ten port buffers and two split clock leaves
+  are not taken either; the next round must touch only the failing paths.
+  Flat timing shows hold misses of up to 0.26 ns on halo links between
+  tiles at the fast corner, which neither level's run sees.
+- The routes: the tile's route repair leaves 146 router violations (31 DRC
+  errors, 16 LVS shorts) in its northeast corner (R11); the top's timing
+  repair leaves 80 router violations and 103 antenna nets, since it repairs
+  no antennas (its antenna round stopped on DRT-0352).
 - The top's DRC has not been judged to its end (see above).
 - The top's tree places its registers 2.2 to 6.1 ns after the clock pin, and
   the tiles' registers about 1 ns before the feeder and sorter registers
@@ -135,6 +139,8 @@ global placement with its constraint and floorplan checks, and
 | Target | Result |
 |---|---|
 | `make tile-gds`, `make top-gds` | each level to GDS; stages rerun only when their inputs change |
+| `make tile-eco`, `make top-eco` | route repair: the detailed router again on the routed database |
+| `make tile-timing-eco`, `make top-timing-eco`, `make top-timing-eco2` | timing repair on the extracted routes; the top's finish takes its second round, the tile's finish the route repair (run R10) |
 | `make views` | GDS, LEF, Liberty (slow, typical, fast, one session a corner), netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | `signoff run` at both levels, then the own checks |
 | `make own-checks` | scan shift, four-state reset, clock-gate share, the cluster rule's own bench, power at 0%, 8% and 30%, flat timing and the remaining targets |
