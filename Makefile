@@ -238,9 +238,14 @@ top-timing-eco2: top-timing-eco
 		ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_6_timing_eco2 \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco2,$(TIMING_ECO_RUN))
 
-top-finish: top-timing-eco2
-	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/5_6_timing_eco2.odb $(TOP_FLOW) $(TOP_FINISH_TCL) $(TOP_ECO_LOAD)" \
-		$(TAKE_ECO) $(TOP_RESULTS)/5_6_timing_eco2.odb $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FINISH_TCL) do-finish
+# The top's finish starts from the route repair too: the timing repair's
+# second round routed a wrap link through the notch's obstructions (48
+# shorts with them on Metal2 and Metal3, x 1,757 um, y 3,250 um) and left
+# 103 antenna nets (run R11). make top-timing-eco2 runs the rounds on their
+# own.
+top-finish: top-eco
+	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/5_4_eco.odb $(TOP_FLOW) $(TOP_FINISH_TCL) $(TOP_ECO_LOAD)" \
+		$(TAKE_ECO) $(TOP_RESULTS)/5_4_eco.odb $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FINISH_TCL) do-finish
 
 top-gds: top-finish tile-gds
 	$(STAGE) $(STAMPS)/nerite_htf-gds "$(TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TOP_FLOW)" \

@@ -116,12 +116,17 @@ both levels, and the session's work was lost. It reports them, for
 sign-off's antenna check. The top runs a second round
 (``make top-timing-eco2``) on the first one's result, whose new nets are
 then extracted: the first round repaired them on the parasitics of the
-nets they replaced, and the sorter's detours came back (run R10). The
-top's finish stage starts from the second round's ``5_6_timing_eco2.odb``
-(``scripts/take_eco.sh``). The tile's starts from the route repair's
-``5_4_eco.odb``: its timing repair rerouted 1,522 nets, nearly all for a pin
-swap or an upsized cell, their new routes detoured in the congested
-track-back area, and setup went from -1.34 to -2.29 ns (run R10).
+nets they replaced, and the sorter's detours came back (run R10). Neither
+level's finish stage takes the timing repair yet; both start from the route
+repair's ``5_4_eco.odb`` (``scripts/take_eco.sh``). The tile's timing repair
+rerouted 1,522 nets, nearly all for a pin swap or an upsized cell, their new
+routes detoured in the congested track-back area, and setup went from -1.34
+to -2.29 ns (run R10). The top's two rounds took setup from -9.91 to
+-6.27 ns and met hold (run R11), but the second routed a wrap link through
+the notch's obstructions (48 shorts with them, at x 1,757 um, y 3,250 um)
+and left 80 router violations and 103 antenna nets: its global route
+ignores the TopMetal1 setting of the top's own global route, and nothing
+keeps a rerouted net out of the notch.
 
 Routing tracks are set to 0.48 um in x and 0.42 um in y on Metal1 to Metal5,
 which matches the site and a ninth of the row. The tile routes its signals

@@ -29,7 +29,14 @@ routing        82 rule violations, 30 shorts   4 Metal5 shorts
 antenna        103 nets over the ratio         passes
 =============  ==============================  ==============================
 
-The stage's own extraction read -6.268 ns too. The repair traded routing
+The stage's own extraction read -6.268 ns too. The layout picture of this
+database then showed a route in the notch: the second round routed the
+wrap link ``halo_wrap_halo_lo_out_1__4_net`` through the notch's
+obstructions (48 of the routing check's shorts are with them, on Metal2 and
+Metal3 at x 1,757 um, y 3,250 um). The stage's incremental global route
+does not repeat the top's own TopMetal1 setting, and nothing keeps a
+rerouted net out of the notch. Neither round is taken: the top's finish
+stage starts from its route repair again, as in R10. The repair traded routing
 and antennas for timing: it rerouted 2,841 and then more nets, its router
 left 80 violations after 20 iterations, and it repairs no antennas. The
 worst path is that of R10 (``u_tile1/cand_data[177]`` through

@@ -23,20 +23,22 @@ tile in runs R09 and R11 and the top in run R10. The top's DRC did not end:
 a deck of the kit's extra rules passed the command's 180-minute limit, and
 the top's configuration now leaves the extra rules out, as a release run of
 its size does. Every miss found stands in `signoff/pending`. The largest are
-the top's timing (setup -6.27 ns at the slow corner after its timing
-repair, R11, on sorter nets whose routes detour far beyond their placed
-length), the tile's timing (setup -1.34 ns), and the routes (the tile's 146
-router violations in its northeast corner; at the top, 82 after the timing
-repair and 103 antenna nets). The tile's gate-level runs, which failed from
-random starts in R09, pass: the cause was the bench's reset sequence in a
-two-state simulator, not the design (run R10).
+the top's timing (setup -9.91 ns at the slow corner, R10, and -6.27 ns
+after a timing repair that is not taken yet, R11, on sorter nets whose
+routes detour far beyond their placed length), the tile's timing (setup
+-1.34 ns), and the routes (the tile's 146 router violations in its
+northeast corner; at the top, 4 Metal5 shorts). The tile's gate-level runs,
+which failed from random starts in R09, pass: the cause was the bench's
+reset sequence in a two-state simulator, not the design (run R10).
 
-A timing-repair stage on the routed databases follows the route repair at
-both levels (run R10). Its extraction reads the same slack as sign-off
+A timing-repair stage on the routed databases can follow the route repair
+at both levels (run R10). Its extraction reads the same slack as sign-off
 (tile -1.342 ns against -1.340 before the repair, top -6.268 ns after it,
 equal). At the top its two rounds took setup from -9.91 to -6.27 ns, TNS
-from -1,357 to -100.5 ns and hold to no miss; on the tile it made setup
-worse, and its result is not taken.
+from -1,357 to -100.5 ns and hold to no miss, but routed a wrap link
+through the notch's obstructions and left 103 antenna nets; on the tile it
+made setup worse. Neither result is taken into the hand-off views yet,
+which are those of the route repairs (R10, R11).
 
 The RTL is frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
@@ -49,8 +51,8 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -1.342 ns; top WNS -6.268 ns, TNS -100.5 ns after its timing repair (-9.911 ns before, R10) (sign-off, routed, extracted) (open) | R11 |
-| Hold at the fast corner | tile -0.016 ns, removal -0.025 ns (open); top met at every corner after its timing repair | R11 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -1.342 ns (R11); top WNS -9.911 ns (R10), -6.268 ns after its timing repair, which is not taken (R11) (sign-off, routed, extracted) (open) | R10, R11 |
+| Hold at the fast corner | tile -0.016 ns, removal -0.025 ns (R11); top -0.245 ns (R10), met at every corner after its timing repair (R11, not taken) (open) | R10, R11 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
 | Tiles start at 52% utilization | 52.0% at the floorplan (679,683 of 1,307,337 um2) | R07 |
@@ -102,9 +104,11 @@ Open, each with its figure in `signoff/pending`:
   Flat timing shows hold misses of up to 0.26 ns on halo links between
   tiles at the fast corner, which neither level's run sees.
 - The routes: the tile's route repair leaves 146 router violations (31 DRC
-  errors, 16 LVS shorts) in its northeast corner (R11); the top's timing
-  repair leaves 80 router violations and 103 antenna nets, since it repairs
-  no antennas (its antenna round stopped on DRT-0352).
+  errors, 16 LVS shorts) in its northeast corner (R11); the top's leaves 4
+  Metal5 shorts. The top's timing repair leaves 80 router violations, a
+  wrap link routed through the notch's obstructions and 103 antenna nets,
+  since it repairs no antennas (its antenna round stopped on DRT-0352), so
+  it is not taken yet.
 - The top's DRC has not been judged to its end (see above).
 - The top's tree places its registers 2.2 to 6.1 ns after the clock pin, and
   the tiles' registers about 1 ns before the feeder and sorter registers
@@ -140,7 +144,7 @@ global placement with its constraint and floorplan checks, and
 |---|---|
 | `make tile-gds`, `make top-gds` | each level to GDS; stages rerun only when their inputs change |
 | `make tile-eco`, `make top-eco` | route repair: the detailed router again on the routed database |
-| `make tile-timing-eco`, `make top-timing-eco`, `make top-timing-eco2` | timing repair on the extracted routes; the top's finish takes its second round, the tile's finish the route repair (run R10) |
+| `make tile-timing-eco`, `make top-timing-eco`, `make top-timing-eco2` | timing repair on the extracted routes, run on its own: neither finish stage takes it yet (runs R10, R11) |
 | `make views` | GDS, LEF, Liberty (slow, typical, fast, one session a corner), netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | `signoff run` at both levels, then the own checks |
 | `make own-checks` | scan shift, four-state reset, clock-gate share, the cluster rule's own bench, power at 0%, 8% and 30%, flat timing and the remaining targets |
