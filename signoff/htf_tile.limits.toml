@@ -1,7 +1,8 @@
 # Nerite-HTF tile: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000
+# Planned size: twice the cells of the first synthesis at ROWS 12 (about 55,000)
+cells = 110000
 
 [limits]
 ir_drop_pct = 2.0

@@ -1,7 +1,8 @@
 # Nerite-HTF top level: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 22000
+# Planned size: twice the own cells of the first synthesis (about 25,000)
+cells = 50000
 
 [limits]
 ir_drop_pct = 1.0
