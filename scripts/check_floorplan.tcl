@@ -245,20 +245,20 @@ result [expr {$out_of_order == 0}] "$ordered in phi order from north to south"
 
 # Check the halo pins line up across the channel
 if {$level eq "htf_tile"} {
-  set rows [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {halo_hi_out*}]]
+  set names [lmap bterm [$block getBTerms] {$bterm getName}]
   set unaligned 0
-  for {set bit 0} {$bit < $rows} {incr bit} {
-    set north [[[lindex [[$block findBTerm "halo_lo_in\[$bit\]"] getBPins] 0] getBBox] xMin]
-    set south [[[lindex [[$block findBTerm "halo_hi_out\[$bit\]"] getBPins] 0] getBBox] xMin]
-    if {$north != $south} {
+  foreach {north_bus south_bus} {halo_lo_in halo_hi_out halo_lo_out halo_hi_in} {
+    set width [llength [lsearch -all $names "$south_bus\\\[*"]]
+    if {$width == 0 || $width != [llength [lsearch -all $names "$north_bus\\\[*"]]} {
       incr unaligned
+      continue
     }
-  }
-  for {set bit 0} {$bit < 3 * $rows} {incr bit} {
-    set north [[[lindex [[$block findBTerm "halo_lo_out\[$bit\]"] getBPins] 0] getBBox] xMin]
-    set south [[[lindex [[$block findBTerm "halo_hi_in\[$bit\]"] getBPins] 0] getBBox] xMin]
-    if {$north != $south} {
-      incr unaligned
+    for {set bit 0} {$bit < $width} {incr bit} {
+      set north [[[lindex [[$block findBTerm "$north_bus\[$bit\]"] getBPins] 0] getBBox] xMin]
+      set south [[[lindex [[$block findBTerm "$south_bus\[$bit\]"] getBPins] 0] getBBox] xMin]
+      if {$north != $south} {
+        incr unaligned
+      }
     }
   }
   result [expr {$unaligned == 0}] "halo pins aligned across the channel ($unaligned unaligned)"

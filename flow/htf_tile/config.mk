@@ -46,10 +46,12 @@ export SCAN_CHAINS = trg_clk {0 1 2 3 4 5 6 7}
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/detail_place.tcl
 
 # Clock tree
-# The tree's fanout is held to the Liberty limit of 8. Repair runs in the
-# hook, after the constraints are read again against the built tree.
+# The tree's fanout is held to the Liberty limit of 8. The hook splits off
+# the sinks of a leaf that lie over CTS_LEAF_SPAN um from its driver, then
+# reads the constraints again against the built tree and repairs.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_LEAF_SPAN = 250
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
