@@ -1,45 +1,23 @@
-# Timing repair on the routed database (both levels)
-#
-# The flow repairs timing at the tree and at the global route, on estimated
-# wires. The routed wires came out longer, and sign-off found slew,
-# capacitance, setup and hold misses on them (run R09). This stage reads the
-# route repair's database, extracts its wires with the kit's OpenRCX rules,
-# and repairs on those parasitics:
-#
-#   1. the level's own edits before the repair (ECO_PRE_TCL), if given;
-#   2. repair_design for slew and capacitance, then repair_timing for setup
-#      and for hold;
-#   3. the level's own edits after the repair (ECO_POST_TCL), if given;
-#   4. detailed placement of the new and resized cells only: every other
-#      cell is locked meanwhile;
-#   5. the wires of every net whose pins changed or moved are removed, the
-#      global route is brought up to date for them, and the detailed router
-#      routes them among the routes that stand;
-#   6. the antenna report, the filler cells,
-#      and a second extraction that reports the slack after the repair.
-#
-# It reads ECO_INPUT (5_4_eco.odb) and writes ECO_NAME.odb (5_5_timing_eco),
-# which the finish stage takes as 5_route.odb. A second round reads the
-# first one's result, whose new nets it then sees extracted.
+# Timing repair on the routed database
+
 source $::env(SCRIPTS_DIR)/load.tcl
-# ECO_INPUT and ECO_NAME let a second round start from the first one's result
+source $::env(FLOW_DIR)/common/outline.tcl
 if {![env_var_exists_and_non_empty ECO_INPUT]} { set ::env(ECO_INPUT) 5_4_eco.odb }
 if {![env_var_exists_and_non_empty ECO_NAME]} { set ::env(ECO_NAME) 5_5_timing_eco }
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
-# The level's own fix-ups after loading (ECO_LOAD_TCL), in every session
 if {[env_var_exists_and_non_empty ECO_LOAD_TCL]} {
   source $::env(ECO_LOAD_TCL)
 }
 set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-}
 
 set ::eco_block [ord::get_db_block]
 set ::eco_spef $::env(RESULTS_DIR)/$::env(ECO_NAME)
+set ::eco_dbu [$::eco_block getDbUnitsPerMicron]
 
-# Extraction runs in a session of its own (extract.tcl), which leaves this
-# session's wires as the router wrote them.
+# Extract in a session of its own
+# OpenRCX rewrites the wires of the database that it extracts, and the
+# detailed router then stops on them (DRT-1010), so this session never
+# extracts.
 proc eco_extract {name database} {
   set spef $::eco_spef.$name
   set ::env(ECO_EXTRACT_DB) $database
@@ -50,20 +28,24 @@ proc eco_extract {name database} {
   read_spef -corner fast $spef.fast.spef
 }
 
+# Report slack and electrical misses
+# sta::max_fanout_violation_count crashes in this OpenROAD (signal 11 in
+# CheckFanouts), so fanout is left to sign-off.
 proc eco_report {label} {
   puts "timing_eco: $label"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
-  # sta::max_fanout_violation_count crashes in this OpenROAD (signal 11 in
-  # CheckFanouts), so the fanout count is left to sign-off.
   puts "timing_eco: $label: [sta::endpoint_violation_count max] setup and\
     [sta::endpoint_violation_count min] hold endpoints missed;\
     [sta::max_slew_violation_count] slew and\
     [sta::max_capacitance_violation_count] capacitance violations"
 }
 
-# Cells and the pins of every signal net before the edits
+# Record each cell and the pin shapes of every signal net
+# A net keeps its wire only if every pin on it keeps its shape, so a cell
+# that is resized in place keeps its routes where the new master's pins
+# lie where the old ones did.
 proc eco_snapshot {} {
   set cells [dict create]
   foreach inst [$::eco_block getInsts] {
@@ -74,7 +56,9 @@ proc eco_snapshot {} {
     if {[$net getSigType] in {POWER GROUND}} continue
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set box [$iterm getBBox]
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]\
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
@@ -84,11 +68,74 @@ proc eco_snapshot {} {
   return [list $cells $nets]
 }
 
+# Measure the slack before any edit
 eco_extract before $::env(ECO_INPUT)
 eco_report "before the repair"
 
+# Find routes far longer than their placed span
+# repair_design buffers by the Steiner length of the placed pins, so a
+# route that detoured in congestion looks short to it and its slew stays
+# unrepaired (RSZ-0075). Such nets are cut by wire length below.
+set detour_ratio [expr {[env_var_exists_and_non_empty ECO_DETOUR_RATIO] ? $::env(ECO_DETOUR_RATIO) : 2.0}]
+set max_wire [expr {[env_var_exists_and_non_empty ECO_MAX_WIRE_LENGTH] ? $::env(ECO_MAX_WIRE_LENGTH) : 200}]
+set signal_nets {}
+foreach net [$eco_block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    lappend signal_nets [$net getName]
+  }
+}
+set lengths $::env(REPORTS_DIR)/$::env(ECO_NAME)_wire_length.rpt
+suppress_message GRT 240
+report_wire_length -net $signal_nets -detailed_route -file $lengths
+unsuppress_message GRT 240
+set detoured {}
+set channel [open $lengths]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^drt: (\S+) ([0-9.]+)} $line -> name routed]} continue
+  set box [[$eco_block findNet $name] getTermBBox]
+  set span [expr {([$box dx] + [$box dy]) / double($eco_dbu)}]
+  if {$routed > $max_wire && $routed > $detour_ratio * $span} {
+    lappend detoured $name
+  }
+}
+close $channel
+puts "timing_eco: [llength $detoured] routes over $max_wire um and $detour_ratio times their pins' span"
+
 remove_fillers
 lassign [eco_snapshot] ::eco_cells ::eco_nets
+
+# Keep rerouted nets out of a notch
+# The notch's obstructions did not keep the incremental route out of it
+# (48 shorts at the top after a repair round, run R11), so the global
+# router also gets no capacity there.
+lassign [die_outline] xmin ymin xmax ymax notch_x notch_y
+set tech [ord::get_db_tech]
+set min_layer [$eco_block getMinRoutingLayer]
+set max_layer [$eco_block getMaxRoutingLayer]
+if {$notch_x < $xmax && $notch_y < $ymax} {
+  for {set level $min_layer} {$level <= $max_layer} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    set_global_routing_region_adjustment [list $notch_x $notch_y $xmax $ymax] \
+      -layer [$layer getName] -adjustment 1.0
+  }
+  puts "timing_eco: notch $notch_x $notch_y to $xmax $ymax closed to the global route"
+}
+
+# Give the top layer its tracks over macros
+# The global router gives the highest layer of its range no capacity over
+# a macro whose obstructions reach the layer below, so the range takes one
+# more layer at no capacity, as the level's own global route did.
+set macros 0
+foreach inst [$eco_block getInsts] {
+  if {[[$inst getMaster] isBlock]} { incr macros }
+}
+set above [$tech findRoutingLayer [expr {$max_layer + 1}]]
+set min_name [[$tech findRoutingLayer $min_layer] getName]
+set max_name [[$tech findRoutingLayer $max_layer] getName]
+if {$macros && $above ne "NULL"} {
+  set_routing_layers -signal $min_name-[$above getName]
+  set_global_routing_layer_adjustment [$above getName] 1.0
+}
 
 global_route -start_incremental
 
@@ -96,8 +143,31 @@ if {[env_var_exists_and_non_empty ECO_PRE_TCL]} {
   source $::env(ECO_PRE_TCL)
 }
 
+# Repair slew and capacitance
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# Cut the detoured routes by length
+# Every other net is held, so that the bound reaches only these routes.
+if {[llength $detoured]} {
+  foreach name $signal_nets {
+    [$eco_block findNet $name] setDoNotTouch 1
+  }
+  foreach name $detoured {
+    [$eco_block findNet $name] setDoNotTouch 0
+  }
+  repair_design -max_wire_length $max_wire -verbose
+  foreach name $signal_nets {
+    set net [$eco_block findNet $name]
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
+  }
+}
+
+# Repair the failing paths only
+# Pin swaps, cloning and buffer removal are left out because each reroutes
+# nets beyond the path (1,522 nets and setup from -1.34 to -2.29 ns on the
+# tile, run R10).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 if {[env_var_exists_and_non_empty ECO_POST_TCL]} {
@@ -120,45 +190,40 @@ foreach inst $locked {
 }
 check_placement
 
-# Remove the wires of every net whose pins changed, or whose cells are new,
-# resized or moved, so that the router routes it again
-set touched [dict create]
-foreach inst [$eco_block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $::eco_cells $name] && [dict get $::eco_cells $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] 1
-  }
-}
+# Remove the wires of nets whose pins changed or moved
 lassign [eco_snapshot] cells_after nets_after
+set touched {}
+set resized 0
 dict for {name pins} $nets_after {
   if {![dict exists $::eco_nets $name] || [dict get $::eco_nets $name] ne $pins} {
-    dict set touched $name 1
+    lappend touched $name
+  }
+}
+dict for {name cell} $cells_after {
+  if {[dict exists $::eco_cells $name] && [lindex [dict get $::eco_cells $name] 0] ne [lindex $cell 0]} {
+    incr resized
   }
 }
 set destroyed 0
-foreach name [dict keys $touched] {
+foreach name $touched {
   set net [$eco_block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
 }
-puts "timing_eco: [dict size $touched] nets changed, $destroyed wires removed"
+puts "timing_eco: $resized cells resized, [llength $touched] nets changed, $destroyed wires removed"
 
 global_route -end_incremental -allow_congestion
+if {$macros && $above ne "NULL"} {
+  set_routing_layers -signal $min_name-$max_name
+}
 
+# Route the changed nets among the routes that stand
+# Should the router stop on a wire that it cannot read (DRT-1010), the
+# error names the net: its wire is removed too, and the router runs again,
+# up to five times.
 set arguments [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1]
-
-# Should the router stop on a wire that it cannot read (DRT-1010, as it did
-# on wires that OpenRCX had rewritten), the error names the net: its wire is
-# removed too, and the router runs again, up to five times.
 proc eco_detailed_route {arguments} {
   set log $::env(LOG_DIR)/$::env(ECO_NAME).log
   for {set round 1} {$round <= 5} {incr round} {
@@ -180,16 +245,16 @@ proc eco_detailed_route {arguments} {
     if {$removed == 0} {
       error "timing_eco: detailed_route failed: $message"
     }
-    puts "timing_eco: detailed_route stopped on wires it could not read; $removed removed, round $round"
+    puts "timing_eco: detailed_route stopped on wires it could not read, $removed removed, round $round"
   }
   error "timing_eco: detailed_route still failed after five rounds"
 }
 eco_detailed_route $arguments
-# No antenna round here: after the incremental global route of this
-# session, the router refused the guides of repair_antennas as congested
-# (DRT-0352) at both levels, and the round's work was lost. Antenna
-# violations are reported, and left to sign-off's antenna check or to a
-# route repair in a session of its own.
+
+# Report antennas for the next stage
+# repair_antennas after this session's incremental global route had its
+# guides refused as congested (DRT-0352) at both levels, which lost the
+# session's work. route_eco.tcl repairs them in a session of its own.
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_antennas.log
 if {![design_is_routed]} {
   error "timing_eco: the design has unrouted nets"
@@ -203,5 +268,6 @@ report_design_area
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_NAME).odb
 puts "timing_eco: wrote $::env(ECO_NAME).odb"
 
+# Measure the slack after the repair
 eco_extract after $::env(ECO_NAME).odb
 eco_report "after the repair"

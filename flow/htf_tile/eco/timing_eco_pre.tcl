@@ -1,18 +1,14 @@
-# htf_tile: edits ahead of the timing repair on the routed database
-#
-# Sourced by flow/common/eco/timing_eco.tcl, after the extraction.
+# htf_tile edits ahead of the timing repair
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# A buffer at each input port that drives logic directly
-# The scan chains are stitched after the flow buffers the ports, so each
-# chain's scan_in port drove its first scan flop across the tile (run R09:
-# ten ports, with rst_n and those whose net holds a diode). The buffer
-# stands just inside the core beside the port.
-# A hold delay cell counts as a buffer; a diode on the port's net does not,
-# so the port's whole net moves behind the new buffer.
+# Buffer each input port that drives logic directly
+# Databases from before the placement hook buffered the stitched ports have
+# ten such ports, rst_n among them (run R09). A hold delay cell counts as a
+# buffer, and a diode on the port's net does not, so the port's whole net
+# moves behind the new buffer.
 proc eco_is_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
@@ -37,12 +33,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "timing_eco: $buffered input ports buffered"
 
-# A buffer beside the far ends of a clock leaf whose slew is over the limit
-# Sign-off holds clock pins to 150 ps at the typical corner; ten register
-# pins at the end of one long track-back leaf had 372 ps (run R09). The
-# repair's slow corner reads about 1.2 times the typical slew, so each leaf
-# with register clock pins over 0.2 ns here gets a buffer at the centre of
-# those pins, which then drives them alone.
+# Buffer the far ends of clock leaves over the slew limit
+# Sign-off holds clock pins to 150 ps at the typical corner, and the slow
+# corner here reads about 1.2 times the typical slew. Each leaf with
+# register clock pins over 0.2 ns gets a buffer at the centre of those
+# pins, which then drives them alone. Trees built with CTS_LEAF_SPAN have
+# no such leaf.
 set leaves [dict create]
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= 0.20} continue
