@@ -33,7 +33,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # The SRAM views come from the run-time copies that the Makefile corrects.
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 KIT_DIR ?= $(PROJECT_DIR)/build/kit
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(addsuffix .lef,$(TILE_VIEWS))
+# The top's routers read a copy of the tile's LEF without its Metal4
+# obstruction, and the floorplan blocks Metal4 over each tile
+# (tile_route_lef.tcl, macro_halo.tcl).
+SRAM_LEF = $(PLATFORM_DIR)/lef/$(SRAM).lef
+TILE_ROUTE_LEF ?= $(if $(TILE_VIEWS),$(TILE_RESULTS)/htf_tile_route.lef)
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_ROUTE_LEF)
 export ADDITIONAL_SLOW_LIBS = $(KIT_DIR)/$(SRAM)_slow_1p08V_125C.lib $(addsuffix _slow.lib,$(TILE_VIEWS))
 export ADDITIONAL_FAST_LIBS = $(KIT_DIR)/$(SRAM)_fast_1p32V_m55C.lib $(addsuffix _fast.lib,$(TILE_VIEWS))
 export ADDITIONAL_TYP_LIBS = $(KIT_DIR)/$(SRAM)_typ_1p20V_25C.lib $(addsuffix _typ.lib,$(TILE_VIEWS))
@@ -43,10 +48,14 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(if $(TILE_VIEWS),$(TIL
 export CORNERS = slow fast
 
 # Floorplan
-# An L-shaped die. The polygon leaves the notch out, and the floorplan adds
-# a placement blockage and an obstruction on every layer over it.
-export DIE_AREA = 0 0 2818.56 0 2818.56 2952.18 1691.04 2952.18 1691.04 4917.78 0 4917.78
-export CORE_AREA = 9.60 11.34 2808.96 11.34 2808.96 2940.84 1681.44 2940.84 1681.44 4906.44 9.60 4906.44
+# An L-shaped die, derived from the tile's and the SRAM's views
+# (floorplan_plan.tcl). The polygon leaves the notch out, and the floorplan
+# adds a placement blockage and an obstruction on every layer over it.
+ifneq ($(TILE_VIEWS),)
+PLAN = tclsh $(FLOW_DIR)/nerite_htf/floorplan_plan.tcl
+export DIE_AREA = $(shell $(PLAN) die $(TILE_RESULTS)/htf_tile.lef $(SRAM_LEF))
+export CORE_AREA = $(shell $(PLAN) core $(TILE_RESULTS)/htf_tile.lef $(SRAM_LEF))
+endif
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_DIR)/common/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/nerite_htf/fastroute.tcl
@@ -73,6 +82,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/detail_place.tcl
 # The tiles' clock pins are macro sinks of the tree, which allows for the
 # insertion delay that their Liberty views give. Leaves are held to the
 # fanout limit of 8.
+# The trunk up the east strip and its taps are built first (clock_trunk.tcl),
+# and the tree builder then works below the taps.
+export PRE_CTS_TCL = $(FLOW_DIR)/nerite_htf/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
@@ -85,7 +97,6 @@ export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 # router and the layout show where the top still lacks room.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/nerite_htf/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/nerite_htf/global_route_done.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS = 1

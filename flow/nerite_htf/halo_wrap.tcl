@@ -79,6 +79,10 @@ proc halo_wrap_buffer {} {
   set strip_x [expr {[$first_box xMax] / $dbu + 20.0}]
 
   set nets [halo_wrap_nets]
+  source $::env(FLOW_DIR)/common/outline.tcl
+  set notch_x [lindex [die_outline] 4]
+  set strip_east [expr {$notch_x - ([[$block getDieArea] xMax] - [$core xMax]) / $dbu - 20.0}]
+  set lane_pitch [expr {min(4.8, ($strip_east - $strip_x) / [llength $nets])}]
   set count 0
   set lane 0
   foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $nets] {
@@ -95,8 +99,8 @@ proc halo_wrap_buffer {} {
     if {$driver eq "" || $load eq ""} {
       error "halo_wrap: [$net getName] has no driver or no load"
     }
-    # Each link has its own lane in the strip, 4.8 um apart
-    set x_lane [expr {$strip_x + $lane * 4.8}]
+    # Give each link a lane of its own across the strip
+    set x_lane [expr {$strip_x + $lane * $lane_pitch}]
     incr lane
     set corners {}
     foreach iterm [list $driver $load] {

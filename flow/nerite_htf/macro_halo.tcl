@@ -17,6 +17,19 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
 }
 
+# Block Metal4 over each tile
+# The tile's view for the top has no Metal4 obstruction (tile_route_lef.tcl),
+# so that the global router leaves Metal5 open between the tile's straps.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set tiles 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "htf_tile"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr tiles
+}
+puts "macro_halo: Metal4 blocked over $tiles tiles"
+
 # Keep logic out of the SRAM column
 # No vertical layer crosses an SRAM. Logic that the placer put between the
 # SRAMs, below the column or above it joined the SRAMs' pins and other

@@ -27,28 +27,40 @@ proc instances_of {master_name} {
   return [lsort -dictionary $found]
 }
 
+# Strip and channel sizes from the tile's and the SRAM's views
+source $::env(FLOW_DIR)/nerite_htf/floorplan_plan.tcl
+set tile_lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) */htf_tile*.lef]
+set sram_lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) */RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
+set sizes [plan::sizes [plan::lef_macro $tile_lef htf_tile] \
+  [plan::lef_macro $sram_lef RM_IHPSG13_1P_512x64_c2_bm_bist]]
+if {abs([dict get $sizes die_width] - $xmax) > 0.01 || abs([dict get $sizes notch_x] - $notch_x) > 0.01} {
+  error "macro_place: die $xmax um with notch at $notch_x um, the tile's view gives [dict get $sizes die_width] and [dict get $sizes notch_x]"
+}
+
 # Tiles in one column in phi order, tile 0 north
-# The feeder strip lies west of the column and the sorter's strip east of
-# it. A channel above tile 0 carries the wraparound halo to the east strip.
-# Channels are ten rows (37.8 um), the most rows within 40 um. The strips
-# are set by their wires: with 80 and 160 um the global route overflowed
-# through the east strip and into the notch (run R06).
-set feeder_width 120.0
-set channel [expr {10 * 3.78}]
+# The feeder strip lies west of the column and the east strip, with the
+# sorter's stages, between the column and the notch. The north strip above
+# tile 0 carries the wraparound links to its north-edge halo pins.
 set tile [[ord::get_db] findMaster htf_tile]
 set tile_width [expr {[$tile getWidth] / double($dbu)}]
 set tile_height [expr {[$tile getHeight] / double($dbu)}]
-set tile_x [snap [expr {$core_xmin + $feeder_width}] 0.48 $core_xmin]
+set channel [dict get $sizes channel]
+set tile_x [snap [expr {$core_xmin + [dict get $sizes feeder]}] 0.48 $core_xmin]
+set top [snap [expr {$core_ymax - [dict get $sizes north]}] 3.78 $core_ymin]
 foreach name [instances_of htf_tile] {
   regexp {u_tile(\d+)} $name -> index
-  set top [snap [expr {$core_ymax - $channel}] 3.78 $core_ymin]
   set tile_y [expr {$top - $tile_height - $index * ($tile_height + $channel)}]
   place_macro -macro_name $name -location [list $tile_x $tile_y] -orientation R0
   [$block findInst $name] setPlacementStatus FIRM
   puts "macro_place: $name at ($tile_x, $tile_y)"
 }
-set east_strip [expr {$notch_x - $tile_x - $tile_width}]
-puts "macro_place: east strip $east_strip um wide"
+set east_strip [expr {$notch_x - [dict get $sizes margin_x] - $tile_x - $tile_width}]
+dict for {cut count} [dict get $sizes cuts] {
+  puts "macro_place: east strip cut $cut, $count wires"
+}
+puts "macro_place: east strip $east_strip um, [expr {int(2 * $east_strip / 0.48)}] vertical tracks for [dict get $sizes wires] wires"
+puts "macro_place: north strip [dict get $sizes north] um, [dict get $sizes wrap] wraparound links"
+puts "macro_place: south strip [expr {$tile_y - $core_ymin}] um"
 
 # SRAMs under the notch in three facing pairs, against the east edge
 # place_macro moves each macro by up to a track to align its pins, so the
