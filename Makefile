@@ -28,8 +28,8 @@ TILE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
-	tile-grt tile-eco tile-timing-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
-	top-grt top-route top-eco top-timing-eco top-timing-eco2 top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
+	tile-grt tile-eco tile-timing-eco tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
+	top-grt top-route top-eco top-timing-eco top-timing-eco2 top-antenna-eco top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
 all: views
@@ -53,6 +53,11 @@ TILE_ORFS = $(call ORFS_WITH,$(TILE_CORES)) DESIGN_CONFIG=$(TILE_CONFIG)
 TOP_ORFS = $(call ORFS_WITH,$(TOP_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS)
 TILE_OUTPUTS = $(TILE_RESULTS)/htf_tile.lef $(TILE_RESULTS)/htf_tile_slow.lib \
 	$(TILE_RESULTS)/htf_tile_typ.lib $(TILE_RESULTS)/htf_tile_fast.lib
+
+# The top's routers read the tile's LEF without its Metal4 obstruction, and
+# the top puts its own Metal4 obstruction over each tile (macro_halo.tcl),
+# because the global router copies a macro's Metal4 obstruction onto Metal5.
+TILE_ROUTE_LEF = $(TILE_RESULTS)/htf_tile_route.lef
 
 # The top reads the tile's views from its final database. With
 # TILE_ABSTRACT_SOURCE=4_cts it can start once the tile's tree is built,
@@ -122,9 +127,10 @@ tile-eco: tile-route
 # detailed router on the nets that changed (flow/common/eco/timing_eco.tcl).
 # Each level adds its own edits in flow/LEVEL/eco. The finish stage starts
 # from its result.
-TIMING_ECO_TCL = $(PROJECT_DIR)/flow/common/eco/timing_eco.tcl $(PROJECT_DIR)/flow/common/eco/extract.tcl
+TIMING_ECO_TCL = $(PROJECT_DIR)/flow/common/eco/timing_eco.tcl $(PROJECT_DIR)/flow/common/eco/extract.tcl \
+	$(PROJECT_DIR)/flow/common/outline.tcl
 TIMING_ECO_CORES ?= 8
-ECO_SETUP_MARGIN ?= 0.05
+ECO_SETUP_MARGIN ?= 0.0
 TIMING_ECO_RUN = RUN_SCRIPT=$(firstword $(TIMING_ECO_TCL)) RUN_LOG_NAME_STEM=5_5_timing_eco \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) run
 TILE_ECO_PRE = $(PROJECT_DIR)/flow/htf_tile/eco/timing_eco_pre.tcl
@@ -135,6 +141,15 @@ tile-timing-eco: tile-eco
 	$(STAGE) $(STAMPS)/htf_tile-timing-eco "$(TILE_RESULTS)/5_4_eco.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE)" \
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO_PRE) \
 		$(TIMING_ECO_RUN)
+
+# Antenna repair after the timing repair, in a session of its own, since
+# the router's antenna round stops on DRT-0352 in the repair's session
+ANTENNA_ECO_RUN = RUN_SCRIPT=$(ROUTE_ECO_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run
+
+tile-antenna-eco: tile-timing-eco
+	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/5_5_timing_eco.odb $(ROUTE_ECO_TCL)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_5_timing_eco.odb \
+		ECO_NAME=5_6_antenna_eco RUN_LOG_NAME_STEM=5_6_antenna_eco $(ANTENNA_ECO_RUN)
 
 # The tile's finish starts from the route repair: its timing repair rerouted
 # 1,522 nets, whose new routes detoured, and setup went from -1.34 to
@@ -148,17 +163,19 @@ tile-gds: tile-finish
 		$(TILE_ORFS) do-gds
 
 # Write each timing view in a session of its own, so that the fast view
-# does not take the slow corner's clock-to-output. The tile's Metal5 holds
-# only its straps, so its abstract leaves Metal5 open for the top's routes.
+# does not take the slow corner's clock-to-output, and from the mode's own
+# constraints less set_driving_cell. The tile's Metal5 holds only its
+# straps, so its abstract leaves Metal5 open for the top's routes.
 tile-abstract: $(TILE_ABSTRACT_AFTER)
 	$(STAGE) $(STAMPS)/htf_tile-abstract "$(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_SDC) $(ABSTRACT_TCL) $(TILE_FLOW)" \
 		$(MAKE) --no-print-directory abstract-views LEVEL_ORFS="$(TILE_ORFS) ABSTRACT_OPEN_LAYER=Metal5" \
-		ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE)
+		ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) ABSTRACT_SDC="$(TILE_SDC)"
 
 .PHONY: abstract-views
 abstract-views:
 	for corner in slow typ fast; do \
 		$(LEVEL_ORFS) CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+			ABSTRACT_SDC="$(ABSTRACT_SDC)" \
 			RUN_SCRIPT=$(PROJECT_DIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner run \
 			|| exit 1; \
 	done
@@ -174,8 +191,11 @@ $(KIT_DIR)/%.lib: $(PDK_LIB_DIR)/%.lib
 # Top
 top: top-abstract
 
-top-synth: tile-abstract $(SRAM_LIBS)
-	$(STAGE) $(STAMPS)/nerite_htf-synth "$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TILE_OUTPUTS)" \
+$(TILE_ROUTE_LEF): $(TILE_RESULTS)/htf_tile.lef $(PROJECT_DIR)/flow/nerite_htf/tile_route_lef.tcl
+	tclsh $(PROJECT_DIR)/flow/nerite_htf/tile_route_lef.tcl $< $@
+
+top-synth: tile-abstract $(SRAM_LIBS) $(TILE_ROUTE_LEF)
+	$(STAGE) $(STAMPS)/nerite_htf-synth "$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TILE_OUTPUTS) $(TILE_ROUTE_LEF)" \
 		$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 top-floorplan: top-synth
@@ -238,6 +258,12 @@ top-timing-eco2: top-timing-eco
 		ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_6_timing_eco2 \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco2,$(TIMING_ECO_RUN))
 
+top-antenna-eco: top-timing-eco2
+	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco "$(TOP_RESULTS)/5_6_timing_eco2.odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_6_timing_eco2.odb ECO_NAME=5_7_antenna_eco \
+		RUN_LOG_NAME_STEM=5_7_antenna_eco $(ANTENNA_ECO_RUN)
+
 # The top's finish starts from the route repair too: the timing repair's
 # second round routed a wrap link through the notch's obstructions (48
 # shorts with them on Metal2 and Metal3, x 1,757 um, y 3,250 um) and left
@@ -251,19 +277,42 @@ top-gds: top-finish tile-gds
 	$(STAGE) $(STAMPS)/nerite_htf-gds "$(TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TOP_FLOW)" \
 		$(TOP_ORFS) do-gds
 
+# The top's views come from its functional constraints with scan held off,
+# and its abstract leaves TopMetal2 to the chip.
+TOP_VIEW_SDC = $(PROJECT_DIR)/flow/constraints/nerite_htf.func.sdc $(PROJECT_DIR)/flow/constraints/nerite_htf.func_mode.sdc
+
 top-abstract: top-gds
-	$(STAGE) $(STAMPS)/nerite_htf-abstract "$(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(ABSTRACT_TCL) $(TOP_FLOW)" \
-		$(MAKE) --no-print-directory abstract-views LEVEL_ORFS="$(TOP_ORFS)" ABSTRACT_SOURCE=6_final
+	$(STAGE) $(STAMPS)/nerite_htf-abstract "$(TOP_RESULTS)/6_final.odb $(TOP_VIEW_SDC) $(ABSTRACT_TCL) $(TOP_FLOW)" \
+		$(MAKE) --no-print-directory abstract-views LEVEL_ORFS="$(TOP_ORFS) ABSTRACT_OPEN_LAYER=TopMetal2" \
+		ABSTRACT_SOURCE=6_final ABSTRACT_SDC="$(TOP_VIEW_SDC)"
 
 # Hand-off views
-# GDS, LEF, Liberty at the slow and fast corners, the netlist, SPEF and
-# the constraints of each mode, for each level, under build/handoff.
+# GDS, LEF, Liberty at the slow and fast corners, the netlist, SPEF at both
+# corners and the constraints of each mode, for each level, under
+# build/handoff, with their SHA-256 in MANIFEST.sha256. With
+# VIEWS_RECORD=FILE the new manifest is compared with a recorded one.
 HANDOFF = $(BUILD_DIR)/handoff
+VIEWS_MANIFEST = $(PROJECT_DIR)/scripts/views/manifest.py
+VIEWS_RECORD ?=
 
-.PHONY: tile-views top-views
+.PHONY: tile-views top-views views-readback
 
 views: tile-views top-views
+	python3 $(VIEWS_MANIFEST) write $(HANDOFF)
+	$(if $(VIEWS_RECORD),python3 $(VIEWS_MANIFEST) compare $(HANDOFF) $(VIEWS_RECORD))
 	@echo "views: written to $(HANDOFF)"
+
+# Read the views back as a user would: the tile's LEF and Liberty placed and
+# timed in the top against flat timing, and a picture of the top's LEF
+READBACK_OUT ?= $(BUILD_DIR)/views_readback
+views-readback: $(SRAM_LIBS)
+	mkdir -p $(READBACK_OUT)
+	klayout -b -r $(PROJECT_DIR)/scripts/views/lef_picture.py -rd lef=$(HANDOFF)/nerite_htf/nerite_htf.lef \
+		-rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef -rd picture=$(READBACK_OUT)/nerite_htf_lef.png
+	OUT=$(READBACK_OUT) HANDOFF=$(HANDOFF) TOP_DEF=$(TOP_RESULTS)/6_final.def \
+		LIBS_SLOW="$(LIBS_SLOW)" LIBS_FAST="$(LIBS_FAST)" \
+		SDC_FUNC="$(PROJECT_DIR)/flow/constraints/nerite_htf.func.sdc $(PROJECT_DIR)/flow/constraints/nerite_htf.func_mode.sdc" \
+		tclsh $(PROJECT_DIR)/scripts/views/readback.tcl
 
 tile-views: tile-gds tile-abstract
 	$(MAKE) --no-print-directory copy-views LEVEL=htf_tile
@@ -274,13 +323,14 @@ top-views: top-gds top-abstract
 # Copy one level's views, and the files that its sign-off reads
 .PHONY: copy-views
 copy-views:
+	rm -rf $(HANDOFF)/$(LEVEL)
 	mkdir -p $(HANDOFF)/$(LEVEL) $(BUILD_DIR)/$(LEVEL)
 	cd $(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT) && \
 		cp 6_final.gds $(LEVEL).lef $(LEVEL)_slow.lib $(LEVEL)_typ.lib $(LEVEL)_fast.lib \
-			6_final.v 6_final.spef $(HANDOFF)/$(LEVEL)/ && \
+			6_final.v 6_final_slow.spef 6_final_fast.spef $(HANDOFF)/$(LEVEL)/ && \
 		cp 1_2_yosys.v $(BUILD_DIR)/$(LEVEL)/1_synth.v && \
 		cp 6_final.odb 6_final.gds $(BUILD_DIR)/$(LEVEL)/
-	cp $(PROJECT_DIR)/flow/constraints/$(LEVEL).*.sdc $(HANDOFF)/$(LEVEL)/
+	cp $(filter-out %.flow.sdc,$(wildcard $(PROJECT_DIR)/flow/constraints/$(LEVEL).*.sdc)) $(HANDOFF)/$(LEVEL)/
 
 # Sign-off
 # The signoff command judges each level, the tile first, since the top

@@ -160,6 +160,36 @@ def main():
             count = len(groups[group]) * len(names)
             print(f"{prefix + group:<44} {count:>5} " + " ".join(f"{rate:6.3f}" for rate in rates))
 
+    # Print the split and the ratios as one table
+    limits = {args.empty: args.empty_limit, args.low: args.low_limit}
+    rows = []
+    for load in sorted(loads):
+        total = totals[load]
+        ratio = total["cells"] / totals[args.full]["cells"]
+        limit = f"{limits[load]:.2f}" if load in limits else ""
+        rows.append([f"{load}%", f"{total['Clock'] * 1e3:.2f}", f"{total['Sequential'] * 1e3:.2f}",
+                     f"{total['Combinational'] * 1e3:.2f}", f"{total['pins'] * 1e3:.2f}",
+                     f"{total['cells'] * 1e3:.2f}", f"{ratio:.3f}", limit, f"{total['srams'] * 1e3:.2f}"])
+    heads = ["Load", "Clock network", "Registers", "Logic", "Macro pins", "Cells", "Ratio", "Limit", "SRAMs"]
+    widths = [max(len(head), *(len(row[column]) for row in rows)) for column, head in enumerate(heads)]
+    rule = "  ".join("=" * width for width in widths)
+    text_lines = ["  ".join(head.rjust(width) for head, width in zip(heads, widths))]
+    text_lines += ["  ".join(cell.rjust(width) for cell, width in zip(row, widths)) for row in rows]
+    rst_lines = [rule, "  ".join(head.ljust(width) for head, width in zip(heads, widths)), rule]
+    rst_lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    rst_lines.append(rule)
+    caption = ("Power in mW at the typical corner over the traffic window, "
+               + ("placement estimates of parasitics" if estimated else "extracted parasitics")
+               + f". Cells is the standard-cell sum, and Ratio is Cells against {args.full}% occupancy. "
+               + "SRAMs are the six macros, outside the ratios.")
+    print()
+    print(caption)
+    print("\n".join(text_lines))
+    for name, lines in (("power_table.txt", [caption, ""] + text_lines), ("power_table.rst", rst_lines)):
+        with open(os.path.join(args.work, name), "w") as channel:
+            channel.write("\n".join(lines) + "\n")
+    print(f"check_power: table written to {os.path.join(args.work, 'power_table.txt')} and .rst")
+
     # Compare the ratios with their limits
     full = totals[args.full]
     clock_share = full["Clock"] / full["cells"]
