@@ -3,32 +3,39 @@ Physical design
 
 Nerite-HTF is built in two levels. The tile ``htf_tile`` is hardened once
 and placed four times in ``nerite_htf``, which sees it as a macro with the
-LEF and the slow and fast Liberty views written from the tile's placed
-database. The flow is OpenROAD-flow-scripts through synthesis, followed by
-the project's own Tcl scripts at the floorplan and placement hooks. This
-guide gives the floorplan, the clock and power plans and the port budgets,
-and shows how each size follows from the synthesized area.
+LEF and the Liberty views written from the tile's database. The flow is
+OpenROAD-flow-scripts through synthesis, followed by the project's own Tcl
+scripts at the floorplan, placement, clock and route hooks. The tile is
+sized from its synthesized area, and the top is sized from the tile's and
+the SRAM's views.
 
 Running the flow
 ----------------
 
 You build each level from the project's root:
 
-========================================  ==============================================
-Target                                    Result
-========================================  ==============================================
-``make tile-place``, ``tile-cts``         tile synthesized, placed, clock tree built
-``make tile-grt``, ``tile-route``         tile routed globally, then in detail
-``make tile-gds``                         tile filled, GDS written
-``make tile-abstract``                    tile LEF and Liberty (slow, typical, fast),
-                                          one session a corner
-``make top-route``, ``top-gds``           the same for the top, against the tile's views
-``make views``                            hand-off views of both levels in
-                                          ``build/handoff``
-``make signoff``                          ``signoff run`` at both levels and the own checks
-``make check-floorplan LEVEL=htf_tile``   floorplan and scan targets held
-``make ci-flow``                          the continuous-integration flow below
-========================================  ==============================================
+=========================================  ==============================================
+Target                                     Result
+=========================================  ==============================================
+``make tile-place``, ``tile-cts``          tile synthesized, placed, clock tree built
+``make tile-grt``, ``tile-route``          tile routed globally, then in detail
+``make tile-eco``                          route repair
+``make tile-timing-eco``                   timing repair on the extracted route
+``make tile-antenna-eco``                  antenna repair after the timing repair
+``make tile-gds``                          tile filled, GDS written
+``make tile-abstract``                     tile LEF and Liberty (slow, typical, fast)
+``make top-route`` to ``top-gds``          the same for the top, against the tile's
+                                           views, with a second timing repair round
+                                           (``top-timing-eco2``)
+``make views``                             hand-off views of both levels in
+                                           ``build/handoff``, with their SHA-256
+``make views-readback``                    the views placed and timed in the top and
+                                           compared with flat timing
+``make signoff``                           ``signoff run`` at both levels and the
+                                           project's own checks
+``make check-floorplan LEVEL=htf_tile``    floorplan and scan targets held
+``make ci-flow``                           the continuous-integration flow below
+=========================================  ==============================================
 
 Each stage runs the flow's own steps and records the SHA-1 of its inputs
 (netlist or database, settings, hook scripts and its command line) in
@@ -37,9 +44,9 @@ the files' dates, and a change to a level's ``config.mk`` therefore reruns
 that level from synthesis. Each level runs at a fixed thread count
 (``TILE_CORES`` and ``TOP_CORES``, 8 by default, and 9 and 6 for the
 detailed routes, which run side by side), because the flow's results
-repeat exactly only at the same count. The top reads the tile's
-views from its final database; ``TILE_ABSTRACT_SOURCE=4_cts`` lets it start
-from the tile's clock-tree database while the tile routes.
+repeat exactly only at the same count. The top reads the tile's views from
+its final database. ``TILE_ABSTRACT_SOURCE=4_cts`` lets it start from the
+tile's clock-tree database while the tile routes.
 
 The settings of each level are in ``flow/htf_tile/config.mk`` and
 ``flow/nerite_htf/config.mk``. Both synthesize hierarchically with the
@@ -54,79 +61,134 @@ Hook                         Script
 ``FASTROUTE_TCL``            ``flow/LEVEL/fastroute.tcl``
 ``POST_FLOORPLAN_TCL``       ``flow/LEVEL/floorplan.tcl`` (scan replacement)
 ``IO_CONSTRAINTS``           ``flow/LEVEL/pins.tcl``
-``MACRO_PLACEMENT_TCL``      ``flow/nerite_htf/macro_place.tcl``
-``POST_MACRO_PLACE_TCL``     ``flow/nerite_htf/macro_halo.tcl``
+``MACRO_PLACEMENT_TCL``      ``flow/nerite_htf/macro_place.tcl`` (tiles and SRAMs
+                             at the places of ``floorplan_plan.tcl``)
+``POST_MACRO_PLACE_TCL``     ``flow/nerite_htf/macro_halo.tcl`` (keep-outs, and
+                             Metal4 blocked over each tile)
 ``PDN_TCL``                  ``flow/LEVEL/pdn.tcl``
-``POST_GLOBAL_PLACE_TCL``    ``flow/common/global_place.tcl`` (chains, report);
-                             at the top ``flow/nerite_htf/global_place.tcl``,
-                             which places the SRAM pins' cells and the
-                             wraparound links first
+``POST_GLOBAL_PLACE_TCL``    ``flow/common/global_place.tcl`` (chains, port
+                             buffers, report). At the top
+                             ``flow/nerite_htf/global_place.tcl`` places the SRAM
+                             pins' cells and the wraparound links first, then
+                             sources the common script.
 ``POST_DETAIL_PLACE_TCL``    ``flow/common/detail_place.tcl`` (setup repair, report)
-``POST_CTS_TCL``             ``flow/common/post_cts.tcl`` (SDC read again, repair)
+``PRE_CTS_TCL``              ``flow/nerite_htf/clock_trunk.tcl`` (top only: clock
+                             trunk and taps)
+``POST_CTS_TCL``             ``flow/common/post_cts.tcl`` (far leaf sinks split,
+                             SDC read again, repair)
 ``PRE_GLOBAL_ROUTE_TCL``     ``flow/nerite_htf/route/global_route.tcl`` (top only:
-                             tile antennas, layer range, congestion allowed)
-``POST_GLOBAL_ROUTE_TCL``    ``flow/nerite_htf/global_route_done.tcl`` (top only)
+                             tile antennas, Metal2 to Metal5, congestion allowed)
 ``PRE_FINAL_REPORT_TCL``     ``flow/nerite_htf/finish/final_report.tcl`` (top only:
                              releases the notch's obstructions, renames the
                              wraparound links' escaped names)
 ===========================  ====================================================
 
-Between the detailed route and the finish stage, a route-repair stage
-(``make tile-eco``, ``make top-eco``, ``flow/common/eco/route_eco.tcl``)
-reruns the detailed router on the routed database with its own bound of 20
-iterations, one antenna round if the rerouting breaks the rule, and the
-filler cells. On the top it took the 233 violations that the bounded route
-left to 4 (run R09).
+Repair after the route
+----------------------
 
-A timing-repair stage follows (``make tile-timing-eco``, ``make
-top-timing-eco``, ``flow/common/eco/timing_eco.tcl``). It extracts the
-routed wires with the kit's OpenRCX rules and scales their capacitance by
-1.12 for the slow corner and 0.88 for the fast one, as sign-off does for
-maximum and minimum RC. The extraction runs in an OpenROAD session of its
-own (``flow/common/eco/extract.tcl``): OpenRCX rewrites the wires of the
-database that it extracts, and the detailed router then stopped on wires
-that it could not read back (DRT-1010) and counted nearly a million
-violations in its first iteration. On the tile's route this
-read a worst setup slack of -1.342 ns, 452 missed endpoints, 32 slew and 26
-capacitance violations, against sign-off's -1.340 ns, 434, 32 and 25 (run
-R09). It then runs ``repair_design`` and ``repair_timing`` for setup (0.05
-ns margin) and hold on those parasitics, places only the new and resized
-cells (every other cell is locked meanwhile), removes the wires of every net
-whose pins changed or moved, brings the global route up to date for them,
-and routes them with the detailed router among the routes that stand. Each
-level adds its own edits:
+Three repair stages follow the detailed route, each in an OpenROAD session
+of its own:
+
+======================  ===================================  ==========================
+Stage                   Targets                              Database written
+======================  ===================================  ==========================
+Route repair            ``tile-eco``, ``top-eco``            ``5_4_eco.odb``
+Timing repair           ``tile-timing-eco``,                 ``5_5_timing_eco.odb``,
+                        ``top-timing-eco``,                  ``5_6_timing_eco2.odb``
+                        ``top-timing-eco2``                  (top)
+Antenna repair          ``tile-antenna-eco``,                ``5_6_antenna_eco.odb``,
+                        ``top-antenna-eco``                  ``5_7_antenna_eco.odb``
+======================  ===================================  ==========================
+
+The route repair (``flow/common/eco/route_eco.tcl``) removes the fillers,
+reruns the detailed router on the routed database with a bound of 20
+iterations, and then runs up to ``MAX_REPAIR_ANTENNAS_ITER_DRT`` (5) rounds
+of diodes, each followed by the router, before it places the fillers again.
+On the top it took the 233 violations that the bounded route left to 4
+(run R09). With ``ECO_INPUT`` and ``ECO_NAME`` the same script is the
+antenna stage after the timing repair.
+
+The timing repair (``flow/common/eco/timing_eco.tcl``) extracts the routed
+wires with the kit's OpenRCX rules and scales their capacitance by 1.12 for
+the slow corner and 0.88 for the fast one, as sign-off does for maximum and
+minimum RC. The extraction runs in a session of its own
+(``flow/common/eco/extract.tcl``), because OpenRCX rewrites the wires of the
+database that it extracts and the detailed router then stops on them
+(DRT-1010). On the tile's route this read a worst setup slack of -1.342 ns,
+452 missed endpoints, 32 slew and 26 capacitance violations, against
+sign-off's -1.340 ns, 434, 32 and 25 (run R09). The stage then works in
+this order:
+
+1. It lists the routes longer than 200 um (``ECO_MAX_WIRE_LENGTH``) and
+   longer than twice the span of their pins (``ECO_DETOUR_RATIO``), from
+   ``report_wire_length``.
+2. It closes the notch to the global router on all layers. Where the level
+   holds macros, the incremental route also takes one layer above the top
+   routing layer at no capacity, so that the top layer keeps its tracks over
+   them.
+3. It runs ``repair_design``, and then ``repair_design -max_wire_length
+   200`` on the listed routes alone, with all other nets held. Without
+   this step a detour keeps its slew, because ``repair_design`` measures a
+   net by the Steiner length of its placed pins (RSZ-0075).
+4. It repairs setup with no margin (``ECO_SETUP_MARGIN`` 0.0) and with
+   ``-skip_pin_swap``, ``-skip_gate_cloning`` and ``-skip_buffer_removal``,
+   and hold with a margin of 0.05 ns.
+5. It places the new and resized cells, with the other cells locked.
+6. It removes the wire of each net on which a pin has changed or its shape
+   has moved, brings the global route up to date for those nets, and routes
+   them among the routes that stand. A cell that is upsized in place keeps
+   its routes where the new cell's pins lie over the old ones.
+7. It reports the antennas for the antenna stage, places the fillers and
+   extracts again to report the slack after the repair.
+
+The steps answer the faults of the first version. That version rerouted
+1,522 nets of the tile, nearly all for a pin swap or an upsized cell. Their
+new routes detoured in the congested track-back area, and setup went from
+-1.34 to -2.29 ns (run R10). At the top its second round routed a wrap
+link through the notch's obstructions (48 shorts at x 1,757 um, y 3,250 um)
+and left 80 router violations and 103 antenna nets (run R11). Its antenna
+round had the guides of ``repair_antennas`` refused as congested (DRT-0352)
+at both levels, which lost the session's work, so antennas are now repaired
+in the next stage. Each level adds edits in ``flow/LEVEL/eco``:
 
 =================================================  ===========================================
 Script                                             Edits
 =================================================  ===========================================
 ``flow/htf_tile/eco/timing_eco_pre.tcl``           before the repair: a buffer at each input
-                                                   port that drives logic directly (the scan
-                                                   chains are stitched after the flow buffers
-                                                   the ports), and a buffer at the far end of
-                                                   each clock leaf whose register pins are
-                                                   over 0.2 ns of slew at the slow corner
+                                                   port that drives logic directly (databases
+                                                   placed before the port buffers of the
+                                                   placement hook), and a buffer at the far
+                                                   end of each clock leaf whose register pins
+                                                   are over 0.2 ns of slew at the slow corner
+                                                   (trees built without ``CTS_LEAF_SPAN``)
 ``flow/nerite_htf/eco/timing_eco_post.tcl``        after the repair: a diode beside each new
                                                    gate that a tile output drives, and beside
                                                    each tile input whose net lost its diode
 =================================================  ===========================================
 
-The stage repairs no antennas: after its incremental global route, the
-router refused the guides of ``repair_antennas`` as congested (DRT-0352) at
-both levels, and the session's work was lost. It reports them, for
-sign-off's antenna check. The top runs a second round
-(``make top-timing-eco2``) on the first one's result, whose new nets are
-then extracted: the first round repaired them on the parasitics of the
-nets they replaced, and the sorter's detours came back (run R10). Neither
-level's finish stage takes the timing repair yet; both start from the route
-repair's ``5_4_eco.odb`` (``scripts/take_eco.sh``). The tile's timing repair
-rerouted 1,522 nets, nearly all for a pin swap or an upsized cell, their new
-routes detoured in the congested track-back area, and setup went from -1.34
-to -2.29 ns (run R10). The top's two rounds took setup from -9.91 to
--6.27 ns and met hold (run R11), but the second routed a wrap link through
-the notch's obstructions (48 shorts with them, at x 1,757 um, y 3,250 um)
-and left 80 router violations and 103 antenna nets: its global route
-ignores the TopMetal1 setting of the top's own global route, and nothing
-keeps a rerouted net out of the notch.
+A trial of the present stage on the R11 tile database gave:
+
+============================================  ==========================================
+Step                                          Result
+============================================  ==========================================
+Extraction before the repair                  WNS -1.342 ns, TNS -143.9 ns
+Detoured routes                               51 of 90 listed nets buffered, 140
+                                              buffers
+``repair_timing`` for setup                   442 cells upsized, no pin swap, no buffer
+Slack after the repair, on the parasitics     WNS -1.067 ns, TNS -17.6 ns, 50 endpoints
+read before it
+Nets changed, wires removed                   1,214 and 1,030 (1,522 rerouted in R10)
+============================================  ==========================================
+
+The detour step warned that any bound under 1,471 um adds delay (RSZ-0065).
+In that trial the extraction after the reroute was not run, and the routed
+slack of this version is not known. Neither antenna stage has a result yet.
+The finish stage of each level still starts from the route repair's
+``5_4_eco.odb`` (``scripts/take_eco.sh``). You run the timing and antenna
+repairs on their own with their targets.
+
+Routing layers
+--------------
 
 Routing tracks are set to 0.48 um in x and 0.42 um in y on Metal1 to Metal5,
 which matches the site and a ninth of the row. The tile routes its signals
@@ -134,16 +196,61 @@ on Metal2 to Metal4 and keeps Metal5 for its straps, so Metal3 is its only
 horizontal layer. The global router derates Metal2 by 0.60 in the tile and
 0.65 at the top to leave room for pin access, Metal3 by 0.08 in the tile and
 0.15 at the top, and the upper layers by 0.10 and 0.15 (runs R05, R06).
-At the top the global router routes with TopMetal1 in its layer range at
-no capacity, and the range returns to Metal2-Metal5 before the detailed
-route: with Metal5 as its top layer the router gave Metal5 no capacity over
-any macro whose obstructions reach Metal4, so no route crossed a tile or an
-SRAM from west to east (run R08).
+Derating of 0.65, 0.15 and 0.15 was tried in the tile on the R11 database
+and left 16 overflows after 30 and 30 congestion iterations (GRT-0115),
+while the present settings reach none after 12. The tile keeps its
+settings.
+
+The top routes its signals on Metal2 to Metal5 at every stage. When a macro
+has an obstruction on the layer just below the top routing layer, the global
+router copies it onto the top layer. The tile's Metal4 obstruction therefore
+removed all Metal5 tracks over the tiles (runs R06, R08). The top now
+reads a copy of the tile's LEF without the Metal4 obstruction
+(``htf_tile_route.lef``, written by ``flow/nerite_htf/tile_route_lef.tcl``),
+and ``macro_halo.tcl`` blocks Metal4 over each tile with an obstruction of
+the top's own. The hand-off LEF keeps the full obstruction. This replaces
+the former setting that routed globally with TopMetal1 in the range at no
+capacity and set the range back afterwards (``global_route_done.tcl``, now
+deleted). That setting avoided the copy but still halved Metal5 over the
+tiles. The global router counts these Metal5 resources on the R10 top
+database:
+
+===============================================  =================
+Tile view and layer range                        Metal5 resources
+===============================================  =================
+Tile LEF as written, Metal2 to Metal5            1,659,224
+Tile LEF as written, Metal2 to TopMetal1         2,375,699
+Route copy and top's Metal4 obstruction,         3,184,806
+Metal2 to Metal5
+No obstruction, straps as points (upper bound)   3,407,046
+===============================================  =================
+
+The global route of the R10 top database with 20 congestion iterations
+changed as follows:
+
+===============================  ====================  ===================
+Figure                           TopMetal1 setting     Route copy
+===============================  ====================  ===================
+Total overflow                   1,594                 751
+Overflow over the tiles          94                    56
+Overflow in the east strip       90                    20
+Overflow in the feeder strip     613                   380
+Overflow spilling into the       795                   295
+notch
+Metal5 demand                    223,873               234,003
+Wire length                      9,596,599 um          9,373,975 um
+===============================  ====================  ===================
+
+The 751 remaining overflows are 331 on Metal2, 114 on Metal3, 279 on Metal4
+and 27 on Metal5.
+
 Antennas are repaired after the detailed route, with up to five rounds of
-diodes. The tile's abstract carries no antenna areas, so the top places an
-``sg13g2_antennanp`` beside every tile input and beside every gate that a
-tile output drives before its global route. Fill uses filler cells only,
-because the kit's decap cells break rule M1.b.
+diodes. Before its global route the top places an ``sg13g2_antennanp``
+beside every tile input and beside every gate that a tile output drives
+(``flow/nerite_htf/tile_antennas.tcl``). The tile's LEF now carries the
+antenna areas of its pins as well (see Timing views and abstracts), and the
+top's antenna check therefore also counts the gates inside the tile. Fill
+uses filler cells only, because the kit's decap cells break rule M1.b.
 
 Tile floorplan
 --------------
@@ -167,31 +274,68 @@ Utilization at the floorplan           52.0%
 The core is square because the tile routes its signals on Metal2 to Metal4,
 with Metal3 as its only horizontal layer. On a core of 1.9 to 1, Metal3 had
 no room across the selection and track-back logic and the global route did
-not converge; the square core cut Metal3's demand by a quarter (run R05).
+not converge. The square core cut Metal3's demand by a quarter (run R05).
 The margins between die and core (10.08 um in x, 11.34 um in y) hold the
 ends of the supply straps.
 
-The window enters on the west edge, facing the feeder. Bit 0 of
-``win_hits`` is at the north end, so the window runs in phi order from
-north to south like the ``seg_hits`` pins of the top.
+Tile pins
+~~~~~~~~~
+
+``flow/htf_tile/pins.tcl`` finds the ports by query, for any port width,
+and reads ``ROWS`` from ``rtl/htf_tile.v``. The window enters on the west
+edge, facing the feeder, in phi order from north to south like the
+``seg_hits`` pins of the top. The candidates leave over the middle half of
+the east edge (y 292 to 876 um), with the clock, reset, threshold and scan
+pins between their two halves.
 
 ===========  ====================================================  =======
-Edge         Ports                                                 Layer
+Edge         Ports, north to south or west to east                 Layer
 ===========  ====================================================  =======
-west         ``win_hits[0:42]``, ``win_valid``, ``win_layer``,     Metal3
-             ``win_end``, ``win_hits[43:85]``, north to south
-north        ``halo_lo_in``, ``halo_lo_out``                       Metal2
-south        ``halo_hi_out``, ``halo_hi_in``                       Metal2
-east         ``cand_data``, ``win_threshold``, ``trg_clk``,        Metal3
-             ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``,
-             ``scan_out``, north to south
+west         first half of ``win_hits``, ``win_valid``,            Metal3
+             ``win_layer``, ``win_end``, second half of
+             ``win_hits``
+north        ``halo_lo_in``, ``halo_lo_out``, row by row           Metal2
+south        ``halo_hi_out``, ``halo_hi_in``, row by row           Metal2
+east         first half of ``cand_data``, ``trg_clk``, ``rst_n``,  Metal3
+             ``win_threshold``, ``scan_en``, ``scan_mode``,
+             ``scan_in``, ``scan_out``, second half of
+             ``cand_data``
 ===========  ====================================================  =======
 
-Each row *r* has four halo pins on the north edge (``halo_lo_in[r]`` and
-``halo_lo_out`` bits *r*, R+\ *r* and 2R+\ *r*) and the four pins that they
-connect to on the south edge at the same x (``halo_hi_out[r]`` and the same
-bits of ``halo_hi_in``). A halo link between two tiles of the column is then
-a straight wire across the channel.
+A tile's ``halo_lo_in`` comes from its northern neighbour's
+``halo_hi_out`` and its ``halo_lo_out`` goes to that neighbour's
+``halo_hi_in``, bit for bit. Each bit of a north bus is placed at the same x
+as the same bit of its south partner, and each halo link is a straight wire
+across the channel. The pins of one row (every column, both directions)
+stand together, and the halo pins keep 120 um clear of each corner. The
+script stops if a pair of halo buses differs in width or is not a whole
+number of columns of ``ROWS`` bits.
+
+The pins moved because run R11 left 146 router violations and 49 shorts in
+the tile's northeast corner (x 1,080 to 1,160 um, y 940 to 1,120 um), where
+selection and track-back met the east pins. A trial on the R11 tile
+database gave:
+
+=================================================  ===================  ===================
+Figure                                             Former pins          Present pins
+=================================================  ===================  ===================
+Setup after detailed placement, before repair      -1.478 / -91.5 ns    -0.807 / -27.1 ns
+(WNS / TNS)
+Setup after the tree and its repair (WNS / TNS)    -0.133 / -1.207 ns   -0.075 / -0.619 ns
+Hold buffers                                       150                  163
+Overflowing gcells in the northeast corner         52, 16, 4            0
+(x from 1,000 um, y from 850 um) at global-route
+iterations 5, 10 and 15
+=================================================  ===================  ===================
+
+The flow buffers the ports before placement, and the scan chains are
+stitched afterwards. Each ``scan_in`` port and ``rst_n`` therefore drove
+logic across the block without a buffer (run R11). After stitching,
+``flow/common/global_place.tcl`` places an ``sg13g2_buf_4`` just inside the
+core beside each non-clock input port whose net reaches anything other than
+a buffer (9 ports on the R11 tile netlist). It estimates the parasitics
+first, because ``insert_buffer`` refuses parasitics from before the
+stitching (EST-0104). The top runs the same script.
 
 Tile port budgets
 -----------------
@@ -221,8 +365,8 @@ which is the longest at about 3.6 mm through the east strip, and the skew
 between the two tiles' registers (at most 0.5 ns next to macros). After
 placement the tile used at most 1.91 ns of its 3.08 ns on an output
 (``cand_data``), and the shift enable took 3.15 ns to reach its 3,269 flops
-before any tree was built. Feeder and
-sorter registers that face a tile pin use far less than their 5.0 ns.
+before any tree was built. Feeder and sorter registers that face a tile pin
+use far less than their 5.0 ns.
 
 Top floorplan
 -------------
@@ -233,29 +377,122 @@ and OpenROAD adds a blockage and an obstruction on every layer over it.
 
 The tiles stand in one column in phi order, tile 0 at the north. The
 channels between them are ten rows (37.8 um), the most rows within the
-40 um limit, and one more channel above tile 0 carries the wraparound halo. The
-feeder strip lies west of the column and the east strip, with the sorter,
-between the column and the notch. The width of the column and its strips is
-60% of the die, so the notch takes the other 40%.
+40 um limit. A north strip above tile 0 carries the wraparound links to its
+north-edge halo pins (Design review, DR-27). The feeder strip lies west of
+the column, and the east strip, with the sorter's stages and the clock
+trunk, lies between the column and the notch. The west part of the die is
+60% of its width, so the notch takes the other 40%.
+
+``flow/nerite_htf/floorplan_plan.tcl`` derives the die, the core, the strips
+and the tile positions from the tile's and the SRAM's LEFs.
+``flow/nerite_htf/config.mk`` takes ``DIE_AREA`` and ``CORE_AREA`` from it
+(``tclsh floorplan_plan.tcl die|core TILE_LEF SRAM_LEF``), and
+``macro_place.tcl`` computes the sizes again and stops if the database's die
+width or notch disagrees with them. The plan also stops if the notch is
+narrower than an SRAM with its margins. The present figures follow from the
+R11 tile view in a trial floorplan:
 
 =========================================  ======================
 Quantity                                   Value
 =========================================  ======================
+Die-to-core margins, x and y               9.60 um, 11.34 um
 Feeder strip                               120 um
 Tile                                       1161.60 x 1168.02 um
-East strip                                 399.84 um
-West part of the die, 60%                  1691.04 um
-Die width                                  2818.56 um
-Column: 4 tiles, 4 channels                4823.28 um
+East strip (below)                         171.36 um
+Inner corner of the notch, x               1472.16 um
+Die width                                  2453.76 um
+Column: 4 tiles, 3 channels, north strip   4823.28 um
 South strip                                71.82 um
 Die height                                 4917.78 um
-Notch                                      1127.52 x 1965.60 um
-Die area, less the notch                   11.64 mm\ :sup:`2`
+Inner corner of the notch, y               2952.18 um
+Notch                                      981.60 x 1965.60 um
+Die area, less the notch                   10.14 mm\ :sup:`2`
 =========================================  ======================
 
-The top's own logic (about 440,000 um\ :sup:`2` with scan flops) is small
-beside the tiles, so the strips are set by the tile column and by the wires
-that leave it, not by cell area.
+The inner corner's x is the sum of the west margin, the feeder strip, the
+tile, the east strip and the east margin. The die width is that x divided
+by 0.6, rounded up to the 0.48 um site. The die height is the column, the
+south strip and both margins, and the notch's lower edge lies at 60% of it,
+rounded to whole rows. The fixed outline that followed run R06 was
+2818.56 um wide, with a 399.84 um east strip.
+
+East and north strips
+~~~~~~~~~~~~~~~~~~~~~
+
+The east strip is as wide as the wires that run along it require (Design
+review, DR-26). At each horizontal cut of the strip the plan counts:
+
+* one candidate bus (``cand_data``) at each cut between tiles, because
+  tile 0's bus runs south to the merge at tile 1, tile 3's runs north to
+  the merge at tile 2, and the merge of tiles 2 and 3 sends its result
+  north to the final merge at the notch corner,
+* the wraparound links (the halo pins on tile 0's north edge) at every cut,
+* the control pins on each tile's east edge other than ``trg_clk``
+  (threshold, reset and scan), fed from the south strip, and the cut below
+  the *n*-th tile carries *n* sets,
+* three tracks for the clock trunk, which is routed at double width and
+  spacing.
+
+The through wires may take half of the strip's vertical tracks, and the
+strip has two vertical layers (Metal2 and Metal4 at 0.48 um). The strip's
+width is therefore the worst cut times 0.48 um, rounded up to the site.
+The north strip carries the wraparound links on Metal3 and Metal5 at
+0.42 um with the same share, and it is at least one channel wide, rounded
+up to whole rows.
+
+==============================================  ==============  ==============
+Wires and sizes                                 Present tile    Revised tile
+                                                                (estimate)
+==============================================  ==============  ==============
+Candidate bits per tile                         240             256
+Wraparound links                                48              96
+Control pins per tile                           22              22
+Clock trunk tracks                              3               3
+Cut between tiles 0 and 1                       313             377
+Cut between tiles 1 and 2                       335             399
+Cut between tiles 2 and 3                       357             421
+Cut below tile 3                                139             187
+Vertical tracks, twice the worst cut            714             842
+East strip                                      171.36 um       202.08 um
+North strip                                     37.80 um        41.58 um
+Die                                             2453.76 x       about 2505 x
+                                                4917.78 um      4922 um
+==============================================  ==============  ==============
+
+``macro_place.tcl`` printed the present column in the trial floorplan. The
+revised column applies the same counts to the planned revised tile
+(256 candidate bits, 96 north halo pins) at the present tile's size. It is
+an estimate and has not been run. Both columns assume the final merge at
+the notch corner and the control wires from the south strip. The width
+counts wires only. The present sorter holds 191,350 um\ :sup:`2` of cells,
+and the top's global route overflowed with a 160 um strip in run R06, so
+the strip holds only once a global route shows no overflow in it.
+
+Sorter stages
+~~~~~~~~~~~~~
+
+The sorter's stages have their places in the east strip: the merge of tiles
+0 and 1 at tile 1's candidate pins, that of tiles 2 and 3 at tile 2's, and
+the final merge at the notch corner beside the track ring and the ``trk_*``
+pins. ``flow/nerite_htf/sorter_stages.tcl`` lists them
+(``u_sorter/u_merge_01``, ``u_sorter/u_merge_23``,
+``u_sorter/u_merge_final``), and ``SORTER_STAGES`` replaces the list for a
+netlist with other names. ``flow/nerite_htf/sorter_regions.tcl`` makes an
+inclusive region across the strip for each stage, centred on the mean height
+of its anchor's candidate pins (the notch's lower edge for the final merge)
+and moved along the strip where two would overlap. A region is sized for 35%
+utilization, because global placement pads the cells and adds repair
+buffers, and at 50% it found no free area and stopped in repair (RSZ-2008).
+
+The regions are written but not yet sourced. The present netlist has the
+whole ``u_sorter`` as one stage, and with that single region global
+placement on the R10 top database failed twice (GPL-0302, target density
+too low, then the critical RSZ-2008, wire step options empty). The regions
+are meant for the revised sorter with its three merges. The clock trunk
+already takes its taps from the same list.
+
+SRAMs and wraparound links
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The six SRAMs (784.48 x 191.34 um) lie under the notch, flush with the east
 edge of the core, as three pairs. The lower macro of each pair is mirrored
@@ -266,7 +503,7 @@ nearest the readout register under the notch. The stack ends about
 1,050 um below the notch.
 
 No vertical layer crosses an SRAM, so the column that the SRAMs stand in
-is no place for logic that joins other logic: a wire from one gap to the
+is no place for logic that joins other logic. A wire from one gap to the
 next must leave the column to the west and come back (run R08). A soft
 blockage covers the whole column, from the core's south edge up to the
 notch, and the rings' and the readout's logic lies west of it. After global
@@ -292,13 +529,13 @@ placement otherwise buffers them towards the registers' first places and
 the buffers stay behind. The detailed placer, which does not honour soft
 blockages, then legalizes the cells in the gaps.
 
-The 48 wraparound halo links join tile 0's north edge to tile 3's south
-edge. ``flow/nerite_htf/halo_wrap.tcl`` holds them untouched until global
-placement and then buffers each along its path (channel above tile 0, a
-lane of its own in the east strip, channel below tile 3) with buffers at
-most 700 um apart, 530 in all. Left to the resizer they were buffered on
-the straight line through the tiles, and their buffers stood in the
-channels between the tiles, from which no route leaves north or south
+The wraparound halo links join tile 0's north edge to tile 3's south edge.
+``flow/nerite_htf/halo_wrap.tcl`` holds them untouched until global
+placement and then buffers each along its path (north strip, a lane of its
+own across the east strip, channel below tile 3) with buffers at most
+700 um apart (530 buffers in run R08). Left to the resizer they were
+buffered on the straight line through the tiles, and their buffers stood in
+the channels between the tiles, from which no route leaves north or south
 (run R08).
 
 Macros keep standard cells 2 um (tiles) and 5 um (SRAMs) away by hard
@@ -322,25 +559,137 @@ Clock plan
 ----------
 
 ``trg_clk`` and ``cfg_clk`` enter on the south edge. The tile's clock pin is
-on its east edge, next to the sorter's strip. The clock tree is built with
-clusters of 8 sinks and buffers every 100 um, because the kit's Liberty
-limits every net, clocks included, to a fanout of 8. Every register group
-sits behind an ``htf_clock_gate``, whose test enable is ``scan_en``.
+on its east edge, between the halves of its candidate pins. Every register
+group sits behind an ``htf_clock_gate``, whose test enable is ``scan_en``.
+The flow's own repair at the tree stage is skipped. The stage's hook reads
+the SDC again with ``clock_tree_built`` set, so that the port budgets count
+from the mean arrival at the registers, and then repairs setup and hold at
+both corners with a hold margin of 0.05 ns.
 
-At the top the tiles' clock pins are macro sinks of the tree, and the tree
-builder allows for the insertion delay that the tile's Liberty views give
-(2.13 to 2.44 ns at the slow corner from the tile's tree, run R07). The
-stage repairs nothing itself: its hook reads the SDC again with
-``clock_tree_built`` set, so that the port budgets count from the mean
-arrival at the registers, and then repairs setup and hold at both corners
-with a hold margin of 0.05 ns.
+Tile tree
+~~~~~~~~~
 
-The tile's views are written one corner a session (slow, typical, fast),
+The tile's tree is built with clusters of 8 sinks and buffers every 100 um,
+because the kit's Liberty limits every net, clocks included, to a fanout of
+8. The tree builder put registers from both ends of the tile on one leaf
+(``clknet_leaf_29``, of ``cand_clk``, an ``sg13g2_buf_16`` with 8 sinks
+spread over 1,016 um, and a ``halo_clk`` branch with 6 sinks over 1,096 um),
+and sign-off read 372 ps of clock slew at the typical corner on 10 register
+pins (run R11). Sign-off allows 150 ps. Where ``CTS_LEAF_SPAN`` is set (250
+um in the tile, not at the top), ``flow/common/post_cts.tcl`` now groups
+each leaf's sinks within that distance of one another, and each group
+farther than that from the leaf's driver gets an ``sg13g2_buf_8`` at its
+centre. A trial on the R11 tile database split 33 groups:
+
+==========================================  ==========  ==========
+Clock pins at the typical corner            Before      After
+==========================================  ==========  ==========
+Worst slew after the tree                   0.296 ns    0.061 ns
+Pins over 150 ps                            35          0
+==========================================  ==========  ==========
+
+Top trunk
+~~~~~~~~~
+
+``flow/nerite_htf/clock_trunk.tcl`` runs before the tree builder at the
+top. It finds the trunk's pins by query and builds a chain of
+``sg13g2_buf_16`` from the south clock pin along the south strip and north
+up the east strip, 15 um east of the tile column, with a buffer at each
+tap and at most 400 um apart. Each tap is an ``sg13g2_buf_8`` on the trunk:
+
+* one per tile at its clock pin, feeding the tile through its root gate
+  where the netlist has one,
+* one for the feeder (``u_feeder``),
+* one for the rings and the readout (``u_seg_ring``, ``u_trk_ring``,
+  ``u_readout``),
+* one per sorter stage of ``sorter_stages.tcl``,
+* one for the south strip, which takes all remaining sinks of ``trg_clk``.
+
+A group's tap stands at the trunk point nearest the centre of its sinks,
+and cells west of the tile column take theirs from the south strip. The
+tree builder then works only below the taps, on the gated clocks and on
+``cfg_clk`` (``-clk_nets``). Without that list it buffers the trunk again,
+and a gated net left out of the list gets no tree. A trial placement of the
+R10 top netlist gave 17 trunk buffers over 3,849 um and, on placement
+estimates:
+
+==========================================  ==================  ====================
+Figure                                      Stock tree          Trunk
+==========================================  ==================  ====================
+Port registers' insertion delay             4.5 to 6.0 ns       2.33 to 3.32 ns
+Port registers' skew                        1.07 ns             0.91 ns
+Tiles' clock pins                           2.73 to 2.89 ns     0.54 ns (tile 3) to
+                                                                2.96 ns (tile 0)
+==========================================  ==================  ====================
+
+Nothing yet balances the top's registers that face a tile against the
+tile's insertion delay. The tiles' clock pins also lie 2.4 ns apart, where
+the halo budget allows 0.5 ns between the registers of two tiles. The
+1,001 CTS-0179 warnings of that trial have not been examined.
+
+Boundary clock report
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_boundary.tcl`` measures insertion delay and skew at the
+level boundary at the slow corner. You run it on a routed top:
+
+.. code-block:: sh
+
+   ODB=6_final.odb SDC=6_final.sdc LIBS="..." TILE_LIB=htf_tile_slow.lib \
+     SPEF=6_final_slow.spef openroad -no_init -no_splash -exit scripts/clock_boundary.tcl
+
+It reads the tile's insertion delay from the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``TILE_LIB`` and reports the clock arrival
+at the registers of three groups: the top's port registers (clocks, resets,
+scan and the register port left out), for each tile the top's registers
+that face it, and those together with the tile's own registers (the clock
+pin's arrival plus the view's insertion). A group's skew is the largest
+distance of any arrival from the group's mean, and the script fails and
+exits with 1 when any group is over 0.5 ns (``LIMIT``). Without ``SPEF`` it
+uses placement estimates. On the routed R10 top database, which predates
+the trunk, it failed:
+
+==============================  ===============  =======
+Group                           Skew             Result
+==============================  ===============  =======
+Top port registers (137)        1.032 ns         FAIL
+``u_tile0``, both sides         0.748 ns         FAIL
+``u_tile1``, both sides         0.830 ns         FAIL
+``u_tile2``, both sides         0.646 ns         FAIL
+``u_tile3``, both sides         0.871 ns         FAIL
+==============================  ===============  =======
+
+The port registers' insertion ran from 4.078 to 5.362 ns (mean 5.110 ns).
+
+Timing views and abstracts
+--------------------------
+
+Each Liberty view is written in a session of its own (slow, typical, fast),
 because with several corners loaded the fast view takes the slow corner's
-clock-to-output. The boundary drivers are dropped for the views, since
-``write_timing_model`` would count the clock port's driving cell into every
-arc. The abstract leaves Metal5 open between the tile's straps, which are
-its supply pins, so that the top can route across the tile column.
+clock-to-output. ``flow/common/abstract.tcl`` reads the mode's own
+constraints with the ``set_driving_cell`` commands left out
+(``LEVEL_view.sdc``), since ``write_timing_model`` counts an input's driving
+cell into each arc from that input, the clock port's too. Each corner reads
+a copy of the extracted parasitics, with the capacitance scaled by 1.12
+(slow), 1.0 (typical) or 0.88 (fast). Without the driver the tile's
+insertion delay (its maximum clock-tree arc) fell from 2.30 to 2.07 ns at
+the slow corner and from 1.13 to 1.00 ns at the fast corner (R11 tile
+database).
+
+Every signal pin of a level's LEF carries ``ANTENNAGATEAREA`` and
+``ANTENNADIFFAREA`` summed from the cells on its net (450 of 450 tile pins
+and 422 of 422 top pins), so that the parent's antenna check sees the gates
+behind the pins. The tile's abstract leaves Metal5 open between its straps,
+which are its supply pins, so that the top can route across the tile
+column. The top's abstract leaves TopMetal2 to the chip and has the notch
+cut out of its obstructions.
+
+``make views`` copies both levels' views with a SHA-256 manifest, and
+``make views-readback`` times the top against the tile's views and compares
+the boundary slack with flat timing. On the R10 top and R11 tile databases
+the two do not agree within the limit of Chip integration, Hand-off views,
+and the cause is not yet known. Note that the hand-off netlist lacks
+the antenna diodes, because the flow's ``6_final.v`` leaves them out.
 
 Power plan
 ----------
@@ -387,11 +736,12 @@ Checks
 ``scripts/check_floorplan.tcl`` holds a placed database to the targets
 above: utilization, the free notch, the channels and the tile column, the
 SRAM orientations, every pin's edge and the order of the hit map, the halo
-pin alignment, scan replacement, the enable and the chain lengths, and the
-routing and supply layers. ``flow/common/check_place.tcl`` reads each mode's
-constraints on the placed database and fails on an object query that
-matches nothing, on any finding of ``check_setup`` (an unconstrained
-endpoint among them), on an illegal macro and on an unconnected supply pin.
+pin alignment of each bus pair, scan replacement, the enable and the chain
+lengths, and the routing and supply layers. ``flow/common/check_place.tcl``
+reads each mode's constraints on the placed database and fails on an object
+query that matches nothing, on any finding of ``check_setup`` (an
+unconstrained endpoint among them), on an illegal macro and on an
+unconnected supply pin.
 
 ``make ci-flow`` runs the tile through global placement and the top through
 synthesis, with the tile as a black box, and then both checks and the early
