@@ -29,7 +29,9 @@
       "rtl/htf_reset_sync.v",
       "rtl/htf_sram_512x64.v",
       "rtl/htf_feeder.v",
+      "rtl/htf_merge.v",
       "rtl/htf_sorter.v",
+      "rtl/htf_tile_control.v",
       "rtl/htf_seg_ring.v",
       "rtl/htf_trk_ring.v",
       "rtl/htf_readout.v",

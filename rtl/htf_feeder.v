@@ -13,14 +13,15 @@ module htf_feeder (
     output wire [3:0]   win_valid,
     output wire [11:0]  win_layer,
     output wire [343:0] win_hits,
-    output wire [3:0]   win_end,
-    output wire [11:0]  win_threshold,
+    output wire         beat_valid,
+    output wire [2:0]   slot_index,
+    output reg  [2:0]   frame_threshold,
     output wire         ring_write_valid,
     output wire         ring_write_first,
     output wire [9:0]   ring_write_entry,
     output wire [127:0] ring_write_data,
     output wire         frame_end,
-    output reg          frame_done,
+    output wire         frame_done,
     output reg  [47:0]  frame_meta,
     output reg  [15:0]  frames_count,
     output reg  [15:0]  errors_count
@@ -52,8 +53,18 @@ module htf_feeder (
     reg       input_ready;
     reg [2:0] threshold_current;
     reg [2:0] threshold_previous;
+    wire      state_change = (ready != input_ready) | (threshold != threshold_current)
+                           | (threshold_current != threshold_previous);
+    wire      state_clk;
 
-    always @(posedge trg_clk or negedge rst_n) begin
+    htf_clock_gate u_state_gate (
+        .clk(trg_clk),
+        .enable(state_change),
+        .test_enable(scan_en),
+        .gated_clk(state_clk)
+    );
+
+    always @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             input_ready <= 1'b0;
             threshold_current <= 3'd0;
@@ -82,9 +93,19 @@ module htf_feeder (
     wire       in_slot = slot_active | slot_open;
     wire       received = beat & tag_ok & (slot_active ? ~input_first : (input_first | late_armed));
     wire       beat_error = beat & ~received;
-    wire [2:0] slot_index = slot_active ? slot_phase : {2'b00, open_late};
+    wire       slot_clk;
 
-    always @(posedge trg_clk or negedge rst_n) begin
+    assign slot_index = slot_active ? slot_phase : {2'b00, open_late};
+
+    // Stop the slot state between frames. Its phase is never read outside a slot.
+    htf_clock_gate u_slot_gate (
+        .clk(trg_clk),
+        .enable(beat | slot_active | slot_ended | late_armed),
+        .test_enable(scan_en),
+        .gated_clk(slot_clk)
+    );
+
+    always @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_active <= 1'b0;
             slot_phase <= 3'd0;
@@ -99,17 +120,26 @@ module htf_feeder (
     end
 
     // Capture the threshold of slot cycle 0
-    reg [2:0] frame_threshold;
+    wire threshold_clk;
 
-    always @(posedge trg_clk or negedge rst_n) begin
+    htf_clock_gate u_threshold_gate (
+        .clk(trg_clk),
+        .enable(slot_open),
+        .test_enable(scan_en),
+        .gated_clk(threshold_clk)
+    );
+
+    always @(posedge threshold_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_threshold <= 3'd0;
-        end else if (!slot_active) begin
+        end else begin
             frame_threshold <= open_late ? threshold_previous : threshold_current;
         end
     end
 
     assign frame_end = slot_last;
+    assign frame_done = slot_ended;
+    assign beat_valid = beat;
 
     // Cut the tile windows from phi 32t-27, wrapping for tiles 0 and 3
     genvar tile;
@@ -125,8 +155,6 @@ module htf_feeder (
     // Beat controls, registered again at the tile edge
     assign win_valid = {4{received}};
     assign win_layer = {4{input_layer}};
-    assign win_end = {4{slot_last}};
-    assign win_threshold = {4{frame_threshold}};
 
     // Frame numbers and ring bases
     reg [23:0] frame_next;
@@ -265,14 +293,6 @@ module htf_feeder (
         end else begin
             frame_meta <= {collect_frame, collect_tags | tags_in, collect_received | received_in,
                            collect_error | beat_error, frame_threshold};
-        end
-    end
-
-    always @(posedge trg_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            frame_done <= 1'b0;
-        end else begin
-            frame_done <= slot_last;
         end
     end
 

@@ -95,8 +95,9 @@ module nerite_htf (
     wire [3:0]   win_valid;
     wire [11:0]  win_layer;
     wire [343:0] win_hits;
-    wire [3:0]   win_end;
-    wire [11:0]  win_threshold;
+    wire         beat_valid;
+    wire [2:0]   slot_index;
+    wire [2:0]   frame_threshold;
     wire         seg_write_valid;
     wire         seg_write_first;
     wire [9:0]   seg_write_entry;
@@ -121,8 +122,9 @@ module nerite_htf (
         .win_valid(win_valid),
         .win_layer(win_layer),
         .win_hits(win_hits),
-        .win_end(win_end),
-        .win_threshold(win_threshold),
+        .beat_valid(beat_valid),
+        .slot_index(slot_index),
+        .frame_threshold(frame_threshold),
         .ring_write_valid(seg_write_valid),
         .ring_write_first(seg_write_first),
         .ring_write_entry(seg_write_entry),
@@ -134,13 +136,87 @@ module nerite_htf (
         .errors_count(errors_count)
     );
 
+    // Root clock gates, data flags and settings of the tiles
+    wire [3:0]  tile_clk;
+    wire [3:0]  win_end;
+    wire [11:0] win_threshold;
+    wire [3:0]  frame_data;
+
+    htf_tile_control u_tile_control0 (
+        .trg_clk(trg_clk),
+        .rst_n(trg_rst_sync_n),
+        .scan_en(scan_en),
+        .ready(trg_ready),
+        .beat_valid(beat_valid),
+        .beat_received(win_valid[0]),
+        .slot_index(slot_index),
+        .window(win_hits[85:0]),
+        .frame_end(frame_end),
+        .frame_threshold(frame_threshold),
+        .tile_clk(tile_clk[0]),
+        .tile_end(win_end[0]),
+        .threshold(win_threshold[2:0]),
+        .frame_data(frame_data[0])
+    );
+
+    htf_tile_control u_tile_control1 (
+        .trg_clk(trg_clk),
+        .rst_n(trg_rst_sync_n),
+        .scan_en(scan_en),
+        .ready(trg_ready),
+        .beat_valid(beat_valid),
+        .beat_received(win_valid[1]),
+        .slot_index(slot_index),
+        .window(win_hits[171:86]),
+        .frame_end(frame_end),
+        .frame_threshold(frame_threshold),
+        .tile_clk(tile_clk[1]),
+        .tile_end(win_end[1]),
+        .threshold(win_threshold[5:3]),
+        .frame_data(frame_data[1])
+    );
+
+    htf_tile_control u_tile_control2 (
+        .trg_clk(trg_clk),
+        .rst_n(trg_rst_sync_n),
+        .scan_en(scan_en),
+        .ready(trg_ready),
+        .beat_valid(beat_valid),
+        .beat_received(win_valid[2]),
+        .slot_index(slot_index),
+        .window(win_hits[257:172]),
+        .frame_end(frame_end),
+        .frame_threshold(frame_threshold),
+        .tile_clk(tile_clk[2]),
+        .tile_end(win_end[2]),
+        .threshold(win_threshold[8:6]),
+        .frame_data(frame_data[2])
+    );
+
+    htf_tile_control u_tile_control3 (
+        .trg_clk(trg_clk),
+        .rst_n(trg_rst_sync_n),
+        .scan_en(scan_en),
+        .ready(trg_ready),
+        .beat_valid(beat_valid),
+        .beat_received(win_valid[3]),
+        .slot_index(slot_index),
+        .window(win_hits[343:258]),
+        .frame_end(frame_end),
+        .frame_threshold(frame_threshold),
+        .tile_clk(tile_clk[3]),
+        .tile_end(win_end[3]),
+        .threshold(win_threshold[11:9]),
+        .frame_data(frame_data[3])
+    );
+
     // Tiles, halo links closed in a ring without registers
     wire [4 * 3 * TILE_ROWS - 1:0] halo_lo_out;
     wire [4 * TILE_ROWS - 1:0]     halo_hi_out;
     wire [959:0]                   cand_data;
 
     htf_tile u_tile0 (
-        .trg_clk(trg_clk),
+        .trg_clk(tile_clk[0]),
         .rst_n(trg_rst_sync_n),
         .scan_en(scan_en),
         .scan_mode(scan_mode),
@@ -159,7 +235,7 @@ module nerite_htf (
     );
 
     htf_tile u_tile1 (
-        .trg_clk(trg_clk),
+        .trg_clk(tile_clk[1]),
         .rst_n(trg_rst_sync_n),
         .scan_en(scan_en),
         .scan_mode(scan_mode),
@@ -178,7 +254,7 @@ module nerite_htf (
     );
 
     htf_tile u_tile2 (
-        .trg_clk(trg_clk),
+        .trg_clk(tile_clk[2]),
         .rst_n(trg_rst_sync_n),
         .scan_en(scan_en),
         .scan_mode(scan_mode),
@@ -197,7 +273,7 @@ module nerite_htf (
     );
 
     htf_tile u_tile3 (
-        .trg_clk(trg_clk),
+        .trg_clk(tile_clk[3]),
         .rst_n(trg_rst_sync_n),
         .scan_en(scan_en),
         .scan_mode(scan_mode),
@@ -231,6 +307,7 @@ module nerite_htf (
         .cand_data(cand_data),
         .frame_done(frame_done),
         .frame_meta(frame_meta),
+        .frame_tiles(frame_data),
         .trk_valid(trk_valid),
         .trk_first(trk_first),
         .trk_data(trk_data),
