@@ -762,6 +762,9 @@ def run_cluster(rows, seed=23):
     s.idle(CFG_BOUND + 10)
     scan_shapes(s, rows)
     s.accept()
+
+    # a tile shut in the frames after its data, between neighbours that have data
+    shut_tile_frames(s, rows)
     s.finish()
     return s
 
@@ -890,6 +893,222 @@ def traffic(s, count, occupancy=0.2, accept_every=0, gap=0):
         s.idle(gap)
 
 
+# Root clock gates
+
+def outside_window(tile):
+    """Hit positions that no cell of the tile reads."""
+    window = 0
+    for i in range(hm.WINDOW):
+        window |= 1 << ((hm.TILE_COLUMNS * tile - hm.REACH + i) % hm.COLUMNS)
+    return hm.HIT_MASK & ~window
+
+
+def quiet_hits(s, tile, occupancy):
+    outside = outside_window(tile)
+    return [s.hits(occupancy) & outside for _ in range(hm.LAYERS)]
+
+
+def quiet_frames(s, tile, count, occupancy=0.25):
+    for _ in range(count):
+        full_frame(s, quiet_hits(s, tile, occupancy))
+
+
+def merge_hits(*maps):
+    merged = [0] * hm.LAYERS
+    for hits in maps:
+        merged = [a | b for a, b in zip(merged, hits)]
+    return merged
+
+
+def with_tile(per_tile, tile, candidates):
+    trial = list(per_tile)
+    trial[tile] = candidates
+    return trial
+
+
+def settled_threshold(s):
+    """Threshold that a frame starting now must use."""
+    table = s.versions()
+    lo, hi = s.version_range(table, s.now())
+    if lo != hi:
+        raise ValueError(f"{s.name}: the threshold is still changing in cycle {s.now()}")
+    return table[lo][0].threshold
+
+
+def visible(expected, faults):
+    """Names of the faults whose candidates change the frame's track words."""
+    words = hm.Plane.sort_tracks(expected)
+    return [name for name, per_tile in faults if hm.Plane.sort_tracks(per_tile) != words]
+
+
+def require_visible(s, expected, faults, title):
+    shown = visible(expected, faults)
+    for name, _ in faults:
+        if name not in shown:
+            raise ValueError(f"{s.name}: {title}: {name} leaves the track words unchanged")
+
+
+def wake_faults(s, hits, tiles, old=None):
+    """Candidates of a frame on which shut tiles first see hits, and those that a late gate or an old
+    threshold would give. A gate that opens a cycle late loses the tile's first beat with hits."""
+    threshold = settled_threshold(s)
+    expected = s.plane.candidates(hits, threshold)
+    faults = []
+    for tile in tiles:
+        window = hm.HIT_MASK & ~outside_window(tile)
+        first = min(layer for layer in range(hm.LAYERS) if hits[layer] & window)
+        late = [0 if layer == first else h for layer, h in enumerate(hits)]
+        faults.append((f"a lost beat {first} in tile {tile}",
+                       with_tile(expected, tile, s.plane.candidates(late, threshold)[tile])))
+        if old is not None:
+            faults.append((f"threshold {old} in tile {tile}",
+                           with_tile(expected, tile, s.plane.candidates(hits, old)[tile])))
+    return expected, faults
+
+
+def wake_frame(s, hits, tiles, title, old=None):
+    expected, faults = wake_faults(s, hits, tiles, old)
+    require_visible(s, expected, faults, title)
+    print(f"{s.name}: {title}: tracks {[len(expected[t]) for t in tiles]} in tiles {list(tiles)}")
+    return full_frame(s, hits)
+
+
+def nearest_outside(plane, tile, side):
+    """Cell of the neighbour on one side (-1 or +1) nearest the tile, voted only from outside its window."""
+    outside = outside_window(tile)
+    first = hm.TILE_COLUMNS * tile + (hm.TILE_COLUMNS if side > 0 else -1)
+    for step in range(hm.TILE_COLUMNS):
+        column = (first + side * step) % hm.COLUMNS
+        for row in range(plane.rows):
+            if all(outside >> ((column + plane.shift[layer][row]) % hm.COLUMNS) & 1 for layer in range(hm.LAYERS)):
+                return column, row
+    raise ValueError(f"no cell beside tile {tile} on side {side} lies outside its window")
+
+
+def halo_lost(plane, hits, threshold, tile):
+    """Candidates when the neighbours of a tile see none of its active cells in their halo."""
+    counts = plane.counts(hits)
+    columns = plane.active_columns(counts, threshold)
+    per_tile = plane.candidates(hits, threshold, counts)
+    for c in range(hm.TILE_COLUMNS):
+        columns[hm.TILE_COLUMNS * tile + c] = 0
+    for neighbour in ((tile - 1) % hm.TILES, (tile + 1) % hm.TILES):
+        per_tile[neighbour] = plane.tile_candidates(hits, columns, neighbour)
+    return per_tile
+
+
+def shut_tile_frames(s, rows):
+    """Back-to-back frames in which each tile has data in one frame and none in the next two, while
+    its neighbours have data."""
+    threshold = settled_threshold(s)
+
+    def exact(cells):
+        active = s.plane.active_map(shape_hits(s.plane, cells), threshold)
+        return sorted((p, r) for p in range(128) for r in range(rows) if active[p] >> r & 1) == sorted(cells)
+
+    for tile in range(hm.TILES):
+        low = hm.TILE_COLUMNS * tile
+        high = low + hm.TILE_COLUMNS - 1
+        outside = outside_window(tile)
+        beside = [nearest_outside(s.plane, tile, side) for side in (-1, 1)]
+        neighbours = shape_hits(s.plane, beside)
+
+        # one cluster seeded below the tile and one that it reports reaching above it
+        for lower, upper in itertools.product(range(rows), range(rows)):
+            edges = [((low - 1) % 128, lower), (low, lower), (high, upper), ((high + 1) % 128, upper)]
+            if exact(edges):
+                break
+        else:
+            raise ValueError(f"cluster: no rows for the edge clusters of tile {tile}")
+
+        # data in frames 0 and 3, none in 1, 2, 4 and 5
+        middle = shape_hits(s.plane, [(low + 15, 5 + tile)])
+        previous = None
+        for f in range(6):
+            quiet = quiet_hits(s, tile, 0.1)
+            if f == 0:
+                hits = merge_hits(shape_hits(s.plane, edges), neighbours, quiet)
+            elif f == 3:
+                hits = merge_hits(middle, neighbours, quiet)
+            else:
+                hits = merge_hits(neighbours, quiet)
+                if any(h & ~outside for h in hits):
+                    raise ValueError(f"cluster: frame {f} of tile {tile} has a hit in its window")
+            expected = s.plane.candidates(hits, threshold)
+            faults = []
+            if f == 0:
+                faults.append((f"a lost halo of tile {tile}", halo_lost(s.plane, hits, threshold, tile)))
+            if f in (1, 2, 4, 5):
+                faults.append((f"stale candidates of tile {tile}", with_tile(expected, tile, previous[tile])))
+            title = f"frame {f} of the shut-tile sequence of tile {tile}"
+            require_visible(s, expected, faults, title)
+            if not all(expected[(tile + side) % hm.TILES] for side in (-1, 1)):
+                raise ValueError(f"cluster: {title} has no track beside the tile")
+            full_frame(s, hits)
+            if f in (0, 3):
+                previous = expected
+        print(f"cluster: tile {tile} shut after a frame with clusters across both edges (rows {lower}, {upper}), "
+              f"neighbours at phi {beside[0][0]} and {beside[1][0]}")
+        s.idle(3)
+
+
+def reset_wake_frames(s):
+    """Every tile's first hit on the first frame after a reset, then each tile shut for 30 frames from a
+    reset before a track, and again after it was clocked."""
+    s.write(s.now(), REG_CONFIG, 5)
+    s.idle(CFG_BOUND + 10)
+    traffic(s, 4, 0.25)
+    s.trg_reset(after=[(0, 0)])
+    s.idle(TRG_BOUND + 5)
+    tracks = [(hm.TILE_COLUMNS * tile + 8 + 5 * tile, 2 + 3 * tile) for tile in range(hm.TILES)]
+    wake_frame(s, voted_hits(s.plane, tracks, range(hm.LAYERS)), range(hm.TILES), "first frame after a reset")
+    traffic(s, 4, 0.25)
+
+    for tile in range(hm.TILES):
+        s.trg_reset(after=[(0, 0)])
+        s.idle(TRG_BOUND + 5)
+        for column, row in ((17, 7), (3, 4)):
+            quiet_frames(s, tile, 30)
+            track = voted_hits(s.plane, [(hm.TILE_COLUMNS * tile + column, row)], range(hm.LAYERS))
+            wake_frame(s, merge_hits(track, quiet_hits(s, tile, 0.25)), [tile],
+                       f"track at local column {column}, row {row} after 30 frames without a hit in tile {tile}")
+        s.idle(10)
+
+
+def threshold_wake_frames(s):
+    """For each tile, a new threshold on the first frame with hits for it after 30 frames or more, with
+    no hit for it in the first beats."""
+    for tile, (old, new, empty) in enumerate(((3, 4, 1), (4, 3, 1), (5, 2, 1), (2, 3, 2))):
+        s.write(s.now(), REG_CONFIG, old)
+        s.idle(CFG_BOUND + 10)
+        full_frame(s, s.hits_layers(0.25))
+        quiet_frames(s, tile, 30, 0.3)
+        written = s.now()
+        s.write(written, REG_CONFIG, new)
+        while s.now() < written + CFG_BOUND + 5:
+            full_frame(s, quiet_hits(s, tile, 0.3))
+        if settled_threshold(s) != new:
+            raise ValueError(f"{s.name}: threshold {new} is not in force for tile {tile}")
+
+        # cells voted by superlayers from the first beat with hits, with counts from 5 - empty down to 2
+        base = hm.TILE_COLUMNS * tile
+        places = [(base + 10, 6), (base + 21, 4), (base + 27, 9)]
+        cells = merge_hits(*[voted_hits(s.plane, [cell], range(empty + k, hm.LAYERS))
+                             for k, cell in enumerate(places[:4 - empty])])
+
+        # draw the other tiles' hits until both faults show
+        for _ in range(100):
+            hits = merge_hits(cells, quiet_hits(s, tile, 0.15))
+            expected, faults = wake_faults(s, hits, [tile], old)
+            if len(visible(expected, faults)) == len(faults):
+                break
+        else:
+            raise ValueError(f"{s.name}: no frame shows a stale threshold in tile {tile}")
+        wake_frame(s, hits, [tile], f"tile {tile} shut for {30 + (s.now() - written) // 5} frames, "
+                   f"threshold {old} to {new}, {empty} empty first beats", old)
+        s.idle(10)
+
+
 def run_readout(rows, seed=31):
     s = Scenario("readout", rows, seed, "ring lifetime, lost frames, input pause, missing first beats")
 
@@ -1013,6 +1232,9 @@ def run_config(rows, seed=41):
             hits = distinct_hits(s, 0.3, (old, new, 4), others=(1, 3, 6)) if 30 <= f < 64 else s.hits_layers(0.25)
             full_frame(s, hits, accept_at=4 if f in (58, 66) else None)
     s.idle(20)
+
+    # new threshold on the frame that wakes a tile after 30 frames or more, its first beats empty
+    threshold_wake_frames(s)
     s.finish()
     return s
 
@@ -1062,6 +1284,9 @@ def run_trg_reset(rows, seed=51):
         traffic(s, 2, 0.25)
         s.accept()
         s.idle(20)
+
+    # first hits after resets, at threshold 5
+    reset_wake_frames(s)
     s.finish()
     return s
 
