@@ -36,7 +36,10 @@ Unit                    Level    Function
 ``htf_cluster``         tile     one candidate cluster per seed column
 ``htf_select``          tile     eight largest candidates of the tile
 ``htf_trackback``       tile     nearest segment per superlayer
+``htf_tile_control``    top      root clock gate, settings and data flag of
+                                 one tile
 ``htf_sorter``          top      eight largest of the four tiles, track bus
+``htf_merge``           top      one merge stage of the sorter
 ``htf_seg_ring``        top      hit-map ring, four SRAMs
 ``htf_trk_ring``        top      header and track ring, two SRAMs
 ``htf_readout``         top      accept queue, copy engine, output FIFO
@@ -256,7 +259,14 @@ Track words
 
 The sorter takes the four tiles' lists and keeps the eight largest by size,
 then lowest global column. Ties cannot go further, since each column has at
-most one candidate. A track word is 32 bits:
+most one candidate. It works in three merges, each of two sorted lists of
+eight into the eight largest, with registers between them: tiles 0 and 1
+(``u_sorter/u_merge_01``) and tiles 2 and 3 (``u_sorter/u_merge_23``) in
+cycle *E* + 14, then the final merge (``u_sorter/u_merge_final``) in cycle
+*E* + 15. Each stage sits where its inputs meet, so that no path carries a
+tile's candidates across the die and through merge logic in one cycle. A
+tile that had no data in a frame (see Root clock gates) counts as eight
+empty slots in that frame. A track word is 32 bits:
 
 =====  ========  ==========================================================
 Bits   Field     Meaning
@@ -457,6 +467,38 @@ data dependent: a group is clocked only when its incoming data or its present
 content is nonzero, or when it must clear. Empty frames therefore clock little
 more than the frame counters and the trunk of the tree. The gate's test enable
 is ``scan_en``.
+
+Root clock gates
+^^^^^^^^^^^^^^^^
+
+Each tile's clock comes through a root gate of its own at the top, so that a
+frame without hits for a tile does not clock the tile at all. A tile has data
+in a frame when at least one received beat of the frame has a hit in the
+tile's window. Its gate opens in the cycle in which such a beat is in the
+feeder's input register, so that the tile's window register takes the beat,
+and stays open through cycle *E* + 16 of that frame. It is also open from
+the assertion of ``trg_rst_n`` until the trigger domain leaves its in-reset
+state, so that every tile's reset retiming releases and its pipeline clears,
+and whenever ``scan_en`` is high.
+
+A shut tile keeps its last outputs, so the top hides them in frames without
+its data:
+
+* The tile sees ``win_end`` only for frames with its data, so that no frame
+  starts the tile's pipeline while a gate opened by an earlier frame closes
+  in the middle of it.
+* The sorter takes the tile's candidates as empty in frames without its
+  data.
+* The tile's threshold is driven on its ``win_threshold`` pins with the
+  frame's value from cycle *E* + 1 until the next frame's *E* + 1, and the
+  tile takes it in *E* + 1, when every tile with data in the frame is
+  clocked. A tile that was shut at the frame's first beat therefore takes
+  the frame's threshold, not the one of the last frame it saw.
+
+The halo needs no such care: a tile whose window is empty has no active cell
+near its edges, so a neighbour whose edge cells are active always sees a tile
+that was clocked in that frame (its window holds every vote into the
+neighbour's three nearest columns).
 
 Scan
 ----
