@@ -57,7 +57,7 @@ TILE_OUTPUTS = $(TILE_RESULTS)/htf_tile.lef $(TILE_RESULTS)/htf_tile_slow.lib \
 # The top's routers read the tile's LEF without its Metal4 obstruction, and
 # the top puts its own Metal4 obstruction over each tile (macro_halo.tcl),
 # because the global router copies a macro's Metal4 obstruction onto Metal5.
-TILE_ROUTE_LEF = $(TILE_RESULTS)/htf_tile_route.lef
+TILE_ROUTE_LEF = $(KIT_DIR)/htf_tile_route.lef
 
 # The top reads the tile's views from its final database. With
 # TILE_ABSTRACT_SOURCE=4_cts it can start once the tile's tree is built,
@@ -192,6 +192,7 @@ $(KIT_DIR)/%.lib: $(PDK_LIB_DIR)/%.lib
 top: top-abstract
 
 $(TILE_ROUTE_LEF): $(TILE_RESULTS)/htf_tile.lef $(PROJECT_DIR)/flow/nerite_htf/tile_route_lef.tcl
+	mkdir -p $(KIT_DIR)
 	tclsh $(PROJECT_DIR)/flow/nerite_htf/tile_route_lef.tcl $< $@
 
 top-synth: tile-abstract $(SRAM_LIBS) $(TILE_ROUTE_LEF)

@@ -37,7 +37,7 @@ KIT_DIR ?= $(PROJECT_DIR)/build/kit
 # obstruction, and the floorplan blocks Metal4 over each tile
 # (tile_route_lef.tcl, macro_halo.tcl).
 SRAM_LEF = $(PLATFORM_DIR)/lef/$(SRAM).lef
-TILE_ROUTE_LEF ?= $(if $(TILE_VIEWS),$(TILE_RESULTS)/htf_tile_route.lef)
+TILE_ROUTE_LEF ?= $(if $(TILE_VIEWS),$(KIT_DIR)/htf_tile_route.lef)
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_ROUTE_LEF)
 export ADDITIONAL_SLOW_LIBS = $(KIT_DIR)/$(SRAM)_slow_1p08V_125C.lib $(addsuffix _slow.lib,$(TILE_VIEWS))
 export ADDITIONAL_FAST_LIBS = $(KIT_DIR)/$(SRAM)_fast_1p32V_m55C.lib $(addsuffix _fast.lib,$(TILE_VIEWS))
