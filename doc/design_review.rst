@@ -7,6 +7,15 @@ the fix now in the specification (or the reason for none), and the testbench
 run or flow run that covers it. Run names are those of the top-level
 testbench (``designs/nerite_htf.json``).
 
+The plan was revised after the first layout pass (runs R09 to R11) for the
+cluster and track-back rules, the sorter's stages, a root clock gate per
+tile, the candidate pins and the east strip, and the revision was reviewed
+in the same way. Its findings are DR-22 to DR-28. The top's part of the
+revision is in the RTL. The tile's part (the exact cluster rule, track-back
+to the nearest voter and the 83-bit window) is not: its first structure
+did not fit the tile (run R12), and DR-14 to DR-16, DR-23 and DR-25 stay
+open.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -203,3 +212,81 @@ testbench (``designs/nerite_htf.json``).
        both clocks running.
      - ``test=trg_reset`` (125 ns in each of 24 phases of a copy),
        ``test=both_resets``, ``test=cfg_reset``
+   * - DR-22
+     - After ``trg_rst_n`` no tile has had a clock edge, so each tile's
+       reset retiming flop still holds reset. The first frame's first hit
+       opens the root gate, and the edge that loads superlayer 0 also
+       releases the tile's reset, so superlayer 0 is lost and a track with
+       one segment in each superlayer at threshold 5 is not found. A tile
+       that never sees a hit stays in reset while the segment port accepts
+       beats.
+     - serious
+     - Every root gate is open from the assertion of ``trg_rst_n`` until
+       the trigger domain leaves its in-reset state, and in scan shift.
+     - ``test=trg_reset`` (the first frame after each trigger reset carries
+       each tile's first hit, and a tile without hits for 30 frames then
+       sees a track)
+   * - DR-23
+     - A U-shaped narrow region (column 30 rows 0 to 11, cell (31,11),
+       column 32 rows 0 to 11) across the edge of tiles 0 and 1: a search
+       bounded at eight steps lets tile 0 report 22 cells and tile 1 a piece
+       of 9, so six cells count twice, or, started from tile 1's block,
+       loses column 32 rows 0 to 2.
+     - serious
+     - Planned: connectivity exact inside each strip of four columns with
+       its neighbours, so every tile that sees a region gives it one
+       partition. Its first structure took 100,886 cells and missed setup
+       by 12.67 ns before wires (run R12), so the tile keeps the bounded
+       rule of DR-14 for now. Open.
+     - Not covered yet. The present rule is checked against the model,
+       which follows it (DR-14).
+   * - DR-24
+     - Tile 2 has seen no hit since frame 10 and last captured threshold 3.
+       Threshold 4 is written before frame 50, whose first beat hits only
+       positions 0 to 20, so tile 2 gets no edge then, keeps 3, and reports
+       a cell of count 3 at column 80 that the other tiles would drop.
+     - serious
+     - The top carries each frame's threshold in its control pipeline and
+       drives every tile's ``win_threshold`` with it from the cycle after
+       the frame's last beat until the next frame's, when every tile with
+       data in the frame is clocked.
+     - ``test=config`` (a threshold change on the frame at which an idle
+       tile first sees hits, with its first beat empty)
+   * - DR-25
+     - With a nearest-voter rule, positions 32\ *t* − 27 to 32\ *t* − 25
+       of an 86-bit window can never have voted into a column of 32\ *t* or
+       above, since shifts are at most 24, so their flops, pins and wires
+       serve nothing.
+     - moderate
+     - Planned with the nearest-voter rule of DR-15: 83 positions,
+       32\ *t* − 24 to 32\ *t* + 58. The present track-back takes the
+       nearest hit, which needs the 86-bit window (DR-17). Open.
+     - Not covered yet
+   * - DR-26
+     - A merge of tiles 0 and 1 midway between their pins sends tile 1's
+       candidates north beside the merged result running south, so one cut
+       of the east strip carries about 610 wires where about 350 were
+       counted.
+     - moderate
+     - The sorter is three register-bounded merges: tiles 0 and 1 at tile
+       1's candidate pins, tiles 2 and 3 at tile 2's, and the final merge
+       beside the track ring. The east strip's width counts the buses from
+       the tiles to the stages.
+     - The top's global route with no overflow in the east strip, and the
+       wire count along it in the physical design guide
+   * - DR-27
+     - Four tiles and three channels take 4,700 of the 4,918 um die height,
+       and tile 0's 96 wraparound pins lie on its north edge, which was the
+       die edge, with only horizontal Metal5 over the tile.
+     - moderate
+     - A strip along the north edge above tile 0 carries the wraparound
+       links to those pins.
+     - The top's floorplan check of strip widths and the global route
+       around tile 0
+   * - DR-28
+     - In tile 0, with a prediction at position 0 and voters at 127 and 1,
+       "lower phi" gives 1 by global number and 127 by window order.
+     - moderate
+     - At equal distance the negative offset wins. The present track-back
+       already tries offsets in the order 0, −1, +1, −2, +2, −3, +3.
+     - Not covered by a directed case yet
