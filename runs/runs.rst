@@ -26,6 +26,12 @@ R10  nerite_htf  timing ECO  12        -6.392    -832.9    0.031             80 
 R10  nerite_htf  ECO rnd 2   12        -6.268    -100.6    0.013             80               r10_top_signoff_timing_eco
 R11  htf_tile    sign-off    12        -1.342    -141.0    -0.025  0         31   n/a         r11_signoff_after_repairs
 R11  nerite_htf  sign-off    12        -6.268    -100.5    0.041             n/a  n/a         r11_signoff_after_repairs
+R12  htf_tile    global rte  12        -0.244    -8.1              0                          r12_revision_and_regrid
+R12  htf_tile    det. route  12                                    0         49               r12_revision_and_regrid
+R12  htf_tile    route rep.  12                                              0                r12_revision_and_regrid
+R12  htf_tile    sign-off    12        -0.937    -41.3     -0.027  0         0    815,586     r12_revision_and_regrid
+R12  nerite_htf  clock tree  12        -1.979    -289.0    0.050                              r12_revision_and_regrid
+R12  nerite_htf  global rte  12                                    17,005                     r12_revision_and_regrid
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -60,3 +66,14 @@ R11's tile row judges the tile's route repair; its hold column is the
 worst of hold and removal. R11's top row is a partial sign-off run (slack,
 electrical, clocks, routing and antenna) on the top's second timing-repair
 round; DRC and LVS were not run on it.
+
+R12's rows are the committed tile RTL with the new pins and the revised
+top on its derived floorplan. The tile's global-route timing is after the
+stage's repair; its detailed-route count is the router's after its
+antenna rounds, and the route repair's count follows; its sign-off row
+is the full run on that repair, DRC the sign-off deck's count and area the
+standard-cell area that the command reports. The top's clock-tree
+row is after the tree's repair with placement parasitics and the tile's
+clock-tree views; its global route was stopped unconverged after three
+rounds of 20 iterations, and the overflow given is the lowest of its
+congestion reports.
