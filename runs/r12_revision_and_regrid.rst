@@ -93,9 +93,13 @@ selection into track-back.
 The tile's full sign-off
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-``signoff run signoff/htf_tile.toml -j 8 --record`` on the route repair,
-after finish, GDS and views of the flow above (the route repair took the
-detailed route's 49 violations to none in 18 iterations).
+``signoff run signoff/htf_tile.toml --record`` on the route repair, after
+finish, GDS and views of the flow above (the route repair took the
+detailed route's 49 violations to none in 18 iterations). A first run
+failed routing, DRC, LVS and clocks only because their pending rows stood
+with nothing failing under them; with the rows removed the run ends in
+``SIGNOFF OPEN htf_tile (not signed off): 25 passed; open: slack,
+electrical``.
 
 =============  ==============================  ==============================
 Check          R12                             R11
@@ -103,7 +107,7 @@ Check          R12                             R11
 routing        passes                          146 violations, 49 shorts
 lvs            passes                          16 shorts
 clocks         passes                          clock slew 372 ps at 10 pins
-drc            DRC_R12                         31 (M2.b 20, M3.b 8, M3.a 2,
+drc            passes                          31 (M2.b 20, M3.b 8, M3.a 2,
                                                M2.d 1)
 setup, slow    -0.937 ns, 231 endpoints,       -1.342 ns, 435 endpoints,
                TNS -41.3 ns                    TNS -141 ns
