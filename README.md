@@ -23,7 +23,7 @@ tile in runs R09 and R11 and the top in run R10. Every miss found stands in
 `signoff/pending`.
 
 Run R12 revised the design after that pass. The top's sorter is now three
-register-bounded merges placed where their inputs meet, and each tile is
+register-bounded merges, each meant to sit where its inputs meet, and each tile is
 clocked through a root gate that only frames with hits in its window open,
 with the frame's threshold driven to the tiles after its last beat
 (commit `5e75881`). The tile's pins moved out of its congested northeast
@@ -32,13 +32,14 @@ clock sinks get their own leaf buffer; the tile's detailed route now ends
 with 49 violations after 1 h 42 min, against 160 after 2 h 56 min before
 (R12). The top's global router now sees the Metal5 over the tiles, and its
 floorplan is derived from the views with a north strip and an east strip
-sized from its wires. The exact cluster rule of the statement of work was
+sized from its wires; on the revised RTL its global route has not converged
+yet (R12, `top_route`). The exact cluster rule of the statement of work was
 built in three structures and none fits the tile (45,981 to 100,886 cells
 for the cluster unit alone, against 34,774 for the whole tile), so the tile
 keeps its bounded rule (R12, `cluster_rule`).
 
-The tile's full sign-off run on this layout (R12) passes routing, DRC, LVS
-and the clock checks, which all failed in R11, with gatesim, equiv,
+The tile's full sign-off run on this layout (R12) ends in `SIGNOFF OPEN`.
+It passes routing, DRC, LVS and the clock checks, which all failed in R11, with gatesim, equiv,
 crossings, coverage, mutants, power and IR among its 25 passing checks. It
 misses setup by 0.937 ns (231 endpoints, from the frame's threshold
 register, 320.8 fF of load, against 1.342 ns and 435 endpoints in R11),
