@@ -23,6 +23,7 @@ CFG_RESET_CYCLES = 4
 TRG_RELEASE_DROP = 4
 STATUS_BOUND = 80
 STATUS_AFTER = 16
+STATUS_YOUNGEST = 5
 STATUS_QUIET = 400
 EVENT_START = 40
 FRAME_GAP = 20
@@ -341,7 +342,7 @@ class Scenario:
         return domain
 
     def bound_moving_reads(self, domain):
-        """A status read returns a count reached between STATUS_BOUND cycles before it and STATUS_AFTER after."""
+        """A status read returns a count reached between STATUS_BOUND and STATUS_YOUNGEST cycles before it."""
         epochs = []
         epoch = 0
         for n, c in enumerate(self.cycles):
@@ -369,7 +370,7 @@ class Scenario:
             if op == OP_READ_RANGE:
                 if epochs[max(at - STATUS_BOUND, 0)] != epochs[min(at + STATUS_AFTER, len(epochs) - 1)]:
                     raise ValueError(f"{self.name}: status read at {at} meets a trg_rst_n")
-                self.ops[i] = (at, op, address, arg, count(address, at + STATUS_AFTER),
+                self.ops[i] = (at, op, address, arg, count(address, at - STATUS_YOUNGEST),
                                count(address, at - STATUS_BOUND))
 
     # files
@@ -1287,6 +1288,19 @@ def run_trg_reset(rows, seed=51):
 
     # first hits after resets, at threshold 5
     reset_wake_frames(s)
+
+    # a reset just after a slot that sets every 16-bit group of the ring's write register, then an empty
+    # first beat that must reach the ring as zeros
+    s.write(s.now(), REG_WINDOW, 1 | (4 << 8))
+    s.idle(CFG_BOUND + 10)
+    traffic(s, 3, 0.25)
+    groups = sum(1 << (16 * group + 3 * group) for group in range(8))
+    s.frame([(1, int(k == 0), k, groups | s.hits(0.25)) for k in range(5)])
+    s.trg_reset(after=[(0, 0)])
+    s.idle(TRG_BOUND + 5)
+    s.frame([(1, 1, 0, 0)] + [(1, 0, k, s.hits(0.25)) for k in range(1, 5)])
+    traffic(s, 2, 0.25)
+    s.frame(accept_at=4, occupancy=0.25)
     s.finish()
     return s
 
