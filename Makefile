@@ -28,7 +28,7 @@ TILE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
-	tile-grt tile-eco tile-timing-eco tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
+	tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
 	top-grt top-route top-eco top-timing-eco top-timing-eco2 top-antenna-eco top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
@@ -137,26 +137,38 @@ TILE_ECO_PRE = $(PROJECT_DIR)/flow/htf_tile/eco/timing_eco_pre.tcl
 TOP_ECO_POST = $(PROJECT_DIR)/flow/nerite_htf/eco/timing_eco_post.tcl
 TOP_ECO_LOAD = $(PROJECT_DIR)/flow/nerite_htf/eco/rename_wrap.tcl
 
+# The tile's repair leaves its detoured routes alone: their length bound
+# put chains of small buffers on paths from the cluster unit into selection
+# and took setup from -0.94 to -1.31 ns after the reroute (run R13).
 tile-timing-eco: tile-eco
 	$(STAGE) $(STAMPS)/htf_tile-timing-eco "$(TILE_RESULTS)/5_4_eco.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE)" \
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO_PRE) \
-		$(TIMING_ECO_RUN)
+		ECO_MAX_WIRE_LENGTH=0 $(TIMING_ECO_RUN)
+
+# A second round of the repair, on the first round's extraction, mends
+# the slew and capacitance misses of the routes that the first one changed
+tile-timing-eco2: tile-timing-eco
+	$(STAGE) $(STAMPS)/htf_tile-timing-eco2 "$(TILE_RESULTS)/5_5_timing_eco.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO_PRE) \
+		ECO_MAX_WIRE_LENGTH=0 ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_6_timing_eco2 \
+		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco2,$(TIMING_ECO_RUN))
 
 # Antenna repair after the timing repair, in a session of its own, since
 # the router's antenna round stops on DRT-0352 in the repair's session
 ANTENNA_ECO_RUN = RUN_SCRIPT=$(ROUTE_ECO_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run
 
-tile-antenna-eco: tile-timing-eco
-	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/5_5_timing_eco.odb $(ROUTE_ECO_TCL)" \
-		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_5_timing_eco.odb \
-		ECO_NAME=5_6_antenna_eco RUN_LOG_NAME_STEM=5_6_antenna_eco $(ANTENNA_ECO_RUN)
+tile-antenna-eco: tile-timing-eco2
+	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/5_6_timing_eco2.odb $(ROUTE_ECO_TCL)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_6_timing_eco2.odb \
+		ECO_NAME=5_7_antenna_eco RUN_LOG_NAME_STEM=5_7_antenna_eco $(ANTENNA_ECO_RUN)
 
-# The tile's finish starts from the route repair: its timing repair rerouted
-# 1,522 nets, whose new routes detoured, and setup went from -1.34 to
-# -2.29 ns (run R10). make tile-timing-eco runs it on its own.
-tile-finish: tile-eco
-	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_4_eco.odb $(TILE_FLOW)" \
-		$(TAKE_ECO) $(TILE_RESULTS)/5_4_eco.odb $(TILE_ORFS) do-finish
+# The tile's finish starts from the antenna repair after the two rounds of
+# timing repair, which took setup from -0.94 to -0.44 ns (run R13). The
+# first version of the repair rerouted 1,522 nets, whose new routes
+# detoured, and took setup from -1.34 to -2.29 ns (run R10).
+tile-finish: tile-antenna-eco
+	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_7_antenna_eco.odb $(TILE_FLOW)" \
+		$(TAKE_ECO) $(TILE_RESULTS)/5_7_antenna_eco.odb $(TILE_ORFS) do-finish
 
 tile-gds: tile-finish
 	$(STAGE) $(STAMPS)/htf_tile-gds "$(TILE_RESULTS)/6_final.def $(TILE_FLOW)" \

@@ -76,6 +76,7 @@ eco_report "before the repair"
 # repair_design buffers by the Steiner length of the placed pins, so a
 # route that detoured in congestion looks short to it and its slew stays
 # unrepaired (RSZ-0075). Such nets are cut by wire length below.
+# A bound of 0 leaves the detours alone.
 set detour_ratio [expr {[env_var_exists_and_non_empty ECO_DETOUR_RATIO] ? $::env(ECO_DETOUR_RATIO) : 2.0}]
 set max_wire [expr {[env_var_exists_and_non_empty ECO_MAX_WIRE_LENGTH] ? $::env(ECO_MAX_WIRE_LENGTH) : 200}]
 set signal_nets {}
@@ -94,7 +95,7 @@ foreach line [split [read $channel] "\n"] {
   if {![regexp {^drt: (\S+) ([0-9.]+)} $line -> name routed]} continue
   set box [[$eco_block findNet $name] getTermBBox]
   set span [expr {([$box dx] + [$box dy]) / double($eco_dbu)}]
-  if {$routed > $max_wire && $routed > $detour_ratio * $span} {
+  if {$max_wire > 0 && $routed > $max_wire && $routed > $detour_ratio * $span} {
     lappend detoured $name
   }
 }

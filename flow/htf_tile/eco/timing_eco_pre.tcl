@@ -1,5 +1,10 @@
 # htf_tile edits ahead of the timing repair
 
+# Keep the smallest buffer out of the repair
+# repair_design strung chains of sg13g2_buf_1 on long routes, six of them
+# 2.9 ns on one path from the cluster unit into selection (run R13).
+set_dont_use sg13g2_buf_1
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -57,4 +62,32 @@ dict for {name pins} $leaves {
     -location [list [expr {$sx / $n / double($dbu)}] [expr {$sy / $n / double($dbu)}]] \
     -buffer_name eco_clock_buf -net_name eco_clock
   puts "timing_eco: clock leaf $name split, $n pins over 0.2 ns"
+}
+
+# Buffer each output port that a register drives directly
+# The stitching hook leaves each chain's last flop driving its scan_out
+# port, and sign-off wants a buffer at every port (run R12: 7 scan_out
+# ports). A buffer beside the port then drives the port alone.
+set out_buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![eco_is_buffer [$iterm getInst]]} { set driven 1 }
+  }
+  if {!$driven} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+    -load_pins [get_ports [$bterm getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_out_buf -net_name eco_out
+  incr out_buffered
+}
+puts "timing_eco: $out_buffered output ports buffered"
+if {$out_buffered == 0} {
+  puts "timing_eco: no output port needed a buffer"
 }
