@@ -28,7 +28,7 @@ TILE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
-	tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
+	tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
 	top-grt top-route top-eco top-timing-eco top-timing-eco2 top-antenna-eco top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
@@ -153,13 +153,20 @@ tile-timing-eco2: tile-timing-eco
 		ECO_MAX_WIRE_LENGTH=0 ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_6_timing_eco2 \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco2,$(TIMING_ECO_RUN))
 
+# A third round, with a margin on slew and capacitance for the reroute
+tile-timing-eco3: tile-timing-eco2
+	$(STAGE) $(STAMPS)/htf_tile-timing-eco3 "$(TILE_RESULTS)/5_6_timing_eco2.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO_PRE) \
+		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_INPUT=5_6_timing_eco2.odb ECO_NAME=5_6_timing_eco3 \
+		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco3,$(TIMING_ECO_RUN))
+
 # Antenna repair after the timing repair, in a session of its own, since
 # the router's antenna round stops on DRT-0352 in the repair's session
 ANTENNA_ECO_RUN = RUN_SCRIPT=$(ROUTE_ECO_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run
 
-tile-antenna-eco: tile-timing-eco2
-	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/5_6_timing_eco2.odb $(ROUTE_ECO_TCL)" \
-		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_6_timing_eco2.odb \
+tile-antenna-eco: tile-timing-eco3
+	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/5_6_timing_eco3.odb $(ROUTE_ECO_TCL)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_6_timing_eco3.odb \
 		ECO_NAME=5_7_antenna_eco RUN_LOG_NAME_STEM=5_7_antenna_eco $(ANTENNA_ECO_RUN)
 
 # The tile's finish starts from the antenna repair after the two rounds of

@@ -145,7 +145,10 @@ if {[env_var_exists_and_non_empty ECO_PRE_TCL]} {
 }
 
 # Repair slew and capacitance
-repair_design -verbose
+# ECO_DESIGN_MARGIN (percent) leaves room for the reroute, which moved one
+# tile net from under the limit to 306 fF against 300 (run R13).
+set design_margin [expr {[env_var_exists_and_non_empty ECO_DESIGN_MARGIN] ? $::env(ECO_DESIGN_MARGIN) : 0}]
+repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
 
 # Cut the detoured routes by length
 # Every other net is held, so that the bound reaches only these routes.
