@@ -246,8 +246,8 @@ top-grt: top-cts
 
 # The top's detailed route stops after 40 iterations, so that a route
 # that does not converge ends with its violations written down instead of
-# running on for hours. It runs at its own thread count, beside the tile's.
-TOP_ROUTE_CORES ?= 6
+# running on for hours. It runs at its own thread count.
+TOP_ROUTE_CORES ?= 12
 TOP_DRT_ORFS = $(call ORFS_WITH,$(TOP_ROUTE_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS)
 TOP_ROUTE_SETTINGS = $(ROUTE_SETTINGS) DETAILED_ROUTE_END_ITERATION=40
 

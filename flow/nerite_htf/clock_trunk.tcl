@@ -2,7 +2,7 @@
 
 # Register groups by instance prefix, each with a tap of its own. Cells
 # that match no prefix belong to the south strip. Sorter stages follow
-# sorter_regions.tcl.
+# sorter_stages.tcl.
 set ::trunk_groups {
   feeder {u_feeder/}
   rings {u_seg_ring/ u_trk_ring/ u_readout/}
@@ -13,8 +13,15 @@ foreach {stage anchor} $::sorter_stages {
 }
 set ::trunk_buffer sg13g2_buf_16
 set ::tap_buffer sg13g2_buf_8
-# Longest trunk wire between two buffers, in um
-set ::trunk_step 400.0
+# Trunk wire between two buffers, in um
+# Taps hang on the wire between buffers. A buffer at every tap cost about
+# 0.15 ns a stage and put tile 0's pin at 4.3 ns (run R13).
+set ::trunk_step 800.0
+
+# Tallest span of one tap's sinks, in um
+# The feeder's registers run the whole west strip, and one tap for them
+# grew a tree of 20 buffers in series (run R13).
+set ::tap_span 1300.0
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -81,7 +88,7 @@ foreach tile $tiles {
 }
 set core_ymin [expr {[[$block getCoreArea] yMin] / $dbu}]
 set ::trunk_x [expr {$tile_xmax + 15.0}]
-set ::column_x [expr {$tile_xmax - [[[lindex $tiles 0] getMaster] getWidth] / $dbu}]
+set ::tile_ymin $tile_ymin
 set ::trunk_y [expr {($core_ymin + $tile_ymin) / 2.0}]
 set ::trunk_top 0
 dict for {tap info} $taps {
@@ -90,8 +97,9 @@ dict for {tap info} $taps {
 
 # Nearest point of the trunk, as a distance along it
 proc trunk_distance {x y} {
-  # Cells west of the tile column take their tap from the south strip
-  if {$y <= $::trunk_y || $x < $::column_x} {
+  # Cells of the south strip take their tap from its run, and the rest,
+  # the west strip's too, at their own height
+  if {$y <= $::tile_ymin} {
     return [expr {abs(min(max($x, min($::port_x, $::trunk_x)), max($::port_x, $::trunk_x)) - $::port_x)}]
   }
   return [expr {abs($::trunk_x - $::port_x) + min($y, $::trunk_top) - $::trunk_y}]
@@ -103,6 +111,28 @@ proc trunk_point {distance} {
   }
   return [list $::trunk_x [expr {$::trunk_y + $distance - $run}]]
 }
+
+# Split groups taller than tap_span into bands by y
+set banded [dict create]
+dict for {group iterms} $groups {
+  set ys {}
+  foreach iterm $iterms {
+    lappend ys [lindex [[$iterm getInst] getLocation] 1]
+  }
+  set ys [lsort -integer $ys]
+  set low [lindex $ys 0]
+  set bands [expr {max(1, int(ceil(([lindex $ys end] - $low) / $dbu / $::tap_span)))}]
+  if {$bands == 1} {
+    dict set banded $group $iterms
+    continue
+  }
+  set height [expr {([lindex $ys end] - $low + 1) / double($bands)}]
+  foreach iterm $iterms {
+    set band [expr {min($bands - 1, int(([lindex [[$iterm getInst] getLocation] 1] - $low) / $height))}]
+    dict lappend banded ${group}_$band $iterm
+  }
+}
+set groups $banded
 
 # Tap each group at the trunk point nearest its sinks
 dict for {group iterms} $groups {
@@ -121,16 +151,15 @@ dict for {tap info} $taps {
   dict set taps $tap distance [trunk_distance {*}[dict get $info point]]
 }
 
-# Trunk buffers at every tap and at most trunk_step apart
-set stops {}
+# Trunk buffers from the port, trunk_step apart
+set length 0.0
 dict for {tap info} $taps {
-  lappend stops [dict get $info distance]
+  set length [expr {max($length, [dict get $info distance])}]
 }
-set length [tcl::mathfunc::max {*}$stops]
-for {set distance $::trunk_step} {$distance < $length} {set distance [expr {$distance + $::trunk_step}]} {
+set stops {}
+for {set distance 0.0} {$distance < $length} {set distance [expr {$distance + $::trunk_step}]} {
   lappend stops $distance
 }
-set stops [lsort -real -unique $stops]
 
 set trunk_master [[ord::get_db] findMaster $::trunk_buffer]
 set tap_master [[ord::get_db] findMaster $::tap_buffer]
@@ -154,7 +183,8 @@ foreach distance $stops {
 set tap_nets {}
 dict for {tap info} $taps {
   set distance [dict get $info distance]
-  set trunk_net [dict get $stop_nets $distance]
+  set stop [expr {int(floor($distance / $::trunk_step))}]
+  set trunk_net [dict get $stop_nets [lindex $stops $stop]]
   lassign [trunk_point $distance] x y
   set inst [odb::dbInst_create $block $tap_master "clock_tap_$tap"]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

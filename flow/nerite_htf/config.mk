@@ -83,14 +83,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/detail_place.tcl
 # insertion delay that their Liberty views give. Leaves are held to the
 # fanout limit of 8.
 # The trunk up the east strip and its taps are built first (clock_trunk.tcl),
-# and the tree builder then works below the taps.
+# and the tree builder then works below the taps. The taps are then
+# delayed to the latency of the tiles' registers (clock_balance.tcl).
 export PRE_CTS_TCL = $(FLOW_DIR)/nerite_htf/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
-export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/nerite_htf/clock_balance.tcl
 
 # Routing
 # The global route is let through with overflow, so that the detailed

@@ -8,6 +8,7 @@ namespace eval plan {
   variable row 3.78
   variable margin_x 9.60
   variable margin_y 11.34
+  # Narrowest west strip, for the feeder's cells
   variable feeder 120.0
   # Ten rows, the most within the 40 um limit
   variable channel [expr {10 * 3.78}]
@@ -17,6 +18,12 @@ namespace eval plan {
   variable horizontal_pitch 0.42
   # Share of a strip's tracks that its through wires may take
   variable track_share 0.5
+  # Vertical layers that a strip's through wires can use: Metal4 whole and
+  # a third of Metal2, whose tracks the rows' pins and rails take (the
+  # global router derated Metal2 by 68% at the top, run R13)
+  variable vertical_layers 1.33
+  # trk_valid, trk_first and trk_data, on the notch's west edge
+  variable track_pins 66
   # The trunk runs at double width and spacing
   variable trunk_tracks 3
   variable notch_share 0.4
@@ -95,14 +102,20 @@ proc plan::sizes {tile sram} {
   variable vertical_pitch
   variable horizontal_pitch
   variable track_share
+  variable vertical_layers
+  variable track_pins
   variable trunk_tracks
   variable notch_share
 
   set cand 0
   set wrap 0
   set control 0
+  set window 0
   foreach pin [dict keys [dict get $tile pins]] {
     set edge [pin_edge $tile $pin]
+    if {[string match win_hits* $pin]} {
+      incr window
+    }
     if {[string match cand_data* $pin]} {
       incr cand
     } elseif {[string match halo_* $pin] && $edge eq "north"} {
@@ -115,8 +128,12 @@ proc plan::sizes {tile sram} {
     error "plan: tile view has $cand candidate and $wrap north halo pins"
   }
 
+  # The notch's corner lies beside tile 1's candidate pins, and about half
+  # of them, all of tile 0's and every track pin's wire pass it in the
+  # strip on their way to the sorter's stages under the notch.
   set cuts [dict create \
-    tile0_tile1 [expr {$cand + $wrap + $control + $trunk_tracks}] \
+    notch [expr {$cand + $cand / 2 + $wrap + 2 * $control + $track_pins + $trunk_tracks}] \
+    tile0_tile1 [expr {$cand + $wrap + $control + $track_pins / 2 + $trunk_tracks}] \
     tile1_tile2 [expr {$cand + $wrap + 2 * $control + $trunk_tracks}] \
     tile2_tile3 [expr {$cand + $wrap + 3 * $control + $trunk_tracks}] \
     tile3_south [expr {$wrap + 4 * $control + $trunk_tracks}]]
@@ -125,15 +142,27 @@ proc plan::sizes {tile sram} {
     set wires [expr {max($wires, $count)}]
   }
 
-  # Two vertical layers in the east strip, two horizontal ones in the north strip
+  # Wires along the west strip
+  # Each tile's window reaches 27 columns past its own 32 on either side,
+  # so at every tile edge about half of each tile's outer window bits run
+  # from the feeder's input registers to the tile, the wrap of tile 0 and
+  # tile 3 the whole height, and each root gate's enable gathers its whole
+  # window along the strip as well (run R13: vertical overflow there with
+  # the strip at 120 um).
+  set outer [expr {$window - 32}]
+  set west_wires [expr {2 * (4 * $outer / 2 + $outer / 2)}]
+  set west_tracks [expr {int(ceil($west_wires / $track_share))}]
+  set west [snap_up [expr {max($feeder, $west_tracks * $vertical_pitch / $vertical_layers)}] $site]
+
+  # Vertical layers in the east strip, two horizontal ones in the north strip
   set east_tracks [expr {int(ceil($wires / $track_share))}]
-  set east [snap_up [expr {$east_tracks * $vertical_pitch / 2.0}] $site]
+  set east [snap_up [expr {$east_tracks * $vertical_pitch / $vertical_layers}] $site]
   set north_tracks [expr {int(ceil($wrap / $track_share))}]
   set north [snap_up [expr {max($channel, $north_tracks * $horizontal_pitch / 2.0)}] $row]
 
   set tile_width [dict get $tile width]
   set tile_height [dict get $tile height]
-  set core_notch_x [expr {$margin_x + $feeder + $tile_width + $east}]
+  set core_notch_x [expr {$margin_x + $west + $tile_width + $east}]
   set notch_x [expr {$core_notch_x + $margin_x}]
   set die_width [snap_up [expr {$notch_x / (1.0 - $notch_share)}] $site]
   set sram_width [dict get $sram width]
@@ -145,8 +174,9 @@ proc plan::sizes {tile sram} {
   set notch_y [expr {$margin_y + [snap_up [expr {(1.0 - $notch_share) * $die_height - $margin_y}] $row]}]
 
   return [dict create cuts $cuts wires $wires cand $cand wrap $wrap control $control \
+    window $window west_wires $west_wires west_tracks $west_tracks \
     east_tracks $east_tracks east $east north_tracks $north_tracks north $north \
-    channel $channel south $south feeder $feeder \
+    channel $channel south $south feeder $west \
     die_width $die_width die_height $die_height notch_x $notch_x notch_y $notch_y \
     margin_x $margin_x margin_y $margin_y]
 }

@@ -37,10 +37,8 @@ puts "macro_halo: Metal4 blocked over $tiles tiles"
 # R08). A soft blockage over the whole column, from the core's south edge
 # up to the notch, keeps the placer's logic west of it, where the routes
 # run north and south. The capture registers are then put back at their
-# SRAMs' pins after global placement (sram_capture.tcl), since the
-# detailed placer does not honour soft blockages.
-source $::env(FLOW_DIR)/common/outline.tcl
-lassign [die_outline] die_xmin die_ymin die_xmax die_ymax notch_x notch_y
+# SRAMs' pins after global placement (sram_pins.tcl), since the detailed
+# placer does not honour soft blockages.
 set core [$block getCoreArea]
 set column_xmin {}
 foreach inst [$block getInsts] {
@@ -53,8 +51,13 @@ foreach inst [$block getInsts] {
 if {$column_xmin eq ""} {
   error "macro_halo: no SRAM found"
 }
+source $::env(FLOW_DIR)/common/outline.tcl
+lassign [die_outline] die_xmin die_ymin die_xmax die_ymax notch_x notch_y
 set column_xmin [expr {$column_xmin - round(5.0 * $dbu)}]
 set column [odb::dbBlockage_create $block $column_xmin [$core yMin] [$core xMax] \
   [expr {round($notch_y * $dbu)}]]
 $column setSoft
 puts "macro_halo: soft blockage over the SRAM column, up to the notch at $notch_y um"
+
+# Plan the feeder's and the sorter stages' regions
+source $::env(FLOW_DIR)/nerite_htf/placement_regions.tcl
