@@ -213,22 +213,25 @@ so you judge the paths across the tile's edge by flat timing.
 Figures of the present layout
 -----------------------------
 
-These figures come from the layout of the previous revision and are
-replaced when the new layout is signed off.
+The outline and the clock figures come from the revised top's global
+route (R13), the tile's from its views and netlist of R13, and the rest from
+the layout of the previous revision. They are replaced when the new layout
+is signed off. Figures on placement estimates are marked as estimates.
 
 ==========================================  ==================  ===========
 Figure                                      Value               Run
 ==========================================  ==================  ===========
-Bounding box                                2818.56 x           R06
+Bounding box                                2920.80 x           R13
                                             4917.78 um
-Notch                                       1127.52 x           R06
+Notch                                       1168.32 x           R13
                                             1965.60 um
-Inner corner of the notch                   x 1691.04 um,       R06
+Inner corner of the notch                   x 1752.48 um,       R13
                                             y 2952.18 um
-``trg_clk`` insertion delay, mean           4.91 ns             R10
-(sign-off, slow corner)
-Tile ``trg_clk`` insertion delay, mean      2.17 ns             R11
-Flops per chain, tile chains                411 to 412          R09
+``trg_clk`` insertion delay at the port     6.17 to 7.43 ns,    R13
+registers (slow corner, estimate)           mean 6.80 ns
+Tile ``trg_clk`` insertion delay            1.78 to 2.19 ns     R13
+(slow view)
+Flops per chain, tile chains                411 to 412          R13
 Flops per chain, top ``trg_clk`` chains     974                 R09
 Flops in the ``cfg_clk`` chain              230                 R09
 Boundary slack, views less flat, slow       up to +0.48 ns      R10, R11

@@ -94,10 +94,12 @@ Stage                   Targets                              Database written
 ======================  ===================================  ==========================
 Route repair            ``tile-eco``, ``top-eco``            ``5_4_eco.odb``
 Timing repair           ``tile-timing-eco``,                 ``5_5_timing_eco.odb``,
-                        ``top-timing-eco``,                  ``5_6_timing_eco2.odb``
-                        ``top-timing-eco2``                  (top)
-Antenna repair          ``tile-antenna-eco``,                ``5_6_antenna_eco.odb``,
-                        ``top-antenna-eco``                  ``5_7_antenna_eco.odb``
+                        ``tile-timing-eco2``,                ``5_6_timing_eco2.odb``,
+                        ``tile-timing-eco3``,                ``5_6_timing_eco3.odb``
+                        ``top-timing-eco``,                  (tile), ``5_5_timing_eco.odb``,
+                        ``top-timing-eco2``                  ``5_6_timing_eco2.odb`` (top)
+Antenna repair          ``tile-antenna-eco``,                ``5_7_antenna_eco.odb``
+                        ``top-antenna-eco``
 ======================  ===================================  ==========================
 
 The route repair (``flow/common/eco/route_eco.tcl``) removes the fillers,
@@ -121,15 +123,18 @@ this order:
 
 1. It lists the routes longer than 200 um (``ECO_MAX_WIRE_LENGTH``) and
    longer than twice the span of their pins (``ECO_DETOUR_RATIO``), from
-   ``report_wire_length``.
+   ``report_wire_length``. A bound of 0 leaves detours alone, as the tile
+   does.
 2. It closes the notch to the global router on all layers. Where the level
    holds macros, the incremental route also takes one layer above the top
    routing layer at no capacity, so that the top layer keeps its tracks over
    them.
-3. It runs ``repair_design``, and then ``repair_design -max_wire_length
-   200`` on the listed routes alone, with all other nets held. Without
-   this step a detour keeps its slew, because ``repair_design`` measures a
-   net by the Steiner length of its placed pins (RSZ-0075).
+3. It runs ``repair_design``, with slew and capacitance margins of
+   ``ECO_DESIGN_MARGIN`` percent, and then ``repair_design
+   -max_wire_length 200`` on the listed routes alone, with all other nets
+   held. Without this step a detour keeps its slew, because
+   ``repair_design`` measures a net by the Steiner length of its placed
+   pins (RSZ-0075).
 4. It repairs setup with no margin (``ECO_SETUP_MARGIN`` 0.0) and with
    ``-skip_pin_swap``, ``-skip_gate_cloning`` and ``-skip_buffer_removal``,
    and hold with a margin of 0.05 ns.
@@ -166,26 +171,28 @@ Script                                             Edits
                                                    each tile input whose net lost its diode
 =================================================  ===========================================
 
-A trial of the present stage on the R11 tile database gave:
+On the tile, ``timing_eco_pre.tcl`` also puts a buffer beside every output
+port that a register drives (the chains' ``scan_out`` ports) and keeps
+``sg13g2_buf_1`` out of the repair. The tile's stage runs in three rounds,
+each on the extraction of the one before, without the detour bound, and
+the last with a 10% margin for the reroute (run R13):
 
-============================================  ==========================================
-Step                                          Result
-============================================  ==========================================
-Extraction before the repair                  WNS -1.342 ns, TNS -143.9 ns
-Detoured routes                               51 of 90 listed nets buffered, 140
-                                              buffers
-``repair_timing`` for setup                   442 cells upsized, no pin swap, no buffer
-Slack after the repair, on the parasitics     WNS -1.067 ns, TNS -17.6 ns, 50 endpoints
-read before it
-Nets changed, wires removed                   1,214 and 1,030 (1,522 rerouted in R10)
-============================================  ==========================================
+======================  ==========  ========  ==========  ======  ===========
+Database                Setup (ns)  TNS (ns)  Endpoints   Hold    Slew / cap
+======================  ==========  ========  ==========  ======  ===========
+Route repair (R12)      -0.937      -41.6     231         -0.025  2 / 4
+Round 1, detour bound   -1.307      -60.2     151         0.051   0 / 3
+Round 1                 -0.519      -21.6     123         0.051   6 / 3
+Round 2                 -0.442      -6.8      33          0.051   0 / 1
+Round 3                 -0.441      -6.7      27          0.051   0 / 0
+======================  ==========  ========  ==========  ======  ===========
 
-The detour step warned that any bound under 1,471 um adds delay (RSZ-0065).
-In that trial the extraction after the reroute was not run, and the routed
-slack of this version is not known. Neither antenna stage has a result yet.
-The finish stage of each level still starts from the route repair's
-``5_4_eco.odb`` (``scripts/take_eco.sh``). You run the timing and antenna
-repairs on their own with their targets.
+The detour bound strung six ``sg13g2_buf_1`` cells (2.9 ns) on one path
+from the cluster unit into selection, and that round is not taken. The
+antenna repair after round 3 left no routing or antenna violation, and the
+tile's finish stage starts from it. The top's finish stage still starts
+from the route repair's ``5_4_eco.odb`` (``scripts/take_eco.sh``), and its
+timing repair has not been run on the revised top.
 
 Routing layers
 --------------
@@ -379,9 +386,11 @@ The tiles stand in one column in phi order, tile 0 at the north. The
 channels between them are ten rows (37.8 um), the most rows within the
 40 um limit. A north strip above tile 0 carries the wraparound links to its
 north-edge halo pins (Design review, DR-27). The feeder strip lies west of
-the column, and the east strip, with the sorter's stages and the clock
-trunk, lies between the column and the notch. The west part of the die is
-60% of its width, so the notch takes the other 40%.
+the column, and the east strip, with the clock trunk, lies between the
+column and the notch. The sorter's stages stand in the open area under the
+notch, between the east strip's lower part and the top of the SRAM stack.
+The west part of the die is 60% of its width, so the notch takes the other
+40%.
 
 ``flow/nerite_htf/floorplan_plan.tcl`` derives the die, the core, the strips
 and the tile positions from the tile's and the SRAM's LEFs.
@@ -389,107 +398,112 @@ and the tile positions from the tile's and the SRAM's LEFs.
 (``tclsh floorplan_plan.tcl die|core TILE_LEF SRAM_LEF``), and
 ``macro_place.tcl`` computes the sizes again and stops if the database's die
 width or notch disagrees with them. The plan also stops if the notch is
-narrower than an SRAM with its margins. The present figures follow from the
-R11 tile view in a trial floorplan:
+narrower than an SRAM with its margins. With the R13 tile view it gives:
 
 =========================================  ======================
 Quantity                                   Value
 =========================================  ======================
 Die-to-core margins, x and y               9.60 um, 11.34 um
-Feeder strip                               120 um
+Feeder strip                               195.36 um
 Tile                                       1161.60 x 1168.02 um
-East strip (below)                         171.36 um
-Inner corner of the notch, x               1472.16 um
-Die width                                  2453.76 um
+East strip                                 376.32 um
+Inner corner of the notch, x               1752.48 um
+Die width                                  2920.80 um
 Column: 4 tiles, 3 channels, north strip   4823.28 um
 South strip                                71.82 um
 Die height                                 4917.78 um
 Inner corner of the notch, y               2952.18 um
-Notch                                      981.60 x 1965.60 um
-Die area, less the notch                   10.14 mm\ :sup:`2`
+Notch                                      1168.32 x 1965.60 um
+Die area, less the notch                   12.07 mm\ :sup:`2`
 =========================================  ======================
 
 The inner corner's x is the sum of the west margin, the feeder strip, the
 tile, the east strip and the east margin. The die width is that x divided
 by 0.6, rounded up to the 0.48 um site. The die height is the column, the
 south strip and both margins, and the notch's lower edge lies at 60% of it,
-rounded to whole rows. The fixed outline that followed run R06 was
-2818.56 um wide, with a 399.84 um east strip.
+rounded to whole rows. The first pass's fixed outline was 2818.56 um wide,
+with a 399.84 um east strip, and R12's plan, which counted two whole
+vertical layers and no track pins, gave 2453.76 um with a 171.36 um east
+strip, whose global route did not converge.
 
-East and north strips
-~~~~~~~~~~~~~~~~~~~~~
+Strips
+~~~~~~
 
-The east strip is as wide as the wires that run along it require (Design
-review, DR-26). At each horizontal cut of the strip the plan counts:
+Each strip is as wide as the wires that run along it require (Design
+review, DR-26). The through wires may take half of a strip's vertical
+tracks. A strip has Metal4 and a third of Metal2 for them (1.33 layers at
+0.48 um), because the rows' pins and rails take the rest of Metal2: the
+global router derated Metal2 by 68% at the top (run R13). At each
+horizontal cut of the east strip the plan counts:
 
-* one candidate bus (``cand_data``) at each cut between tiles, because
-  tile 0's bus runs south to the merge at tile 1, tile 3's runs north to
-  the merge at tile 2, and the merge of tiles 2 and 3 sends its result
-  north to the final merge at the notch corner,
+* the candidate buses (``cand_data``) that pass the cut on their way to
+  the sorter's stages under the notch: at the notch's corner, which lies
+  beside tile 1's candidate pins, all of tile 0's bus and about half of
+  tile 1's,
 * the wraparound links (the halo pins on tile 0's north edge) at every cut,
 * the control pins on each tile's east edge other than ``trg_clk``
   (threshold, reset and scan), fed from the south strip, and the cut below
   the *n*-th tile carries *n* sets,
+* the track pins on the notch's west edge (``trk_valid``, ``trk_first``,
+  ``trk_data``, 66 wires from the sorter under the notch), all of them at
+  the notch's corner and half at the cut between tiles 0 and 1,
 * three tracks for the clock trunk, which is routed at double width and
   spacing.
 
-The through wires may take half of the strip's vertical tracks, and the
-strip has two vertical layers (Metal2 and Metal4 at 0.48 um). The strip's
-width is therefore the worst cut times 0.48 um, rounded up to the site.
-The north strip carries the wraparound links on Metal3 and Metal5 at
-0.42 um with the same share, and it is at least one channel wide, rounded
-up to whole rows.
+The west strip carries the tiles' windows from the feeder's input
+registers, which stand at their ``seg_*`` pins. Each window reaches 27
+columns past the tile's own 32 on either side, so at every tile edge about
+half of each tile's 54 outer bits cross it, and tile 0's wrapped bits run
+the whole height. Each root gate's enable gathers the tile's whole window
+along the strip as well, so the plan counts those wires twice. The north
+strip carries the wraparound links on Metal3 and Metal5 at 0.42 um with the
+same share, and it is at least one channel wide, rounded up to whole rows.
 
-==============================================  ==============  ==============
-Wires and sizes                                 Present tile    Revised tile
-                                                                (estimate)
-==============================================  ==============  ==============
-Candidate bits per tile                         240             256
-Wraparound links                                48              96
-Control pins per tile                           22              22
-Clock trunk tracks                              3               3
-Cut between tiles 0 and 1                       313             377
-Cut between tiles 1 and 2                       335             399
-Cut between tiles 2 and 3                       357             421
-Cut below tile 3                                139             187
-Vertical tracks, twice the worst cut            714             842
-East strip                                      171.36 um       202.08 um
-North strip                                     37.80 um        41.58 um
-Die                                             2453.76 x       about 2505 x
-                                                4917.78 um      4922 um
-==============================================  ==============  ==============
+==============================================  ==============
+Wires and sizes (R13 tile view)                 Value
+==============================================  ==============
+Candidate bits per tile                         240
+Window bits per tile                            86
+Wraparound links                                48
+Control pins per tile                           22
+Track pins                                      66
+Clock trunk tracks                              3
+East strip, cut at the notch's corner           521
+East strip, cut between tiles 0 and 1           346
+East strip, cut between tiles 2 and 3           357
+East strip, vertical tracks                     1,042
+East strip                                      376.32 um
+West strip, wires at a tile edge                270
+West strip                                      195.36 um
+North strip                                     37.80 um
+==============================================  ==============
 
-``macro_place.tcl`` printed the present column in the trial floorplan. The
-revised column applies the same counts to the planned revised tile
-(256 candidate bits, 96 north halo pins) at the present tile's size. It is
-an estimate and has not been run. Both columns assume the final merge at
-the notch corner and the control wires from the south strip. The width
-counts wires only. The present sorter holds 191,350 um\ :sup:`2` of cells,
-and the top's global route overflowed with a 160 um strip in run R06, so
-the strip holds only once a global route shows no overflow in it.
+Regions
+~~~~~~~
 
-Sorter stages
-~~~~~~~~~~~~~
+``flow/nerite_htf/placement_regions.tcl`` plans a region for the feeder
+and one for each tile's control (``u_tile_control``) in the west strip,
+each control beside its own tile, and one for each of the sorter's stages
+(``sorter_stages.tcl``: ``u_sorter/u_merge_01``, ``u_sorter/u_merge_23``,
+``u_sorter/u_merge_final``) in the open area under the notch. A stage's
+region is 800 um wide from the tile column's east edge and sized for 28%
+utilization. It is centred on the mean height of its anchor's candidate
+pins (tile 1's for ``u_merge_01``, tile 2's for ``u_merge_23``, midway
+between those for the final merge), clipped to the area between the notch
+and the SRAM stack, and the regions are stacked from the notch down
+without overlap.
 
-The sorter's stages have their places in the east strip: the merge of tiles
-0 and 1 at tile 1's candidate pins, that of tiles 2 and 3 at tile 2's, and
-the final merge at the notch corner beside the track ring and the ``trk_*``
-pins. ``flow/nerite_htf/sorter_stages.tcl`` lists them
-(``u_sorter/u_merge_01``, ``u_sorter/u_merge_23``,
-``u_sorter/u_merge_final``), and ``SORTER_STAGES`` replaces the list for a
-netlist with other names. ``flow/nerite_htf/sorter_regions.tcl`` makes an
-inclusive region across the strip for each stage, centred on the mean height
-of its anchor's candidate pins (the notch's lower edge for the final merge)
-and moved along the strip where two would overlap. A region is sized for 35%
-utilization, because global placement pads the cells and adds repair
-buffers, and at 50% it found no free area and stopped in repair (RSZ-2008).
-
-The regions are written but not yet sourced. The present netlist has the
-whole ``u_sorter`` as one stage, and with that single region global
-placement on the R10 top database failed twice (GPL-0302, target density
-too low, then the critical RSZ-2008, wire step options empty). The regions
-are meant for the revised sorter with its three merges. The clock trunk
-already takes its taps from the same list.
+The global placer diverges on this netlist when it is given regions
+(GPL-0304 at its first iteration, with a target density of zero reported
+for every region). The plan therefore records the regions on the block
+(a string property), and a stage's region is a soft blockage during global
+placement, which keeps other logic out of it. After global placement the
+hook (``flow/nerite_htf/global_place.tcl``) moves each group's cells into
+its region, keeping their order in x and in y and spreading their ranks
+evenly over it. Moved by position instead, the cells kept the clusters that
+global placement had formed along the blockage's edges, up to 106% dense
+in 100 um bins. The hook then puts the registers behind every ``seg_*`` port
+at their pins, before the scan chains are stitched by location.
 
 SRAMs and wraparound links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,38 +608,62 @@ Top trunk
 ``flow/nerite_htf/clock_trunk.tcl`` runs before the tree builder at the
 top. It finds the trunk's pins by query and builds a chain of
 ``sg13g2_buf_16`` from the south clock pin along the south strip and north
-up the east strip, 15 um east of the tile column, with a buffer at each
-tap and at most 400 um apart. Each tap is an ``sg13g2_buf_8`` on the trunk:
+up the east strip, 15 um east of the tile column, one every 800 um. Each
+tap is an ``sg13g2_buf_8`` that hangs on the trunk's wire between two
+buffers, since a buffer at every tap cost about 0.15 ns a stage and put
+tile 0's pin at 4.3 ns (run R13). The taps are:
 
-* one per tile at its clock pin, feeding the tile through its root gate
-  where the netlist has one,
-* one for the feeder (``u_feeder``),
-* one for the rings and the readout (``u_seg_ring``, ``u_trk_ring``,
-  ``u_readout``),
-* one per sorter stage of ``sorter_stages.tcl``,
-* one for the south strip, which takes all remaining sinks of ``trg_clk``.
+* one per tile at its clock pin, feeding the tile through its root gate,
+* one per group of top registers: the feeder, the rings and the readout,
+  each sorter stage of ``sorter_stages.tcl``, and the south strip, which
+  takes all remaining sinks of ``trg_clk`` (the tile controls among them).
 
-A group's tap stands at the trunk point nearest the centre of its sinks,
-and cells west of the tile column take theirs from the south strip. The
+A group whose registers span more than 1,300 um in y is split into bands
+with a tap each, because one tap for the feeder's registers, which run the
+whole west strip, grew a tree of 20 buffers in series. A band's tap stands
+at the trunk point nearest the centre of its sinks, at their own height for
+the west strip, and cells of the south strip take theirs from its run. The
 tree builder then works only below the taps, on the gated clocks and on
 ``cfg_clk`` (``-clk_nets``). Without that list it buffers the trunk again,
-and a gated net left out of the list gets no tree. A trial placement of the
-R10 top netlist gave 17 trunk buffers over 3,849 um and, on placement
-estimates:
+and a gated net left out of the list gets no tree.
 
-==========================================  ==================  ====================
-Figure                                      Stock tree          Trunk
-==========================================  ==================  ====================
-Port registers' insertion delay             4.5 to 6.0 ns       2.33 to 3.32 ns
-Port registers' skew                        1.07 ns             0.91 ns
-Tiles' clock pins                           2.73 to 2.89 ns     0.54 ns (tile 3) to
-                                                                2.96 ns (tile 0)
-==========================================  ==================  ====================
+Balance against the tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nothing yet balances the top's registers that face a tile against the
-tile's insertion delay. The tiles' clock pins also lie 2.4 ns apart, where
-the halo budget allows 0.5 ns between the registers of two tiles. The
-1,001 CTS-0179 warnings of that trial have not been examined.
+Every top register either faces a tile or shares a pipeline with one that
+does. The feeder's input register is both the ``seg_*`` port register and
+the register that drives the tiles' window pins, and the root gates'
+enables come from it. R12's trial, which matched only the facing registers
+to the tiles, broke the port registers' skew (3.82 ns) for that reason.
+``flow/nerite_htf/clock_balance.tcl`` (the tree stage's ``POST_CTS_TCL``)
+therefore brings every top register to the latency of the tiles'
+registers, on placement parasitics at the slow corner, before the setup
+and hold repair:
+
+1. Delay cells (``sg13g2_dlygate4sd3_1``, then ``sg13g2_buf_2`` to trim)
+   go in front of each tile's tap until its clock pin is within 0.05 ns of
+   the latest one.
+2. The registers' latency is that pin latency plus the mean of the tile
+   view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+3. Each group's tap is delayed until the mean arrival at its ungated
+   registers is within 0.05 ns of that latency.
+4. Each clock gate below a group's tap is brought to the same latency: an
+   early gate gets delay cells in front of it, and a late one, whose tree
+   the tree builder made deeper than its siblings', takes its clock from
+   the input of a tree buffer higher up, stage by stage, never from the
+   tap's own delay cells (a gate hung on them loaded them with 0.3 pF and
+   2 ns of slew in a trial).
+5. Each SRAM's clock is taken from higher up its tree until it is no later
+   than the registers' latency less 0.3 ns, because its clock to output
+   takes about 6.8 ns at the slow corner and its capture registers stand
+   at the registers' latency.
+
+Insertion near a quarter of the period cannot hold with this structure.
+The trunk reaches tile 0's clock pin, at the far end of the column, at
+about 4 ns, and the tile's own tree adds 1.78 to 2.19 ns, so every register
+of the top stands at about 6 ns. The rule that every port register and
+every register that faces a tile share one latency takes precedence here,
+and the insertion delay is listed as open (``top_clock``).
 
 Boundary clock report
 ~~~~~~~~~~~~~~~~~~~~~
@@ -660,6 +698,20 @@ Top port registers (137)        1.032 ns         FAIL
 ==============================  ===============  =======
 
 The port registers' insertion ran from 4.078 to 5.362 ns (mean 5.110 ns).
+On the revised top's global route, with the trunk and the balance above
+and placement estimates, it failed on two of five groups:
+
+==============================  ===============  =======
+Group                           Skew             Result
+==============================  ===============  =======
+Top port registers (137)        0.632 ns         FAIL
+``u_tile0``, both sides         0.391 ns         pass
+``u_tile1``, both sides         0.390 ns         pass
+``u_tile2``, both sides         0.323 ns         pass
+``u_tile3``, both sides         0.761 ns         FAIL
+==============================  ===============  =======
+
+The port registers then stood at 6.166 to 7.427 ns (run R13).
 
 Timing views and abstracts
 --------------------------

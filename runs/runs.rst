@@ -32,6 +32,11 @@ R12  htf_tile    route rep.  12                                              0  
 R12  htf_tile    sign-off    12        -0.937    -41.3     -0.027  0         0    815,586     r12_revision_and_regrid
 R12  nerite_htf  clock tree  12        -1.979    -289.0    0.050                              r12_revision_and_regrid
 R12  nerite_htf  global rte  12                                    17,005                     r12_revision_and_regrid
+R13  htf_tile    timing ECO  12        -1.307    -60.2     0.051             0                r13_regions_clock_balance
+R13  htf_tile    ECO rnd 3   12        -0.441    -6.7      0.051             0                r13_regions_clock_balance
+R13  htf_tile    sign-off    12        -0.442    -6.67     0.053   0         0    816,890     r13_regions_clock_balance
+R13  nerite_htf  clock tree  12        -4.126    -25.2     0.050                              r13_regions_clock_balance
+R13  nerite_htf  global rte  12        -4.680    -278.1            198                        r13_regions_clock_balance
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -77,3 +82,11 @@ row is after the tree's repair with placement parasitics and the tile's
 clock-tree views; its global route was stopped unconverged after three
 rounds of 20 iterations, and the overflow given is the lowest of its
 congestion reports.
+
+R13's tile rows are the timing repair's first round with its length bound
+on detours (not taken) and its third round, on the stage's own extraction,
+and the full sign-off on the antenna repair that follows the third round.
+The top's rows are its last floorplan of the run: the tree's row after the
+tree's repair on placement parasitics, the global route's timing on its
+own parasitics with no repair (an estimate), and its overflow after 20
+iterations.

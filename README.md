@@ -17,34 +17,33 @@ facing pairs under the notch, with the top's Metal2 and Metal3 routes.
 `scripts/layout_picture.py` makes the picture from the final DEF with
 KLayout.
 
-**The design is not signed off.** Both levels reach GDS, their hand-off
-views and a full `signoff run` in both modes and at all three corners: the
-tile in runs R09 and R11 and the top in run R10. Every miss found stands in
-`signoff/pending`.
+**The design is not signed off.** The tile's full `signoff run` on its
+present layout (run R13) ends in `SIGNOFF OPEN htf_tile`, with 26 checks
+passed and only slack open: setup misses by 0.442 ns at 27 of 9,964
+endpoints, inside the cluster unit and selection. Routing, DRC, LVS,
+antennas, clocks, electrical limits, port buffers, equivalence, gate-level
+runs, coverage, mutants, power and IR drop pass. The top has no sign-off run
+on its revised RTL; its figures in the table below that name R10 or R11
+are of the previous RTL. Every miss stands in `signoff/pending`.
 
-Run R12 revised the design after that pass. The top's sorter is now three
-register-bounded merges, each meant to sit where its inputs meet, and each tile is
-clocked through a root gate that only frames with hits in its window open,
-with the frame's threshold driven to the tiles after its last beat
-(commit `5e75881`). The tile's pins moved out of its congested northeast
-corner, its scan and reset ports are buffered after stitching, and far
-clock sinks get their own leaf buffer; the tile's detailed route now ends
-with 49 violations after 1 h 42 min, against 160 after 2 h 56 min before
-(R12). The top's global router now sees the Metal5 over the tiles, and its
-floorplan is derived from the views with a north strip and an east strip
-sized from its wires; on the revised RTL its global route has not converged
-yet (R12, `top_route`). The exact cluster rule of the statement of work was
-built in three structures and none fits the tile (45,981 to 100,886 cells
-for the cluster unit alone, against 34,774 for the whole tile), so the tile
-keeps its bounded rule (R12, `cluster_rule`).
+Run R12 revised the design after the first full pass. The top's sorter is
+three register-bounded merges, each tile is clocked through a root gate
+that only frames with hits in its window open, and the frame's threshold
+is driven to the tiles after its last beat (commit `5e75881`). The tile's
+pins moved out of its congested northeast corner. The exact cluster rule of
+the statement of work was built in three structures and none fits the
+tile, so the tile keeps its bounded rule (`cluster_rule`).
 
-The tile's full sign-off run on this layout (R12) ends in `SIGNOFF OPEN`.
-It passes routing, DRC, LVS and the clock checks, which all failed in R11, with gatesim, equiv,
-crossings, coverage, mutants, power and IR among its 25 passing checks. It
-misses setup by 0.937 ns (231 endpoints, from the frame's threshold
-register, 320.8 fF of load, against 1.342 ns and 435 endpoints in R11),
-hold by 0.027 ns at three `win_layer` inputs, two slew and four
-capacitance limits, and buffers on its seven scan outputs.
+Run R13 repaired the tile's routed database in three rounds (setup
+-0.937 to -0.442 ns, hold and every electrical limit met) and rebuilt the
+top's floorplan and clock: the feeder, the tile controls and the sorter's
+stages are placed by region, the strips are sized from the wires that run
+along them (die 2,920.80 x 4,917.78 um), and every top register group,
+clock gate and SRAM clock is balanced to the tiles' register latency. The
+top's global route now ends with 198 overflow (R12: 17,005 at best), and
+its detailed route with 46 shorts on Metal5. Its setup at the global route
+misses by 4.68 ns (estimate, global-route parasitics), at the root gates'
+enables and in the merge of tiles 2 and 3.
 
 The RTL was frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
@@ -58,26 +57,26 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.937 ns (R12); top WNS -9.911 ns (R10, previous RTL), -6.268 ns after its timing repair, which is not taken (R11) (sign-off, routed, extracted) (open) | R10, R11, R12 |
-| Hold at the fast corner | tile -0.027 ns at 3 endpoints (R12); top -0.245 ns (R10, previous RTL) (open) | R10, R12 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.442 ns at 27 endpoints (R13, sign-off, routed, extracted); top -4.68 ns at its global route (R13, estimate on global-route parasitics), -9.911 ns at sign-off on the previous RTL (R10) (open) | R10, R13 |
+| Hold at the fast corner | tile +0.053 ns (R13, met); top -0.245 ns (R10, previous RTL) (open) | R10, R13 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
 | Tiles start at 52% utilization | 52.0% at the floorplan (679,683 of 1,307,337 um2) | R07 |
 | Channels at most 40 um | 37.8 um between tiles | R06, `check_floorplan` |
-| L outline, notch about 40% | 40.0% of the width, 40.0% of the height; die 2818.56 x 4917.78 um | R06 |
+| L outline, notch about 40% | 40.0% of the width, 40.0% of the height; die 2920.80 x 4917.78 um | R13 |
 | Pin edges | every pin on its edge, `seg_hits` and `win_hits` in phi order | R06, `check_floorplan` |
-| Scan chains of at most about 1,200 flops | tile 8 of 411 to 412, top 4 of 974 and 1 of 230; every flop on a chain | R09, `make scan-shift` on the final netlists |
+| Scan chains of at most about 1,200 flops | tile 8 of 411 to 412 (R13), top 4 of 974 and 1 of 230 (R09); every flop on a chain | R09, R13, `scan_shift.py` on the final netlists |
 | No control output unknown after reset | none on the RTL and on the final netlists | R09, `make xcheck` |
 | At least 90% of flops behind clock gates | 97.6% over the chip (tile 98.6%, top 94.2%) | R09, `make gate-share` on the final databases |
 | Power with empty frames at most 15% of full load | 0.226 of full load: 38.6 of 170.7 mW (open) | R10, `make power` on the final netlists with extracted parasitics, before the timing repair |
 | Power at 8% occupancy at most 45% of full load | 0.412 of full load | R10, as above |
 | Line and branch coverage 90% | top 100% / 97.9%, tile 100% / 98.5% | `make ci` |
-| Mutants caught (26 of 30, 14 of 20 in control) | top 28 / 15, tile 29 / 14 | `make ci` |
+| Mutants caught (26 of 30, 14 of 20 in control) | top 30 / 15, tile 29 / 14 | `make ci`, R13 |
 | About 18,000 cells a tile | 54,662 at ROWS 12, 50% of the locked plan of 110,000 (open against the estimate) | R12 |
 | About 11,000 cells at the top | 15,204 own cells in a Yosys count with the tile as a black box (R12); sign-off counted 28,165 on the previous RTL (R10) (open) | R10, R12 |
 | Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.083% VSS, 0.068% VDD (sign-off, R10) | R09, R10 |
-| DRC and LVS | tile: clean, with its router leaving no violation after the route repair (R12); top: one LVS short (VSS with two `cand_data` nets), and DRC not judged to its end (R10, previous RTL) (open) | R10, R12 |
-| Gate-level runs from random starts | top 18 of 18, tile 18 of 18 | R10 |
+| DRC and LVS | tile: clean (R13 sign-off); top: one LVS short (VSS with two `cand_data` nets), and DRC not judged to its end (R10, previous RTL) (open) | R10, R13 |
+| Gate-level runs from random starts | top 18 of 18 (R10), tile 18 of 18 (R13) | R10, R13 |
 | Flat timing across the hierarchy | setup -10.385 ns (slow), hold -0.262 ns on halo links between tiles (fast) (open) | R10, `make flat-timing` with the tile's R09 netlist |
 
 The figures of R06 and R07 come from the tree of commit `676f131`, those of
@@ -86,7 +85,9 @@ R08 from commit `ddd7008`, those of R09 from the flow of `ddd7008` to
 `387ca09` to `54df1ce` (`runs/r10_top_signoff_timing_eco.rst`). R12's
 tile figures come from the flow of commit `edbed4e` with the tile RTL of
 `1d5ab44` and `ea787df`, and its top figures from the RTL of `5e75881` and
-the flow of `4e72346` (`runs/r12_revision_and_regrid.rst`).
+the flow of `4e72346` (`runs/r12_revision_and_regrid.rst`). R13's tile
+figures come from the flow of commit `5642e0c` and its top figures from
+the flow of `573a6e8` (`runs/r13_regions_clock_balance.rst`).
 
 ## What is closed and what is open
 
@@ -109,20 +110,27 @@ Open, each with its figure in `signoff/pending`:
   took 45,981 to 100,886 cells for the cluster unit alone and missed setup
   before wires, or met it by 0.21 ns only after buffering (R12), so the tile
   keeps the bounded rule, one cluster per column, and the nearest hit.
-  `make cluster-wide` still fails.
-- The top's layout on its revised RTL (R12). Its global route did not
-  converge (17,000 or more overflow, over tiles 0 and 1 and in the east
-  strip beside the first merge, where the wire count gave too narrow a
-  strip), and its trunk clocks the tiles 1.36 to 4.02 ns after the pin. The
-  feeder's port registers also drive the tiles' window pins and the root
-  gates' enables, so the facing registers cannot be matched to the tiles
-  while the port registers stay within 0.5 ns near a quarter period. The
-  top has no routed database, sign-off run, power or flat timing on this
-  revision; the R10 figures above are of the previous RTL.
-- The tile's timing (R12): setup -0.937 ns from the threshold register,
-  hold -0.027 ns at the `win_layer` inputs, 2 slew and 4 capacitance
-  misses, and unbuffered scan outputs. The timing repair v2 has not been
-  run on this layout.
+  `make cluster-wide` still fails. A second structure of the nearest-voter
+  track-back, on the tile's present clusters, met setup at synthesis
+  (14,050 cells, +0.89 ns without wires, R13) and passed a unit test against
+  a reference of the rule, but is not in the tile yet.
+- The tile's setup: -0.442 ns at 27 endpoints after three rounds of timing
+  repair on the routed database (R13), on paths of 14 to 20 logic levels
+  from the frame tokens and the cluster unit's column results into
+  selection. The repair can only resize cells there, so the fix is a
+  register stage or precomputed terms in the RTL.
+- The top's layout on its revised RTL. Its global route ends with 198
+  overflow (R13). Setup at the global route misses by 4.68 ns (estimate),
+  where each root gate's enable runs from the feeder's input register in
+  the west strip across the tile to the gate at the tile's east clock pin,
+  on one tile control's path, where the repair strung 20 small buffers in
+  series, and in the merge of tiles 2 and 3. The port registers' skew is 0.632 ns
+  against 0.5 at the global route, and insertion is about 6 ns against a
+  quarter of the period (`top_clock`). Its detailed route ran 40
+  iterations in 45 minutes and left 46 Metal5 shorts, most where top routes
+  cross tile 3's north edge, before the flow's antenna repair. Sign-off,
+  power, flat timing and views of this revision are still to be run; the
+  R10 figures above are of the previous RTL.
 - Power with empty frames: 0.226 of full load on the previous RTL (R10).
   The root gates that the top now has are not yet measured on a layout.
 - The cell counts are about three times the specification's estimates.
@@ -130,10 +138,10 @@ Open, each with its figure in `signoff/pending`:
 - The top's DRC has not been judged to its end on any revision: the R10 run
   stopped at the command's limit, and a run of the main rules alone was
   stopped when the machine's memory ran short (R12).
-- Mutant survivors that no test catches: clock-gate enables whose only
-  effect is power (among them a root gate held open), reset values that are
-  never read, and the status copy's load condition, whose loss zero-delay
-  simulation does not show.
+- Mutant survivors that no test catches (R13): clock-gate enables and
+  content flags whose only effect is power (among them a root gate held
+  open), which the bench cannot see because it does not look inside the
+  design, and reset values that are overwritten before they are read.
 
 ## Building and testing
 
@@ -150,7 +158,8 @@ global placement with its constraint and floorplan checks, and
 |---|---|
 | `make tile-gds`, `make top-gds` | each level to GDS; stages rerun only when their inputs change |
 | `make tile-eco`, `make top-eco` | route repair: the detailed router again on the routed database |
-| `make tile-timing-eco`, `make top-timing-eco`, `make top-timing-eco2` | timing repair on the extracted routes, failing paths only, run on its own: neither finish stage takes it yet |
+| `make tile-timing-eco`, `make tile-timing-eco2`, `make tile-timing-eco3` | the tile's timing repair on the extracted routes in three rounds, failing paths only; the tile's finish takes the antenna repair after them |
+| `make top-timing-eco`, `make top-timing-eco2` | the top's timing repair, run on its own: the top's finish does not take it yet |
 | `make tile-antenna-eco`, `make top-antenna-eco` | antenna repair after the timing repair, in a session of its own |
 | `make views` | GDS, LEF with antenna areas, Liberty (slow, typical, fast, one session a corner, without driving cells), netlist, SPEF for the slow and fast corners and SDC of both levels in `build/handoff`, with a SHA-256 manifest (`VIEWS_RECORD=FILE` compares) |
 | `make views-readback` | the tile's views placed and timed in the top against flat timing, and a picture of the top's LEF |
