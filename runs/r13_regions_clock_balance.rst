@@ -245,15 +245,20 @@ south edge. Wire length 8.73 m, 320,072 vias.
     [INFO GRT-0015] Inserted 1517 diodes.
 
 The flow's antenna repair then put in 1,517 diodes and started the detailed
-router again (23,690 violations in its first iteration).
+router again (23,690 violations in its first iteration). That second route
+ended after 40 iterations with 54 violations, and the next antenna round
+found 76 violations and put in 135 diodes. The third route ended with 61
+violations, and its antenna round found 15 and put in 18 diodes. The flow
+runs the detailed router again after each round, up to five rounds, and
+each takes about 25 minutes at the top; the fourth was still running when
+this record was written, so the top has no routed database from this run.
 
 What failed or was not run
 --------------------------
 
-- The top's antenna repair and the route repair after the detailed route,
-  its finish, sign-off, power at three loads, flat timing, views and
-  gate-level runs on the revised RTL were not run to their end in this
-  run.
+- The top's detailed route with its antenna rounds did not end in this
+  run, so its route repair, finish, sign-off, power at three loads, flat
+  timing, views and gate-level runs on the revised RTL were not run.
 - The top's timing repair on its routed database was not run; the setup
   figures above rest on placement and global-route estimates.
 - The root gates' enables cross the tile from the west strip to the

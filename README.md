@@ -11,7 +11,8 @@ level `nerite_htf` holds four copies of one hardened tile `htf_tile`.
 
 ![Routed top level](doc/images/nerite_htf_routed.png)
 
-The routed top level (run R09, before the timing repair): the L outline with its northeast notch, the
+The routed top level of the previous RTL and floorplan (run R09, before
+the timing repair): the L outline with its northeast notch, the
 four tiles in one column, tile 0 to the north, and the six SRAMs in three
 facing pairs under the notch, with the top's Metal2 and Metal3 routes.
 `scripts/layout_picture.py` makes the picture from the final DEF with
@@ -41,7 +42,8 @@ stages are placed by region, the strips are sized from the wires that run
 along them (die 2,920.80 x 4,917.78 um), and every top register group,
 clock gate and SRAM clock is balanced to the tiles' register latency. The
 top's global route now ends with 198 overflow (R12: 17,005 at best), and
-its detailed route with 46 shorts on Metal5. Its setup at the global route
+the first pass of its detailed route with 46 shorts on Metal5, before the
+flow's antenna rounds, which had not ended. Its setup at the global route
 misses by 4.68 ns (estimate, global-route parasitics), at the root gates'
 enables and in the merge of tiles 2 and 3.
 
