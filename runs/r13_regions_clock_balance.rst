@@ -248,17 +248,19 @@ The flow's antenna repair then put in 1,517 diodes and started the detailed
 router again (23,690 violations in its first iteration). That second route
 ended after 40 iterations with 54 violations, and the next antenna round
 found 76 violations and put in 135 diodes. The third route ended with 61
-violations, and its antenna round found 15 and put in 18 diodes. The flow
-runs the detailed router again after each round, up to five rounds, and
-each takes about 25 minutes at the top; the fourth was still running when
-this record was written, so the top has no routed database from this run.
+violations, and its antenna round found 15 and put in 18 diodes. The
+fourth round put in 2 more. The flow runs the detailed router again after
+each round, up to five rounds, at about 25 minutes each at the top. The
+stage ended after 2 h 07 min with no antenna violation and 75 Metal5
+shorts, where top routes cross the tile column's edges, and 8.67 m of
+wire. No route repair, finish or sign-off followed in this run.
 
 What failed or was not run
 --------------------------
 
-- The top's detailed route with its antenna rounds did not end in this
-  run, so its route repair, finish, sign-off, power at three loads, flat
-  timing, views and gate-level runs on the revised RTL were not run.
+- The top's detailed route with its antenna rounds ended only at the end
+  of the run, so its route repair, finish, sign-off, power at three loads,
+  flat timing, views and gate-level runs on the revised RTL were not run.
 - The top's timing repair on its routed database was not run; the setup
   figures above rest on placement and global-route estimates.
 - The root gates' enables cross the tile from the west strip to the

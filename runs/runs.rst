@@ -37,6 +37,7 @@ R13  htf_tile    ECO rnd 3   12        -0.441    -6.7      0.051             0  
 R13  htf_tile    sign-off    12        -0.442    -6.67     0.053   0         0    816,890     r13_regions_clock_balance
 R13  nerite_htf  clock tree  12        -4.126    -25.2     0.050                              r13_regions_clock_balance
 R13  nerite_htf  global rte  12        -4.680    -278.1            198                        r13_regions_clock_balance
+R13  nerite_htf  det. route  12                                    198       75                r13_regions_clock_balance
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -89,4 +90,5 @@ and the full sign-off on the antenna repair that follows the third round.
 The top's rows are its last floorplan of the run: the tree's row after the
 tree's repair on placement parasitics, the global route's timing on its
 own parasitics with no repair (an estimate), and its overflow after 20
-iterations.
+iterations; the detailed route's count is the router's after its fifth
+antenna round.
