@@ -252,8 +252,8 @@ violations, and its antenna round found 15 and put in 18 diodes. The
 fourth round put in 2 more. The flow runs the detailed router again after
 each round, up to five rounds, at about 25 minutes each at the top. The
 stage ended after 2 h 07 min with no antenna violation and 75 Metal5
-shorts, where top routes cross the tile column's edges, and 8.67 m of
-wire. No route repair, finish or sign-off followed in this run.
+shorts (69 at tile 3's north edge, 6 beside tile 1's south edge, 40 of
+them with VSS), and 8.67 m of wire. No route repair, finish or sign-off followed in this run.
 
 What failed or was not run
 --------------------------

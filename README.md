@@ -43,7 +43,7 @@ along them (die 2,920.80 x 4,917.78 um), and every top register group,
 clock gate and SRAM clock is balanced to the tiles' register latency. The
 top's global route now ends with 198 overflow (R12: 17,005 at best), and
 its detailed route with 75 shorts on Metal5 after five antenna rounds
-(2 h 07 min), where top routes cross the tile column's edges. Its setup at the global route
+(2 h 07 min), where top routes cross the edges of tiles 3 and 1. Its setup at the global route
 misses by 4.68 ns (estimate, global-route parasitics), at the root gates'
 enables and in the merge of tiles 2 and 3.
 
@@ -129,8 +129,8 @@ Open, each with its figure in `signoff/pending`:
   series, and in the merge of tiles 2 and 3. The port registers' skew is 0.632 ns
   against 0.5 at the global route, and insertion is about 6 ns against a
   quarter of the period (`top_clock`). Its detailed route, with the flow's
-  five antenna rounds, took 2 h 07 min and left 75 Metal5 shorts where top
-  routes cross the tile column's edges, and no antenna violation. Sign-off,
+  five antenna rounds, took 2 h 07 min and left 75 Metal5 shorts, 69 at tile
+  3's north edge and 40 of them with VSS, and no antenna violation. Sign-off,
   power, flat timing and views of this revision are still to be run; the
   R10 figures above are of the previous RTL.
 - Power with empty frames: 0.226 of full load on the previous RTL (R10).
