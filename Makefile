@@ -28,7 +28,7 @@ TILE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
-	tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
+	tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
 	top-grt top-route top-eco top-timing-eco top-timing-eco2 top-antenna-eco top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
@@ -134,6 +134,8 @@ ECO_SETUP_MARGIN ?= 0.0
 TIMING_ECO_RUN = RUN_SCRIPT=$(firstword $(TIMING_ECO_TCL)) RUN_LOG_NAME_STEM=5_5_timing_eco \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) run
 TILE_ECO_PRE = $(PROJECT_DIR)/flow/htf_tile/eco/timing_eco_pre.tcl
+TOP_ECO_EARLY = $(PROJECT_DIR)/flow/nerite_htf/eco/timing_eco_early.tcl
+TOP_ECO_PRE = $(PROJECT_DIR)/flow/nerite_htf/eco/timing_eco_pre.tcl
 TOP_ECO_POST = $(PROJECT_DIR)/flow/nerite_htf/eco/timing_eco_post.tcl
 TOP_ECO_LOAD = $(PROJECT_DIR)/flow/nerite_htf/eco/rename_wrap.tcl
 
@@ -160,13 +162,25 @@ tile-timing-eco3: tile-timing-eco2
 		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_INPUT=5_6_timing_eco2.odb ECO_NAME=5_6_timing_eco3 \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco3,$(TIMING_ECO_RUN))
 
+# A fourth round buffers the weak drivers on the paths that still miss
+# (flow/common/eco/path_buffer.tcl): the repair's buffering finds no
+# estimated parasitics on a routed database and fails, and the gates on
+# these paths come in one size only (run R13: 5 cells resized in round 3).
+PATH_BUFFER_TCL = $(PROJECT_DIR)/flow/common/eco/path_buffer.tcl
+TILE_ECO4_PRE = $(PROJECT_DIR)/flow/htf_tile/eco/timing_eco4_pre.tcl
+tile-timing-eco4: tile-timing-eco3
+	$(STAGE) $(STAMPS)/htf_tile-timing-eco4 "$(TILE_RESULTS)/5_6_timing_eco3.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE) $(TILE_ECO4_PRE) $(PATH_BUFFER_TCL)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO4_PRE) \
+		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_timing_eco3.odb ECO_NAME=5_6_timing_eco4 \
+		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco4,$(TIMING_ECO_RUN))
+
 # Antenna repair after the timing repair, in a session of its own, since
 # the router's antenna round stops on DRT-0352 in the repair's session
 ANTENNA_ECO_RUN = RUN_SCRIPT=$(ROUTE_ECO_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run
 
-tile-antenna-eco: tile-timing-eco3
-	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/5_6_timing_eco3.odb $(ROUTE_ECO_TCL)" \
-		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_6_timing_eco3.odb \
+tile-antenna-eco: tile-timing-eco4
+	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/5_6_timing_eco4.odb $(ROUTE_ECO_TCL)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_6_timing_eco4.odb \
 		ECO_NAME=5_7_antenna_eco RUN_LOG_NAME_STEM=5_7_antenna_eco $(ANTENNA_ECO_RUN)
 
 # The tile's finish starts from the antenna repair after the two rounds of
@@ -263,18 +277,29 @@ top-eco: top-route
 	$(STAGE) $(STAMPS)/nerite_htf-eco "$(TOP_RESULTS)/5_2_route.odb $(ROUTE_ECO_TCL)" \
 		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) $(ECO_RUN)
 
+# Each round first removes the tree stage's chains of small buffers
+# (eco/timing_eco_early.tcl), routes again the nets of the last route's
+# shorts and buffers the weak drivers of the missing paths
+# (eco/timing_eco_pre.tcl). It leaves detours alone: their length bound
+# strung chains of sg13g2_buf_2 on the reset tree and took setup from
+# -4.06 to -6.33 ns after the reroute (run R14), as on the tile in R13.
+# The finish stage does not take these rounds.
+TOP_TIMING_ECO_SETTINGS = ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_EARLY_TCL=$(TOP_ECO_EARLY) ECO_PRE_TCL=$(TOP_ECO_PRE) ECO_POST_TCL=$(TOP_ECO_POST) \
+	ECO_PATH_SLACK=0.05 ECO_DESIGN_MARGIN=10 ECO_MAX_WIRE_LENGTH=0
+TOP_TIMING_ECO_INPUTS = $(TIMING_ECO_TCL) $(TOP_ECO_EARLY) $(TOP_ECO_PRE) $(PATH_BUFFER_TCL) $(TOP_ECO_POST) $(TOP_ECO_LOAD)
+
 top-timing-eco: top-eco
-	$(STAGE) $(STAMPS)/nerite_htf-timing-eco "$(TOP_RESULTS)/5_4_eco.odb $(TIMING_ECO_TCL) $(TOP_ECO_POST) $(TOP_ECO_LOAD)" \
+	$(STAGE) $(STAMPS)/nerite_htf-timing-eco "$(TOP_RESULTS)/5_4_eco.odb $(TOP_TIMING_ECO_INPUTS)" \
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
-		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_POST_TCL=$(TOP_ECO_POST) $(TIMING_ECO_RUN)
+		$(TOP_TIMING_ECO_SETTINGS) $(TIMING_ECO_RUN)
 
 # A second round at the top: the first one repairs on the routed nets'
 # parasitics, but its new nets are not extracted until it has routed them,
 # and the sorter's detours came back (run R10).
 top-timing-eco2: top-timing-eco
-	$(STAGE) $(STAMPS)/nerite_htf-timing-eco2 "$(TOP_RESULTS)/5_5_timing_eco.odb $(TIMING_ECO_TCL) $(TOP_ECO_POST) $(TOP_ECO_LOAD)" \
+	$(STAGE) $(STAMPS)/nerite_htf-timing-eco2 "$(TOP_RESULTS)/5_5_timing_eco.odb $(TOP_TIMING_ECO_INPUTS)" \
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
-		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_POST_TCL=$(TOP_ECO_POST) \
+		$(TOP_TIMING_ECO_SETTINGS) \
 		ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_6_timing_eco2 \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco2,$(TIMING_ECO_RUN))
 

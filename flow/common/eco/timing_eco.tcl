@@ -103,6 +103,13 @@ close $channel
 puts "timing_eco: [llength $detoured] routes over $max_wire um and $detour_ratio times their pins' span"
 
 remove_fillers
+
+# Edits that the incremental global route cannot follow (a buffer removal
+# merges nets whose routes it holds, GRT-0703) come before it starts. The
+# hook removes the wires of the nets that it changes.
+if {[env_var_exists_and_non_empty ECO_EARLY_TCL]} {
+  source $::env(ECO_EARLY_TCL)
+}
 lassign [eco_snapshot] ::eco_cells ::eco_nets
 
 # Keep rerouted nets out of a notch
@@ -153,11 +160,14 @@ repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
 # Cut the detoured routes by length
 # Every other net is held, so that the bound reaches only these routes.
 if {[llength $detoured]} {
+  # A net that an earlier edit merged away is no longer there
   foreach name $signal_nets {
-    [$eco_block findNet $name] setDoNotTouch 1
+    set net [$eco_block findNet $name]
+    if {$net ne "NULL"} { $net setDoNotTouch 1 }
   }
   foreach name $detoured {
-    [$eco_block findNet $name] setDoNotTouch 0
+    set net [$eco_block findNet $name]
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
   }
   repair_design -max_wire_length $max_wire -verbose
   foreach name $signal_nets {
