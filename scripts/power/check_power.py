@@ -85,6 +85,16 @@ def level_power(work, level, label, load):
         if not rows or len(rows) != 6:
             raise CheckError(f"{stem}.srams.json does not list six SRAMs")
         power["srams"] = sum(float(row["total"]) for row in rows)
+    if level == "htf_tile":
+        # The tile's clock comes from its root gate: level_power.tcl writes
+        # whether it ran in the window, and in what fraction of the cycles
+        if "clock_stopped" not in info or "clock_fraction" not in info:
+            raise CheckError(f"{stem}.info does not say whether the tile's clock ran")
+        if int(info["clock_stopped"]):
+            print(f"check_power: note: {label} at {load}%: its clock did not toggle in the window")
+        else:
+            print(f"check_power: note: {label} at {load}%: its clock ran in "
+                  f"{float(info['clock_fraction']):.3f} of the cycles")
     power["parasitics"] = info["parasitics"]
     power["gates"] = read_gates(stem + ".gates")
     return power

@@ -41,6 +41,7 @@ if {$level == "nerite_htf"} {
 }
 read_sdc $project/flow/constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
+set clock_period [get_property [get_clocks trg_clk] period]
 
 # Annotate extracted parasitics, or estimate them from placement
 if {$spef_file != ""} {
@@ -84,7 +85,42 @@ foreach load $loads {
   foreach {label scope} $scopes {
     set name ${load}_$label
     puts "level_power: workload_$load, $label from $scope"
-    read_vcd -scope $scope $work/workload_$load.vcd
+
+    # A tile's clock comes from its root gate at the top
+    # With the clock defined on the tile's port, OpenSTA takes the port's
+    # activity from the clock and not from the simulation, which it warns
+    # of (STA-1453) when the port never toggled: a tile whose root gate
+    # stayed shut was then counted with a running clock tree (2.94 mW of
+    # 3.18 mW at 0%, run R14). The port's simulated activity is read first
+    # against a virtual clock. A tile whose clock did not toggle in the
+    # window is judged so, every pin from the simulation, and its clock
+    # buffers then count as logic. Otherwise the clock is defined on the
+    # port again, and the fraction of cycles in which it ran is written to
+    # the record.
+    set clock_stopped 0
+    set clock_fraction 1.0
+    if {$level == "htf_tile"} {
+      delete_clock [all_clocks]
+      create_clock -name trg_clk -period $clock_period
+      read_vcd -scope $scope $work/workload_$load.vcd
+      set port_activity [get_property [get_ports trg_clk] activity]
+      if {[lindex $port_activity 2] != "vcd"} {
+        stop "the tile's clock port took no activity from the simulation ([lindex $port_activity 2])"
+      }
+      set clock_fraction [expr {[lindex $port_activity 0] * $clock_period * 1e-9 / 2.0}]
+      if {[lindex $port_activity 0] == 0} {
+        set clock_stopped 1
+        puts "level_power: $name, the tile's clock did not toggle in the window"
+      } else {
+        delete_clock [all_clocks]
+        read_sdc $project/flow/constraints/$level.func.sdc
+        set_propagated_clock [all_clocks]
+        read_vcd -scope $scope $work/workload_$load.vcd
+        puts "level_power: $name, the tile's clock ran in [format %.3f $clock_fraction] of the cycles"
+      }
+    } else {
+      read_vcd -scope $scope $work/workload_$load.vcd
+    }
 
     # Count the pins that the simulation did not reach
     # Only the clock roots may take their activity from the constraints.
@@ -107,6 +143,10 @@ foreach load $loads {
     foreach gate $gates {
       set gated [lindex [get_property [get_pins [get_full_name $gate]/GCLK] activity] 0]
       set clock [lindex [get_property [get_pins [get_full_name $gate]/CLK] activity] 0]
+      if {$clock <= 0 && $clock_stopped} {
+        puts $channel "[get_full_name $gate] 0.0"
+        continue
+      }
       if {$clock <= 0} {
         stop "clock gate [get_full_name $gate] has no clock activity"
       }
@@ -132,6 +172,8 @@ foreach load $loads {
     puts $channel "missed $missed"
     puts $channel "cells [llength $cells]"
     puts $channel "odb $odb_file"
+    puts $channel "clock_stopped $clock_stopped"
+    puts $channel "clock_fraction $clock_fraction"
     close $channel
     puts "level_power: $name written, $missed pins without simulated activity"
   }
