@@ -283,7 +283,7 @@ top-eco: top-route
 # (eco/timing_eco_pre.tcl). It leaves detours alone: their length bound
 # strung chains of sg13g2_buf_2 on the reset tree and took setup from
 # -4.06 to -6.33 ns after the reroute (run R14), as on the tile in R13.
-# The finish stage does not take these rounds.
+# The finish stage takes them only with TOP_FINISH_FROM=5_7_antenna_eco.
 TOP_TIMING_ECO_SETTINGS = ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_EARLY_TCL=$(TOP_ECO_EARLY) ECO_PRE_TCL=$(TOP_ECO_PRE) ECO_POST_TCL=$(TOP_ECO_POST) \
 	ECO_PATH_SLACK=0.05 ECO_DESIGN_MARGIN=10 ECO_MAX_WIRE_LENGTH=0
 TOP_TIMING_ECO_INPUTS = $(TIMING_ECO_TCL) $(TOP_ECO_EARLY) $(TOP_ECO_PRE) $(PATH_BUFFER_TCL) $(TOP_ECO_POST) $(TOP_ECO_LOAD)
@@ -303,10 +303,12 @@ top-timing-eco2: top-timing-eco
 		ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_6_timing_eco2 \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco2,$(TIMING_ECO_RUN))
 
-top-antenna-eco: top-timing-eco2
-	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco "$(TOP_RESULTS)/5_6_timing_eco2.odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
+# The antenna repair follows the first round; make top-timing-eco2 runs a
+# second one on its own.
+top-antenna-eco: top-timing-eco
+	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco "$(TOP_RESULTS)/5_5_timing_eco.odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
 		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
-		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_6_timing_eco2.odb ECO_NAME=5_7_antenna_eco \
+		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_7_antenna_eco \
 		RUN_LOG_NAME_STEM=5_7_antenna_eco $(ANTENNA_ECO_RUN)
 
 # The top's finish starts from the route repair too: the timing repair's
@@ -314,9 +316,12 @@ top-antenna-eco: top-timing-eco2
 # shorts with them on Metal2 and Metal3, x 1,757 um, y 3,250 um) and left
 # 103 antenna nets (run R11). make top-timing-eco2 runs the rounds on their
 # own.
-top-finish: top-eco
-	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/5_4_eco.odb $(TOP_FLOW) $(TOP_FINISH_TCL) $(TOP_ECO_LOAD)" \
-		$(TAKE_ECO) $(TOP_RESULTS)/5_4_eco.odb $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FINISH_TCL) do-finish
+# TOP_FINISH_FROM=5_7_antenna_eco takes the timing repair's rounds and
+# the antenna repair after them instead.
+TOP_FINISH_FROM ?= 5_4_eco
+top-finish: $(if $(filter 5_4_eco,$(TOP_FINISH_FROM)),top-eco,top-antenna-eco)
+	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/$(TOP_FINISH_FROM).odb $(TOP_FLOW) $(TOP_FINISH_TCL) $(TOP_ECO_LOAD)" \
+		$(TAKE_ECO) $(TOP_RESULTS)/$(TOP_FINISH_FROM).odb $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FINISH_TCL) do-finish
 
 top-gds: top-finish tile-gds
 	$(STAGE) $(STAMPS)/nerite_htf-gds "$(TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TOP_FLOW)" \

@@ -57,6 +57,11 @@ export DIE_AREA = $(shell $(PLAN) die $(TILE_RESULTS)/htf_tile.lef $(SRAM_LEF))
 export CORE_AREA = $(shell $(PLAN) core $(TILE_RESULTS)/htf_tile.lef $(SRAM_LEF))
 endif
 export REMOVE_ABC_BUFFERS = 1
+# The smallest buffer stays out of synthesis and every repair: the tree
+# stage's repair strung 20 sg13g2_buf_1 cells in series on one tile
+# control's path (about 2.5 ns), and the reset tree's buf_1 cells drove
+# 0.1 pF at 1.3 ns each (run R13). The platform adds its own list.
+export DONT_USE_CELLS = sg13g2_buf_1
 export MAKE_TRACKS = $(FLOW_DIR)/common/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/nerite_htf/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -17,6 +17,40 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
 }
 
+# Keep logic out of the channels between the tiles
+# The placer filled the 38 um channels between vertically adjacent tiles
+# with cells of the ring, feeder and readout and their repair buffers (R13,
+# after the tree: 193, 129 and 33 cells from south to north). Their nets
+# then had no way out of the channel but over a tile, where Metal4 is
+# blocked: the global route overflowed there, and the detailed route left
+# Metal5 shorts across the tile's first VSS strap
+# (75 after the route, 20 after the route repair). A blockage over each
+# channel leaves it to the routes. It is soft, so that the global placer
+# keeps the logic out while the repair's buffers on the long wires that
+# cross a channel may still stand there: with a hard blockage the detailed
+# placer found no site within reach for three of them (DPL-0036).
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "htf_tile"} { lappend tile_boxes [$inst getBBox] }
+}
+set channels 0
+foreach lower $tile_boxes {
+  foreach upper $tile_boxes {
+    if {[$upper yMin] <= [$lower yMax]} continue
+    if {[$upper xMin] >= [$lower xMax] || [$upper xMax] <= [$lower xMin]} continue
+    set between 0
+    foreach other $tile_boxes {
+      if {[$other yMin] >= [$lower yMax] && [$other yMax] <= [$upper yMin]} { set between 1 }
+    }
+    if {$between} continue
+    set blockage [odb::dbBlockage_create $block [expr {max([$lower xMin], [$upper xMin])}] [$lower yMax] \
+      [expr {min([$lower xMax], [$upper xMax])}] [$upper yMin]]
+    $blockage setSoft
+    incr channels
+  }
+}
+puts "macro_halo: placement blocked in $channels channels between tiles"
+
 # Block Metal4 over each tile
 # The tile's view for the top has no Metal4 obstruction (tile_route_lef.tcl),
 # so that the global router leaves Metal5 open between the tile's straps.
