@@ -95,7 +95,8 @@ Stage                   Targets                              Database written
 Route repair            ``tile-eco``, ``top-eco``            ``5_4_eco.odb``
 Timing repair           ``tile-timing-eco``,                 ``5_5_timing_eco.odb``,
                         ``tile-timing-eco2``,                ``5_6_timing_eco2.odb``,
-                        ``tile-timing-eco3``,                ``5_6_timing_eco3.odb``
+                        ``tile-timing-eco3``,                ``5_6_timing_eco3.odb``,
+                        ``tile-timing-eco4``,                ``5_6_timing_eco4.odb``
                         ``top-timing-eco``,                  (tile), ``5_5_timing_eco.odb``,
                         ``top-timing-eco2``                  ``5_6_timing_eco2.odb`` (top)
 Antenna repair          ``tile-antenna-eco``,                ``5_7_antenna_eco.odb``
@@ -188,11 +189,46 @@ Round 3                 -0.441      -6.7      27          0.051   0 / 0
 ======================  ==========  ========  ==========  ======  ===========
 
 The detour bound strung six ``sg13g2_buf_1`` cells (2.9 ns) on one path
-from the cluster unit into selection, and that round is not taken. The
-antenna repair after round 3 left no routing or antenna violation, and the
-tile's finish stage starts from it. The top's finish stage still starts
-from the route repair's ``5_4_eco.odb`` (``scripts/take_eco.sh``), and its
-timing repair has not been run on the revised top.
+from the cluster unit into selection, and that round is not taken.
+
+The three rounds resized only 5 cells on the last paths: on a routed
+database the resizer finds no estimated parasitics (EST-0027), so every
+buffering move fails (RSZ-0075), and the paths run through cells that the
+library makes in one size only (``nand3``, ``nand3b``, ``nand4``,
+``o21ai``, ``a22oi``, ``a221oi``, ``xor2``, ``xnor2``). A fourth round
+sources ``flow/common/eco/path_buffer.tcl`` first: each stage of a path
+below ``ECO_PATH_SLACK`` (0.05 ns) whose own delay is over 0.25 ns with an
+output slew over 0.20 ns gets an ``sg13g2_buf_4`` beside it to drive its
+net, or, when it is a buffer itself, one size more. The round then places,
+routes and extracts as the others do (run R14):
+
+======================  ==========  ========  ==========  ======  ===========
+Database                Setup (ns)  TNS (ns)  Endpoints   Hold    Slew / cap
+======================  ==========  ========  ==========  ======  ===========
+Round 4 (taken)         -0.249      -6.0      60          0.051   0 / 0
+Round 5 on round 4      -0.553      -5.4      12          0.051   0 / 0
+Round 4, bound 0.3 ns   -2.256      -123.3    258         0.047   2 / 1
+======================  ==========  ========  ==========  ======  ===========
+
+The tile's finish stage starts from the antenna repair after round 4.
+
+The top's rounds add two edits of their own. ``eco/timing_eco_early.tcl``
+removes the tree stage's chains of three or more ``sg13g2_buf_1`` rebuffer
+cells before the incremental global route starts (removed after it, the
+merge of their nets stopped it, GRT-0703) and takes the wires off the nets
+that remain. ``eco/timing_eco_pre.tcl`` reads the router's report of the
+database it starts from, takes the wires off the nets of its shorts and
+marks them for the incremental global route, and then buffers weak
+drivers as on the tile. The top's rounds leave detours alone too: the
+detour bound strung ``sg13g2_buf_2`` chains on the reset tree and took
+setup from -4.06 to -6.33 ns on R13's floorplan (run R14). On the
+floorplan with clear channels, one round took setup from -1.948 to
+-0.965 ns and hold from -1.975 to -0.143 ns on its own extraction, and its
+router ended with 124 violations after 20 iterations, for the antenna
+repair's session to route again. The top's finish stage starts from the
+route repair's ``5_4_eco.odb`` (``scripts/take_eco.sh``), or with
+``TOP_FINISH_FROM=5_7_antenna_eco`` from the antenna repair after the
+first timing round.
 
 Routing layers
 --------------
@@ -554,6 +590,20 @@ the channels between the tiles, from which no route leaves north or south
 
 Macros keep standard cells 2 um (tiles) and 5 um (SRAMs) away by hard
 blockages, added after macro placement.
+
+The channels between vertically adjacent tiles carry routes only. The
+placer had filled them with 193, 129 and 33 cells of the segment ring, the
+feeder and the readout, from south to north (R13, after the tree), whose
+nets could leave a channel only over a tile, where Metal4 is blocked: the
+global route overflowed there, and the detailed route left Metal5 shorts
+across tile 3's first VSS strap, on guides that took Metal4 down over the
+tile's edge. ``macro_halo.tcl`` puts a soft blockage over each channel, so
+that global placement keeps logic out while a repair buffer on a long wire
+across a channel may stand there; with a hard blockage the detailed placer
+found no site within reach for three of them (DPL-0036). With it, and
+with ``sg13g2_buf_1`` kept out of synthesis and every repair, the global
+route ended with no overflow and the detailed route with one short (run
+R14).
 
 =======================  ===============================================  =======
 Edge                     Ports                                            Layer

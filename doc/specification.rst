@@ -500,6 +500,28 @@ near its edges, so a neighbour whose edge cells are active always sees a tile
 that was clocked in that frame (its window holds every vote into the
 neighbour's three nearest columns).
 
+Power
+-----
+
+Standard-cell power with empty frames is at most 15% of full load, and at
+8% segment occupancy at most 45%. Full load is the sustained workload at
+30% occupancy. ``make power`` measures it at the typical corner from the
+gate-level activity of the bench's workload at each load over its traffic
+window, on both levels' routed netlists with extracted parasitics; the six
+SRAMs are reported apart (``scripts/power/README.rst``).
+
+=====  =============  =========  =====  ==========  ======  =====  =====  =====
+Load   Clock network  Registers  Logic  Macro pins  Cells   Ratio  Limit  SRAMs
+=====  =============  =========  =====  ==========  ======  =====  =====  =====
+0%     10.02          3.24       2.80   0.03        16.08   0.096  0.15   16.36
+8%     40.62          18.46      14.16  0.15        73.40   0.440  0.45   17.11
+30%    59.02          43.46      64.11  0.21        166.80  1.000         19.00
+=====  =============  =========  =====  ==========  ======  =====  =====  =====
+
+mW, run R14: the top's route repair on its floorplan of R13 and the
+tile's layout of R13. With empty frames the root gates never open, and
+the top's own clock network is most of what remains.
+
 Scan
 ----
 

@@ -38,6 +38,14 @@ R13  htf_tile    sign-off    12        -0.442    -6.67     0.053   0         0  
 R13  nerite_htf  clock tree  12        -4.126    -25.2     0.050                              r13_regions_clock_balance
 R13  nerite_htf  global rte  12        -4.680    -278.1            198                        r13_regions_clock_balance
 R13  nerite_htf  det. route  12                                    198       75                r13_regions_clock_balance
+R14  htf_tile    ECO rnd 4   12        -0.249    -6.03     0.051             0                r14_repair_rounds_channels
+R14  htf_tile    sign-off    12        -0.250    -5.08     0.052   0         0    820,690     r14_repair_rounds_channels
+R14  nerite_htf  route rep.  12        -4.060              -0.587            20               r14_repair_rounds_channels
+R14  nerite_htf  sign-off    12        -4.083    -141.0    -0.610  198       n/a  696,660     r14_repair_rounds_channels
+R14  nerite_htf  global rte  12        -2.406    -16.9             0                          r14_repair_rounds_channels
+R14  nerite_htf  det. route  12                                    0         1                r14_repair_rounds_channels
+R14  nerite_htf  sign-off    12        -1.968    -99.7     -1.975  0         n/a  706,510     r14_repair_rounds_channels
+R14  nerite_htf  timing ECO  12        -0.965    -21.1     -0.143            124              r14_repair_rounds_channels
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -92,3 +100,15 @@ tree's repair on placement parasitics, the global route's timing on its
 own parasitics with no repair (an estimate), and its overflow after 20
 iterations; the detailed route's count is the router's after its fifth
 antenna round.
+
+R14's tile rows are the fourth timing repair round, on its own extraction,
+and the full sign-off on the antenna repair after it. The top's first
+three rows are R13's floorplan: the route repair (the timing repair's own
+figures on its extraction before any edit, and the router's count), and
+the sign-off on it without DRC, coverage and mutants, whose TNS is the
+sum of the setup misses that the command reports. The other four are the
+floorplan with clear channels: the global route's timing on its own
+parasitics with no repair (an estimate), the detailed route's count after
+its antenna rounds, the sign-off on its route repair (same checks left
+out), and a timing repair round on that route repair, on its own
+extraction, with the router's count after 20 iterations.

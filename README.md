@@ -11,21 +11,23 @@ level `nerite_htf` holds four copies of one hardened tile `htf_tile`.
 
 ![Routed top level](doc/images/nerite_htf_routed.png)
 
-The routed top level of the previous RTL and floorplan (run R09, before
-the timing repair): the L outline with its northeast notch, the
-four tiles in one column, tile 0 to the north, and the six SRAMs in three
-facing pairs under the notch, with the top's Metal2 and Metal3 routes.
-`scripts/layout_picture.py` makes the picture from the final DEF with
-KLayout.
+The routed top level (run R14, the floorplan with clear channels between
+the tiles, after its route repair): the L outline with its northeast
+notch, the four tiles in one column, tile 0 to the north, and the six
+SRAMs in three facing pairs under the notch, with the top's Metal2 and
+Metal3 routes. `scripts/layout_picture.py` makes the picture from the
+final DEF with KLayout.
 
 **The design is not signed off.** The tile's full `signoff run` on its
-present layout (run R13) ends in `SIGNOFF OPEN htf_tile`, with 26 checks
-passed and only slack open: setup misses by 0.442 ns at 27 of 9,964
-endpoints, inside the cluster unit and selection. Routing, DRC, LVS,
-antennas, clocks, electrical limits, port buffers, equivalence, gate-level
-runs, coverage, mutants, power and IR drop pass. The top has no sign-off run
-on its revised RTL; its figures in the table below that name R10 or R11
-are of the previous RTL. Every miss stands in `signoff/pending`.
+present layout (run R14) ends in `SIGNOFF OPEN htf_tile`, with 26 checks
+passed and only slack open: setup misses by 0.250 ns at 53 of 9,964
+endpoints, inside the cluster unit. Routing, DRC, LVS, antennas, clocks,
+electrical limits, port buffers, equivalence, gate-level runs, coverage,
+mutants, power and IR drop pass. The top's sign-off on its revised RTL
+(run R14, without DRC, coverage and mutants) passes routing, LVS,
+equivalence, gate-level runs and IR drop, and misses setup by 1.968 ns,
+hold by 1.975 ns, port skew, electrical limits, one antenna net and the
+tile-view check. Every miss stands in `signoff/pending`.
 
 Run R12 revised the design after the first full pass. The top's sorter is
 three register-bounded merges, each tile is clocked through a root gate
@@ -47,6 +49,14 @@ its detailed route with 75 shorts on Metal5 after five antenna rounds
 misses by 4.68 ns (estimate, global-route parasitics), at the root gates'
 enables and in the merge of tiles 2 and 3.
 
+Run R14 gave the tile's repair a fourth round that buffers the weak
+drivers of the missing paths (setup -0.442 to -0.250 ns), kept the placer's
+logic out of the channels between the tiles and the smallest buffer out of
+the top (global route overflow 198 to 0, detailed route 75 shorts to 1 in
+47 min instead of 2 h 07 min, setup at sign-off -1.968 ns), and measured
+power at the three loads with the root gates: 0.096 of full load with empty
+frames.
+
 The RTL was frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
 (`ea787df`, two assertion flags start cleared; `5e75881`, the top's
@@ -59,8 +69,8 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.442 ns at 27 endpoints (R13, sign-off, routed, extracted); top -4.68 ns at its global route (R13, estimate on global-route parasitics), -9.911 ns at sign-off on the previous RTL (R10) (open) | R10, R13 |
-| Hold at the fast corner | tile +0.053 ns (R13, met); top -0.245 ns (R10, previous RTL) (open) | R10, R13 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.250 ns at 53 endpoints (R14, sign-off, routed, extracted); top -1.968 ns at 209 endpoints (R14, sign-off on the route repair, the tiles' R13 views), -0.965 ns after one timing repair round (R14, the stage's own extraction, not signed off) (open) | R14 |
+| Hold at the fast corner | tile +0.052 ns (R14, met); top -1.008 ns fast, -1.975 ns slow, on scan paths from the tile controls to the feeder (R14 sign-off), -0.143 ns after one timing repair round (stage figure) (open) | R14 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
 | Tiles start at 52% utilization | 52.0% at the floorplan (679,683 of 1,307,337 um2) | R07 |
@@ -70,15 +80,15 @@ Figures that rest on placement parasitics are marked as estimates.
 | Scan chains of at most about 1,200 flops | tile 8 of 411 to 412 (R13), top 4 of 974 and 1 of 230 (R09); every flop on a chain | R09, R13, `scan_shift.py` on the final netlists |
 | No control output unknown after reset | none on the RTL and on the final netlists | R09, `make xcheck` |
 | At least 90% of flops behind clock gates | 97.6% over the chip (tile 98.6%, top 94.2%) | R09, `make gate-share` on the final databases |
-| Power with empty frames at most 15% of full load | 0.226 of full load: 38.6 of 170.7 mW (open) | R10, `make power` on the final netlists with extracted parasitics, before the timing repair |
-| Power at 8% occupancy at most 45% of full load | 0.412 of full load | R10, as above |
+| Power with empty frames at most 15% of full load | 0.096 of full load: 16.1 of 166.8 mW (met) | R14, `make power` on the route repair of R13's floorplan and R13's tile, extracted parasitics |
+| Power at 8% occupancy at most 45% of full load | 0.440 of full load (met) | R14, as above |
 | Line and branch coverage 90% | top 100% / 97.9%, tile 100% / 98.5% | `make ci` |
-| Mutants caught (26 of 30, 14 of 20 in control) | top 30 / 15, tile 29 / 14 | `make ci`, R13 |
+| Mutants caught (26 of 30, 14 of 20 in control) | top 30 / 15, tile 29 / 14 | `make ci`, R14 |
 | About 18,000 cells a tile | 54,662 at ROWS 12, 50% of the locked plan of 110,000 (open against the estimate) | R12 |
-| About 11,000 cells at the top | 15,204 own cells in a Yosys count with the tile as a black box (R12); sign-off counted 28,165 on the previous RTL (R10) (open) | R10, R12 |
-| Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.083% VSS, 0.068% VDD (sign-off, R10) | R09, R10 |
-| DRC and LVS | tile: clean (R13 sign-off); top: one LVS short (VSS with two `cand_data` nets), and DRC not judged to its end (R10, previous RTL) (open) | R10, R13 |
-| Gate-level runs from random starts | top 18 of 18 (R10), tile 18 of 18 (R13) | R10, R13 |
+| About 11,000 cells at the top | 24,109 cells, buffers and ties aside (R14 sign-off; R10: 28,165) (open against the estimate) | R14 |
+| Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.071% VSS, 0.067% VDD (sign-off, R14) | R09, R14 |
+| DRC and LVS | tile: clean (R14 sign-off); top: LVS clean and routing clean (R14), DRC not judged to its end on any revision (open) | R14 |
+| Gate-level runs from random starts | top 18 of 18 (R14), tile 18 of 18 (R14) | R14 |
 | Flat timing across the hierarchy | setup -10.385 ns (slow), hold -0.262 ns on halo links between tiles (fast) (open) | R10, `make flat-timing` with the tile's R09 netlist |
 
 The figures of R06 and R07 come from the tree of commit `676f131`, those of
@@ -89,7 +99,12 @@ tile figures come from the flow of commit `edbed4e` with the tile RTL of
 `1d5ab44` and `ea787df`, and its top figures from the RTL of `5e75881` and
 the flow of `4e72346` (`runs/r12_revision_and_regrid.rst`). R13's tile
 figures come from the flow of commit `5642e0c` and its top figures from
-the flow of `573a6e8` (`runs/r13_regions_clock_balance.rst`).
+the flow of `573a6e8` (`runs/r13_regions_clock_balance.rst`). R14's tile
+figures come from the flow of commit `9a80c8e`; its top figures on R13's
+floorplan from the flow of `9a80c8e` with the finish hook of `ac94744`,
+and those on the floorplan with clear channels from the flow of `76b6ec0`;
+its power figures from the scripts of `942eeb6`
+(`runs/r14_repair_rounds_channels.rst`). The RTL of both is that of R13.
 
 ## What is closed and what is open
 
@@ -116,25 +131,28 @@ Open, each with its figure in `signoff/pending`:
   track-back, on the tile's present clusters, met setup at synthesis
   (14,050 cells, +0.89 ns without wires, R13) and passed a unit test against
   a reference of the rule, but is not in the tile yet.
-- The tile's setup: -0.442 ns at 27 endpoints after three rounds of timing
-  repair on the routed database (R13), on paths of 14 to 20 logic levels
-  from the frame tokens and the cluster unit's column results into
-  selection. The repair can only resize cells there, so the fix is a
-  register stage or precomputed terms in the RTL.
-- The top's layout on its revised RTL. Its global route ends with 198
-  overflow (R13). Setup at the global route misses by 4.68 ns (estimate),
-  where each root gate's enable runs from the feeder's input register in
-  the west strip across the tile to the gate at the tile's east clock pin,
-  on one tile control's path, where the repair strung 20 small buffers in
-  series, and in the merge of tiles 2 and 3. The port registers' skew is 0.632 ns
-  against 0.5 at the global route, and insertion is about 6 ns against a
-  quarter of the period (`top_clock`). Its detailed route, with the flow's
-  five antenna rounds, took 2 h 07 min and left 75 Metal5 shorts, 69 at tile
-  3's north edge and 40 of them with VSS, and no antenna violation. Sign-off,
-  power, flat timing and views of this revision are still to be run; the
-  R10 figures above are of the previous RTL.
-- Power with empty frames: 0.226 of full load on the previous RTL (R10).
-  The root gates that the top now has are not yet measured on a layout.
+- The tile's setup: -0.250 ns at 53 endpoints after four rounds of timing
+  repair on the routed database (R14), on paths of 33 gates and 9 buffers
+  from the frame tokens into the cluster unit's column results. The
+  fourth round buffers weak drivers, since the repair's own buffering
+  fails on a routed database and the gates there come in one size only; a
+  fifth round made it worse. The fix is a register stage or precomputed
+  terms in the RTL.
+- The top's timing on its revised RTL. With the channels between tiles
+  kept free of logic, its global route has no overflow and its detailed
+  route is clean after the route repair (R14). Setup misses by 1.968 ns at
+  sign-off, where each root gate's enable runs from the feeder's input
+  register in the west strip across the tile to the gate at the tile's east
+  clock pin, clocked about 3 ns earlier; hold misses by up to 1.975 ns on
+  scan paths between the tile controls and the feeder. One timing repair
+  round read -0.965 ns and -0.143 ns on its own extraction; its route and
+  sign-off are not done. Port skew is 1.169 ns against 0.5, insertion
+  about 6 ns against a quarter of the period (`top_clock`), and slew,
+  capacitance and the rings' clock-tap fanout miss their limits.
+- The top was laid out with the tile's LEF less its Metal4 obstruction,
+  which the top replaces by its own routing obstructions, so the command's
+  tile-view check fails (`nerite_htf:macros`); one net breaks the antenna
+  rule (ratio 229 against 200).
 - The cell counts are about three times the specification's estimates.
   `ROWS` is 12, the nearest value.
 - The top's DRC has not been judged to its end on any revision: the R10 run
@@ -160,8 +178,8 @@ global placement with its constraint and floorplan checks, and
 |---|---|
 | `make tile-gds`, `make top-gds` | each level to GDS; stages rerun only when their inputs change |
 | `make tile-eco`, `make top-eco` | route repair: the detailed router again on the routed database |
-| `make tile-timing-eco`, `make tile-timing-eco2`, `make tile-timing-eco3` | the tile's timing repair on the extracted routes in three rounds, failing paths only; the tile's finish takes the antenna repair after them |
-| `make top-timing-eco`, `make top-timing-eco2` | the top's timing repair, run on its own: the top's finish does not take it yet |
+| `make tile-timing-eco` to `make tile-timing-eco4` | the tile's timing repair on the extracted routes in four rounds, failing paths only, the fourth buffering their weak drivers; the tile's finish takes the antenna repair after them |
+| `make top-timing-eco`, `make top-timing-eco2` | the top's timing repair: the buf_1 chains removed, the last route's shorts rerouted, weak drivers buffered; the finish takes it, through `make top-antenna-eco`, only with `TOP_FINISH_FROM=5_7_antenna_eco` |
 | `make tile-antenna-eco`, `make top-antenna-eco` | antenna repair after the timing repair, in a session of its own |
 | `make views` | GDS, LEF with antenna areas, Liberty (slow, typical, fast, one session a corner, without driving cells), netlist, SPEF for the slow and fast corners and SDC of both levels in `build/handoff`, with a SHA-256 manifest (`VIEWS_RECORD=FILE` compares) |
 | `make views-readback` | the tile's views placed and timed in the top against flat timing, and a picture of the top's LEF |
