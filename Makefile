@@ -459,7 +459,8 @@ flat-timing: $(SRAM_LIBS)
 	TOP_SPEF_SLOW=$(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef TOP_SPEF_FAST=$(TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 	TILE_SPEF_SLOW=$(TILE_SIGNOFF)/parasitics/slow_1p08V_125C.spef TILE_SPEF_FAST=$(TILE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 	LIBS_SLOW="$(LIBS_SLOW)" LIBS_FAST="$(LIBS_FAST)" \
-	SDC_FUNC=$(PROJECT_DIR)/flow/constraints/nerite_htf.func.sdc SDC_SHIFT=$(PROJECT_DIR)/flow/constraints/nerite_htf.shift.sdc \
+	SDC_FUNC="$(PROJECT_DIR)/flow/constraints/nerite_htf.func.sdc $(PROJECT_DIR)/flow/constraints/nerite_htf.func_mode.sdc" \
+	SDC_SHIFT=$(PROJECT_DIR)/flow/constraints/nerite_htf.shift.sdc \
 	TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF)/report.json TILE_SIGNOFF_REPORT=$(TILE_SIGNOFF)/report.json \
 	tclsh $(PROJECT_DIR)/scripts/flat_timing/flat_timing.tcl
 
@@ -480,7 +481,8 @@ targets: flat-timing
 flat-timing-estimate: $(SRAM_LIBS)
 	OUT=$(BUILD_DIR)/flat_timing_estimate TOP_ODB=$(TOP_RESULTS)/4_cts.odb TILE_ODB=$(TILE_RESULTS)/4_cts.odb \
 	RC_SCRIPT=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl LIBS_SLOW="$(LIBS_SLOW)" LIBS_FAST="$(LIBS_FAST)" \
-	SDC_FUNC=$(PROJECT_DIR)/flow/constraints/nerite_htf.func.sdc SDC_SHIFT=$(PROJECT_DIR)/flow/constraints/nerite_htf.shift.sdc \
+	SDC_FUNC="$(PROJECT_DIR)/flow/constraints/nerite_htf.func.sdc $(PROJECT_DIR)/flow/constraints/nerite_htf.func_mode.sdc" \
+	SDC_SHIFT=$(PROJECT_DIR)/flow/constraints/nerite_htf.shift.sdc \
 	tclsh $(PROJECT_DIR)/scripts/flat_timing/flat_timing.tcl
 
 # Workload power

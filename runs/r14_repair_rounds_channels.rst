@@ -272,3 +272,40 @@ changed) read on its own extraction:
 
 Its detailed route ended after 20 iterations with 124 violations, which
 the antenna repair's session routes again.
+
+Flat timing and the views read back
+-----------------------------------
+
+``make flat-timing`` read the functional mode from ``nerite_htf.func.sdc``
+alone, while sign-off reads ``nerite_htf.func_mode.sdc`` after it, which
+holds ``scan_en`` low. With ``scan_en`` free, 13,145 of 13,760 top-to-tile
+paths failed by up to 5.07 ns, from the ``scan_en`` port through the top's
+``sg13g2_buf_2`` tree into the tiles' clock-gate test enables. The check
+now takes a list of files for each mode, as sign-off does. On the top's
+sign-off netlist and parasitics above and the tile's of R13:
+
+======  ======  ========  =========  =================  =================  =================
+Mode    Corner  WNS       WHS        tile to tile       tile to top        top to tile
+                                     setup / hold       setup / hold       setup / hold
+======  ======  ========  =========  =================  =================  =================
+func    slow    -2.167    -1.975     0.187 / 0.422      -2.167 / 0.986     0.666 / 0.191
+func    fast    2.501     -1.008     5.206 / 0.152      3.719 / 0.300      3.951 / 0.116
+shift   slow    23.837    -1.975     31.854 / 0.422     23.837 / 0.986     23.930 / 0.191
+shift   fast    25.886    -1.008     36.873 / 0.152     25.886 / 0.300     26.118 / 0.116
+======  ======  ========  =========  =================  =================  =================
+
+ns, extracted parasitics, clocks propagated. The check fails with 6
+findings: setup on 227 of 544 paths from tile outputs into the top, and
+the top's own scan hold paths (the same -1.975 ns as sign-off). Every path
+across a tile's edge meets hold, the halo links between tiles by
++0.152 ns at the fast corner (R10: -0.262 ns on 30 of 192).
+
+``make views-readback`` on these views placed and timed the tile's LEF and
+Liberty in the top against flat timing: the views read setup 0.211 ns
+(tile to tile) and 0.263 ns (tile to top) more optimistic than the flat
+netlists, and hold 0.057 ns more optimistic on the halo links and 0.061 ns
+more pessimistic from tile to top, against a margin of 0.05 ns (4
+findings; R10 and R11: up to 0.48 ns). The picture of the top's LEF shows
+the notch, the pins on their edges and the obstructions. ``make views``
+wrote 21 views with their manifest; the views are of a layout that is not
+signed off, so their checksums stay out of the documents.

@@ -87,8 +87,26 @@ foreach corner $corners {
   }
   set libraries($corner) $names
 }
+# A mode's constraints may be several files, read in order (the functional
+# mode holds scan_en low in a file of its own, as sign-off reads it)
+proc need_files {name} {
+  set paths [setting $name]
+  if {![llength $paths]} {
+    need_file $name
+  }
+  set found {}
+  foreach path $paths {
+    if {![file readable $path]} {
+      puts "flat_timing: FAIL  $name names $path, which is not a readable file"
+      puts "flat_timing: FAIL, the check cannot run"
+      exit 1
+    }
+    lappend found [file normalize $path]
+  }
+  return $found
+}
 foreach mode $modes {
-  set sdc($mode) [need_file SDC_[string toupper $mode]]
+  set sdc($mode) [need_files SDC_[string toupper $mode]]
 }
 
 # Write netlists and estimated parasitics from unrouted databases

@@ -55,7 +55,9 @@ if {$::env(CLOCKS) eq "propagated"} {
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-source $::env(SDC)
+foreach sdc_file $::env(SDC) {
+  source $sdc_file
+}
 if {$::env(CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
