@@ -89,7 +89,7 @@ Figures that rest on placement parasitics are marked as estimates.
 | Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.071% VSS, 0.067% VDD (sign-off, R14) | R09, R14 |
 | DRC and LVS | tile: clean (R14 sign-off); top: LVS clean and routing clean (R14), DRC not judged to its end on any revision (open) | R14 |
 | Gate-level runs from random starts | top 18 of 18 (R14), tile 18 of 18 (R14) | R14 |
-| Flat timing across the hierarchy | setup -10.385 ns (slow), hold -0.262 ns on halo links between tiles (fast) (open) | R10, `make flat-timing` with the tile's R09 netlist |
+| Flat timing across the hierarchy | setup -2.167 ns on tile outputs into the top (slow), hold -1.975 ns (slow) and -1.008 ns (fast) on the top's own scan paths; every path across a tile's edge meets hold, the halo links by +0.152 ns (fast) (open) | R14, `make flat-timing` on the top's sign-off netlist and R13's tile |
 
 The figures of R06 and R07 come from the tree of commit `676f131`, those of
 R08 from commit `ddd7008`, those of R09 from the flow of `ddd7008` to
