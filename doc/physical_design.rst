@@ -223,9 +223,10 @@ drivers as on the tile. The top's rounds leave detours alone too: the
 detour bound strung ``sg13g2_buf_2`` chains on the reset tree and took
 setup from -4.06 to -6.33 ns on R13's floorplan (run R14). On the
 floorplan with clear channels, one round took setup from -1.948 to
--0.965 ns and hold from -1.975 to -0.143 ns on its own extraction, and its
-router ended with 124 violations after 20 iterations, for the antenna
-repair's session to route again. The top's finish stage starts from the
+-0.965 ns and hold from -1.975 to -0.143 ns on its own extraction, but
+its 2,831 rerouted nets met in the channel between tiles 2 and 3: its
+router ended with 124 violations after 20 iterations, and the antenna
+repair's session with 186 Metal5 shorts there, so the round is not taken. The top's finish stage starts from the
 route repair's ``5_4_eco.odb`` (``scripts/take_eco.sh``), or with
 ``TOP_FINISH_FROM=5_7_antenna_eco`` from the antenna repair after the
 first timing round.

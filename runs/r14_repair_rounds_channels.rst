@@ -270,8 +270,31 @@ changed) read on its own extraction:
     worst slack min -0.143
     timing_eco: after the repair: 45 setup and 4 hold endpoints missed; 43 slew and 27 capacitance violations
 
-Its detailed route ended after 20 iterations with 124 violations, which
-the antenna repair's session routes again.
+Its detailed route ended after 20 iterations with 124 violations. The
+antenna repair's session (``make top-antenna-eco``) routed them again for
+20 iterations and five antenna rounds and ended with 186 Metal5 shorts, 9
+of them with VSS, in the channel between tiles 2 and 3 and over its edges
+(x 300 to 800 um, y 1,250 to 1,350 um), where the 2,831 rerouted nets met,
+and the same one antenna net. The round is not taken, and its finish was
+stopped.
+
+The top's DRC
+-------------
+
+``signoff run signoff/nerite_htf.toml --only drc`` on the same final GDS
+ran the kit's main rules to their end for the first time on any revision
+of the top, in 58 minutes beside the other runs (the extra rules are left
+out, as a release run of over 10,000 cells does):
+
+::
+
+    FAIL  drc          3 of 4 items passed, 3465 s
+            fail pending/*: nothing fails under the pending row nerite_htf:drc: remove the row
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+
+The GDS holds every shape and cell of the database, and the 590 rules
+found nothing. The ``nerite_htf:drc`` row is removed.
 
 Flat timing and the views read back
 -----------------------------------

@@ -44,8 +44,9 @@ R14  nerite_htf  route rep.  12        -4.060              -0.587            20 
 R14  nerite_htf  sign-off    12        -4.083    -141.0    -0.610  198       n/a  696,660     r14_repair_rounds_channels
 R14  nerite_htf  global rte  12        -2.406    -16.9             0                          r14_repair_rounds_channels
 R14  nerite_htf  det. route  12                                    0         1                r14_repair_rounds_channels
-R14  nerite_htf  sign-off    12        -1.968    -99.7     -1.975  0         n/a  706,510     r14_repair_rounds_channels
+R14  nerite_htf  sign-off    12        -1.968    -99.7     -1.975  0         0    706,510     r14_repair_rounds_channels
 R14  nerite_htf  timing ECO  12        -0.965    -21.1     -0.143            124              r14_repair_rounds_channels
+R14  nerite_htf  antenna     12                                              186              r14_repair_rounds_channels
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -110,5 +111,7 @@ sum of the setup misses that the command reports. The other four are the
 floorplan with clear channels: the global route's timing on its own
 parasitics with no repair (an estimate), the detailed route's count after
 its antenna rounds, the sign-off on its route repair (same checks left
-out), and a timing repair round on that route repair, on its own
-extraction, with the router's count after 20 iterations.
+out, with its DRC from a run of the command on DRC alone), a timing
+repair round on that route repair, on its own extraction, with the
+router's count after 20 iterations, and the antenna repair after that
+round, with the router's count at its end.

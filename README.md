@@ -27,7 +27,8 @@ mutants, power and IR drop pass. The top's sign-off on its revised RTL
 (run R14, without DRC, coverage and mutants) passes routing, LVS,
 equivalence, gate-level runs and IR drop, and misses setup by 1.968 ns,
 hold by 1.975 ns, port skew, electrical limits, one antenna net and the
-tile-view check. Every miss stands in `signoff/pending`.
+tile-view check; its DRC, run on its own, found nothing on the kit's main
+rules. Every miss stands in `signoff/pending`.
 
 Run R12 revised the design after the first full pass. The top's sorter is
 three register-bounded merges, each tile is clocked through a root gate
@@ -87,7 +88,7 @@ Figures that rest on placement parasitics are marked as estimates.
 | About 18,000 cells a tile | 54,662 at ROWS 12, 50% of the locked plan of 110,000 (open against the estimate) | R12 |
 | About 11,000 cells at the top | 24,109 cells, buffers and ties aside (R14 sign-off; R10: 28,165) (open against the estimate) | R14 |
 | Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.071% VSS, 0.067% VDD (sign-off, R14) | R09, R14 |
-| DRC and LVS | tile: clean (R14 sign-off); top: LVS clean and routing clean (R14), DRC not judged to its end on any revision (open) | R14 |
+| DRC and LVS | tile: clean (R14 sign-off); top: DRC clean on the kit's main rules (590 rules, 58 min), LVS and routing clean (R14, sign-off in two parts on the route repair) | R14 |
 | Gate-level runs from random starts | top 18 of 18 (R14), tile 18 of 18 (R14) | R14 |
 | Flat timing across the hierarchy | setup -2.167 ns on tile outputs into the top (slow), hold -1.975 ns (slow) and -1.008 ns (fast) on the top's own scan paths; every path across a tile's edge meets hold, the halo links by +0.152 ns (fast) (open) | R14, `make flat-timing` on the top's sign-off netlist and R13's tile |
 
@@ -145,8 +146,9 @@ Open, each with its figure in `signoff/pending`:
   register in the west strip across the tile to the gate at the tile's east
   clock pin, clocked about 3 ns earlier; hold misses by up to 1.975 ns on
   scan paths between the tile controls and the feeder. One timing repair
-  round read -0.965 ns and -0.143 ns on its own extraction; its route and
-  sign-off are not done. Port skew is 1.169 ns against 0.5, insertion
+  round read -0.965 ns and -0.143 ns on its own extraction, but its
+  reroute left 186 Metal5 shorts in the channel between tiles 2 and 3
+  after the antenna repair, so it is not taken. Port skew is 1.169 ns against 0.5, insertion
   about 6 ns against a quarter of the period (`top_clock`), and slew,
   capacitance and the rings' clock-tap fanout miss their limits.
 - The top was laid out with the tile's LEF less its Metal4 obstruction,
@@ -155,9 +157,6 @@ Open, each with its figure in `signoff/pending`:
   rule (ratio 229 against 200).
 - The cell counts are about three times the specification's estimates.
   `ROWS` is 12, the nearest value.
-- The top's DRC has not been judged to its end on any revision: the R10 run
-  stopped at the command's limit, and a run of the main rules alone was
-  stopped when the machine's memory ran short (R12).
 - Mutant survivors that no test catches (R13): clock-gate enables and
   content flags whose only effect is power (among them a root gate held
   open), which the bench cannot see because it does not look inside the
