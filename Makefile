@@ -28,7 +28,7 @@ TILE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
-	tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
+	tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-timing-eco5 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
 	top-grt top-route top-eco top-timing-eco top-timing-eco2 top-antenna-eco top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
@@ -174,13 +174,29 @@ tile-timing-eco4: tile-timing-eco3
 		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_timing_eco3.odb ECO_NAME=5_6_timing_eco4 \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco4,$(TIMING_ECO_RUN))
 
+# A fifth round takes the last two stages' clocks apart
+# (flow/htf_tile/eco/useful_skew.tcl): the token flops' clock comes from
+# higher up the tree, and the three batch gates' a little less. After four
+# rounds the paths from token to the cluster's column results (-0.31 ns)
+# and from there into selection (-0.18 ns) had nothing left to resize or
+# buffer, while the token flops had 5.19 ns of setup to spare on their
+# inputs (run R14).
+TILE_ECO5_PRE = $(PROJECT_DIR)/flow/htf_tile/eco/timing_eco5_pre.tcl
+TILE_SKEW_TCL = $(PROJECT_DIR)/flow/htf_tile/eco/useful_skew.tcl
+tile-timing-eco5: tile-timing-eco4
+	$(STAGE) $(STAMPS)/htf_tile-timing-eco5 "$(TILE_RESULTS)/5_6_timing_eco4.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE) $(TILE_ECO5_PRE) $(TILE_SKEW_TCL) $(PATH_BUFFER_TCL)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO5_PRE) \
+		SKEW_TOKEN=0.65 SKEW_BATCH=0.30 \
+		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_timing_eco4.odb ECO_NAME=5_6_timing_eco5 \
+		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco5,$(TIMING_ECO_RUN))
+
 # Antenna repair after the timing repair, in a session of its own, since
 # the router's antenna round stops on DRT-0352 in the repair's session
 ANTENNA_ECO_RUN = RUN_SCRIPT=$(ROUTE_ECO_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run
 
-tile-antenna-eco: tile-timing-eco4
-	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/5_6_timing_eco4.odb $(ROUTE_ECO_TCL)" \
-		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_6_timing_eco4.odb \
+tile-antenna-eco: tile-timing-eco5
+	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/5_6_timing_eco5.odb $(ROUTE_ECO_TCL)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_6_timing_eco5.odb \
 		ECO_NAME=5_7_antenna_eco RUN_LOG_NAME_STEM=5_7_antenna_eco $(ANTENNA_ECO_RUN)
 
 # The tile's finish starts from the antenna repair after the two rounds of
@@ -240,18 +256,26 @@ top-place: top-floorplan
 	$(STAGE) $(STAMPS)/nerite_htf-place "$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)" \
 		$(TOP_ORFS) do-place
 
+# Slew and capacitance are repaired with a margin from the tree stage on
+# (clock_balance.tcl): the timing repair buffers no net of one load, and
+# nets under the library's 2.5 ns slew limit held the root gates' enables
+# 1.97 ns late (run R14).
+TOP_REPAIR_SETTINGS = SLEW_MARGIN=50 CAP_MARGIN=20
+
 top-cts: top-place
 	$(STAGE) $(STAMPS)/nerite_htf-cts "$(TOP_RESULTS)/3_place.odb $(TOP_FLOW)" \
-		$(TOP_ORFS) do-cts
+		$(TOP_ORFS) $(TOP_REPAIR_SETTINGS) do-cts
 
-# The top's global route takes 20 congestion iterations and no repair:
-# with an overflow that cannot reach zero, each incremental route after a
-# repair ran every congestion iteration again, and the first had not ended
-# after 30 minutes (run R08). Timing is repaired on the routed database.
-# Its hook (flow/nerite_htf/route/global_route.tcl) also allows congestion
-# in the flow's incremental routes, which drop the flag.
+# The top's global route takes 20 congestion iterations and then repairs
+# design and timing on its parasitics. Up to run R13 it skipped the repair:
+# with an overflow that could not reach zero, each incremental route after
+# a repair ran every congestion iteration again (run R08). Since R14 the
+# route has no overflow, and without the repair the diodes at the tiles'
+# edges left 319 pins over the slew limit at sign-off. Its hook
+# (flow/nerite_htf/route/global_route.tcl) also allows congestion in the
+# flow's incremental routes, which drop the flag.
 TOP_GRT_TCL = $(PROJECT_DIR)/flow/nerite_htf/route/global_route.tcl
-TOP_GRT_SETTINGS = $(ROUTE_SETTINGS) SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(TOP_GRT_TCL) \
+TOP_GRT_SETTINGS = $(ROUTE_SETTINGS) $(TOP_REPAIR_SETTINGS) PRE_GLOBAL_ROUTE_TCL=$(TOP_GRT_TCL) \
 	GLOBAL_ROUTE_ARGS="-congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose"
 
 top-grt: top-cts

@@ -52,9 +52,21 @@ proc drive_port {port net} {
       return
     }
   }
+  # No port buffer: the port takes one of its own, so that no logic meets
+  # the port directly (sign-off's port_buffers found scan_out[36] so in
+  # run R14)
   $bterm disconnect
-  $bterm connect $net
   remove_tie $port_net
+  set index [regsub -all {[^0-9]} $port {}]
+  set output [odb::dbNet_create $block "scan_out_buffer_${index}_net"]
+  $bterm connect $output
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out_buffer_$index"]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  global_connect
 }
 
 # Remove a tie cell whose output drives nothing any more

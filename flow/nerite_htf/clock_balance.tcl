@@ -13,6 +13,13 @@ set ::balance_tolerance 0.05
 set ::delay_cell sg13g2_dlygate4sd3_1
 set ::trim_cell sg13g2_buf_2
 
+# Clock wires at Metal4's resistance and capacitance
+# The platform's clock wire estimate (2.5 ohm/um) put the trunk's third
+# stage at 1.37 ns, where sign-off read 0.78 ns on the routed trunk and
+# taps, which ran on Metal3 and Metal4; the feeder's registers came out
+# 1.1 ns earlier than the balance had put them, and port skew read
+# 1.169 ns (run R14). At Metal4's values the same tree reads 1.00 ns.
+set_wire_rc -clock -layer Metal4
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -25,12 +32,56 @@ proc balance_mean {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Return the copies of a tap's buffer
+# The tree builder can split a tap's sinks onto a copy of its buffer, named
+# clone_N_clock_tap_TAP, on the trunk beside it. In run R14 one such copy
+# kept a tile control's registers on the trunk at 1.6 to 1.9 ns while the
+# rest of the top was brought to 6 ns, and its scan paths into the feeder
+# missed hold by 1.97 ns.
+proc tap_clones {tap} {
+  set clones {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clone_\\d+_clock_tap_${tap}\$" [$inst getName]]} {
+      lappend clones $inst
+    }
+  }
+  return $clones
+}
+
+# Put a tap's copies on the net of the tap's input, so that the delay in
+# front of the tap reaches them too
+proc tap_join_clones {tap} {
+  set tap_net [[[[ord::get_db_block] findInst clock_tap_$tap] findITerm A] getNet]
+  set joined 0
+  foreach clone [tap_clones $tap] {
+    set input [$clone findITerm A]
+    if {[$input getNet] ne $tap_net} {
+      $input disconnect
+      $input connect $tap_net
+      incr joined
+    }
+    puts "clock_balance: [$clone getName] joins clock_tap_$tap"
+  }
+  if {$joined} {
+    estimate_parasitics -placement
+  }
+}
+
+# Return the input pins of a tap and its copies
+proc tap_inputs {tap} {
+  set pins [get_pins clock_tap_$tap/A]
+  foreach clone [tap_clones $tap] {
+    lappend pins [get_pins [$clone getName]/A]
+  }
+  return $pins
+}
+
 # Add delay cells in front of a tap until its pins reach the target
 # A delay cell goes in while the gap is larger than the last one measured,
 # and small buffers trim the rest.
 set ::delay_step 0.6
 proc balance_tap {tap pins target} {
-  set input [get_pins clock_tap_$tap/A]
+  set input [tap_inputs $tap]
   set location [lmap value [lrange [[sta::sta_to_db_inst [get_cells clock_tap_$tap]] getLocation] 0 1] {
     ord::dbu_to_microns $value
   }]
@@ -89,6 +140,9 @@ proc tap_registers {tap} {
   set block [ord::get_db_block]
   set leaves [dict create]
   set queue [list [list [[[$block findInst clock_tap_$tap] findITerm X] getNet] ""]]
+  foreach clone [tap_clones $tap] {
+    lappend queue [list [[$clone findITerm X] getNet] ""]
+  }
   while {[llength $queue]} {
     lassign [lindex $queue 0] net gate
     set queue [lrange $queue 1 end]
@@ -123,6 +177,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   lappend taps [string range $name [string length clock_tap_] end]
 }
 foreach tap [lsort $taps] {
+  tap_join_clones $tap
   set leaves [tap_registers $tap]
   if {![dict size $leaves]} continue
   if {[dict exists $leaves ""]} {
@@ -157,7 +212,7 @@ proc balance_retap {clock_pin shift} {
     set name [$inst getName]
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]
         || [string match clock_tap_* $name] || [string match clock_delay_* $name]
-        || [string match clock_trunk_* $name]} break
+        || [string match clock_trunk_* $name] || [string match clone_*_clock_tap_* $name]} break
     set arrival [get_property [get_pins $name/A] arrival_max_rise]
     if {$arrival < $target - $::balance_tolerance} break
     set net [[$inst findITerm A] getNet]
@@ -165,10 +220,52 @@ proc balance_retap {clock_pin shift} {
   }
   if {$stages} {
     $db_pin disconnect
-    $db_pin connect $net
+    retap_connect $db_pin $net
     estimate_parasitics -placement
   }
   return $stages
+}
+
+# Connect a moved clock pin to a net within the fanout limit of 8
+# Moved pins gathered on the taps' nets: sign-off read 38 loads on one tap
+# and 0.5 ns of slew at the SRAMs' clocks (run R14). A net that is full
+# takes a buffer of its own for the moved pins, beside the pin.
+set ::retap_fanout 8
+set ::retap_count 0
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
+proc retap_connect {db_pin net} {
+  if {[net_loads $net] < $::retap_fanout} {
+    $db_pin connect $net
+    return
+  }
+  set block [ord::get_db_block]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clock_retap_* [$inst getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {[net_loads $output] < $::retap_fanout} {
+        $db_pin connect $output
+        return
+      }
+    }
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_retap_$::retap_count]
+  lassign [$db_pin getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  set output [odb::dbNet_create $block clock_retap_${::retap_count}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  $db_pin connect $output
+  global_connect
+  incr ::retap_count
 }
 
 # Bring each clock gate of the top to the same latency
@@ -229,5 +326,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Write the latencies at the boundary
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/clock_latency_balanced.rpt
+
+# Repair slew and capacitance with a margin before the timing repair
+# The timing repair buffers no net of one load, and the limits are the
+# library's 2.5 ns: a root gate's enable crossed its tile from a nand3_1
+# at 2.3 ns of slew, and the enable path missed by 1.97 ns (run R14).
+if {[env_var_exists_and_non_empty SLEW_MARGIN]} {
+  estimate_parasitics -placement
+  repair_design_helper
+}
 
 source $::env(FLOW_DIR)/common/post_cts.tcl

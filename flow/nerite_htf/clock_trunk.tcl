@@ -13,6 +13,7 @@ foreach {stage anchor} $::sorter_stages {
 }
 set ::trunk_buffer sg13g2_buf_16
 set ::tap_buffer sg13g2_buf_8
+set ::root_buffer sg13g2_buf_16
 # Trunk wire between two buffers, in um
 # Taps hang on the wire between buffers. A buffer at every tap cost about
 # 0.15 ns a stage and put tile 0's pin at 4.3 ns (run R13).
@@ -58,7 +59,23 @@ foreach tile [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   dict set taps [$tile getName] point [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
   # Place the root gate at the tile's clock pin
   if {$sink ne $pin} {
-    [$sink getInst] setLocation [expr {round($x - 20 * $dbu)}] [expr {round($y)}]
+    set gate [$sink getInst]
+    $gate setLocation [expr {round($x - 20 * $dbu)}] [expr {round($y)}]
+    # Drive the tile's clock pin from a strong buffer
+    # The root gate is the library's only clock gate, sg13g2_slgcp_1, and
+    # the tile's clock pin loads it with 150 fF: sign-off read 0.94 ns of
+    # slew at the pin and 0.81 ns through the gate, and the tile's view
+    # then gave 3.92 ns from its clock to its candidate outputs (run R14).
+    set gated [[$gate findITerm GCLK] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::root_buffer] "clock_root_[$tile getName]"]
+    $buffer setLocation [expr {round($x - 20 * $dbu)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set root_net [odb::dbNet_create $block "clock_root_[$tile getName]_net"]
+    $root_net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $root_net
+    $pin connect $root_net
   }
 }
 set tile_sinks [lmap tap [dict keys $taps] {lindex [dict get $taps $tap sinks] 0}]

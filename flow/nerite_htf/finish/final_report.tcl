@@ -40,3 +40,31 @@ foreach net [$block getNets] {
   incr renamed
 }
 puts "final_report: renamed $renamed nets that shared a cell's name"
+
+# The tile's Metal4 obstruction
+# The top was placed and routed with a copy of the tile's view without its
+# Metal4 obstruction and with an obstruction of its own over each tile
+# (tile_route_lef.tcl, macro_halo.tcl), and sign-off's macros check found
+# the tile in the database differing from its hand-off view (run R14). The
+# view's Metal4 obstruction is put back into the tile's master, so that the
+# final database holds the tile as handed off.
+set tile_lef $::env(TILE_RESULTS)/htf_tile.lef
+set channel [open $tile_lef]
+set text [read $channel]
+close $channel
+set obs [string first "\n  OBS" $text]
+if {$obs < 0 || ![regexp -start $obs {\n\s*LAYER Metal4 ;\n\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} $text -> x1 y1 x2 y2]} {
+  error "final_report: no Metal4 obstruction in $tile_lef"
+}
+set master [[ord::get_db] findMaster htf_tile]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set present 0
+foreach box [$master getObstructions] {
+  if {[$box getTechLayer] eq $metal4} { set present 1 }
+}
+if {!$present} {
+  odb::dbBox_create $master $metal4 [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  puts "final_report: tile master takes its Metal4 obstruction back ($x1 $y1 $x2 $y2)"
+}
