@@ -29,7 +29,7 @@ TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
 	tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-timing-eco5 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
-	top-grt top-route top-eco top-timing-eco top-timing-eco2 top-antenna-eco top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
+	top-grt top-route top-eco top-short-eco top-timing-eco top-timing-eco2 top-antenna-eco top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
 all: views
@@ -174,7 +174,11 @@ tile-timing-eco4: tile-timing-eco3
 		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_timing_eco3.odb ECO_NAME=5_6_timing_eco4 \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco4,$(TIMING_ECO_RUN))
 
-# A fifth round takes the last two stages' clocks apart
+# A fifth round takes the last two stages' clocks apart. It is not in the
+# chain: its sign-off read setup -0.125 ns but failed the tile's port skew
+# (token[7] at 1.749 ns against a mean of 2.197 ns, limit 0.3 ns) and clock
+# slew at token[12] (158.7 ps typical, limit 150 ps), since the token
+# flops are port registers (run R15). The antenna repair takes round 4.
 # (flow/htf_tile/eco/useful_skew.tcl): the token flops' clock comes from
 # higher up the tree, and the three batch gates' a little less. After four
 # rounds the paths from token to the cluster's column results (-0.31 ns)
@@ -194,9 +198,9 @@ tile-timing-eco5: tile-timing-eco4
 # the router's antenna round stops on DRT-0352 in the repair's session
 ANTENNA_ECO_RUN = RUN_SCRIPT=$(ROUTE_ECO_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run
 
-tile-antenna-eco: tile-timing-eco5
-	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/5_6_timing_eco5.odb $(ROUTE_ECO_TCL)" \
-		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_6_timing_eco5.odb \
+tile-antenna-eco: tile-timing-eco4
+	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/5_6_timing_eco4.odb $(ROUTE_ECO_TCL)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_6_timing_eco4.odb \
 		ECO_NAME=5_7_antenna_eco RUN_LOG_NAME_STEM=5_7_antenna_eco $(ANTENNA_ECO_RUN)
 
 # The tile's finish starts from the antenna repair after the two rounds of
@@ -335,15 +339,31 @@ top-antenna-eco: top-timing-eco
 		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_7_antenna_eco \
 		RUN_LOG_NAME_STEM=5_7_antenna_eco $(ANTENNA_ECO_RUN)
 
+# A round that only routes again the nets of the route repair's last
+# shorts, with new guides (eco/reroute_shorts.tcl), and repairs nothing.
+# The route repair of run R15 left one Metal5 short in the channel between
+# tiles 2 and 3 after 20 iterations; this round routed its two nets again
+# and ended with 10 Metal5 shorts there, all but two on one of them
+# (net17008), so the finish does not take it (run R15).
+TOP_SHORT_ECO = $(PROJECT_DIR)/flow/nerite_htf/eco/reroute_shorts.tcl
+top-short-eco: top-eco
+	$(STAGE) $(STAMPS)/nerite_htf-short-eco "$(TOP_RESULTS)/5_4_eco.odb $(TIMING_ECO_TCL) $(TOP_SHORT_ECO) $(TOP_ECO_LOAD)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_PRE_TCL=$(TOP_SHORT_ECO) ECO_REPAIR=0 ECO_MAX_WIRE_LENGTH=0 \
+		ECO_INPUT=5_4_eco.odb ECO_NAME=5_5_short_eco \
+		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_5_short_eco,$(TIMING_ECO_RUN))
+
 # The top's finish starts from the route repair too: the timing repair's
 # second round routed a wrap link through the notch's obstructions (48
 # shorts with them on Metal2 and Metal3, x 1,757 um, y 3,250 um) and left
 # 103 antenna nets (run R11). make top-timing-eco2 runs the rounds on their
 # own.
 # TOP_FINISH_FROM=5_7_antenna_eco takes the timing repair's rounds and
-# the antenna repair after them instead.
+# the antenna repair after them instead, and TOP_FINISH_FROM=5_5_short_eco
+# the round that only routes the shorts again.
 TOP_FINISH_FROM ?= 5_4_eco
-top-finish: $(if $(filter 5_4_eco,$(TOP_FINISH_FROM)),top-eco,top-antenna-eco)
+TOP_FINISH_AFTER = $(if $(filter 5_4_eco,$(TOP_FINISH_FROM)),top-eco,$(if $(filter 5_5_short_eco,$(TOP_FINISH_FROM)),top-short-eco,top-antenna-eco))
+top-finish: $(TOP_FINISH_AFTER)
 	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/$(TOP_FINISH_FROM).odb $(TOP_FLOW) $(TOP_FINISH_TCL) $(TOP_ECO_LOAD)" \
 		$(TAKE_ECO) $(TOP_RESULTS)/$(TOP_FINISH_FROM).odb $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FINISH_TCL) do-finish
 

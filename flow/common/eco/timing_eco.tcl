@@ -151,15 +151,21 @@ if {[env_var_exists_and_non_empty ECO_PRE_TCL]} {
   source $::env(ECO_PRE_TCL)
 }
 
+# ECO_REPAIR=0 leaves out every repair below, for a round that only routes
+# again what its hooks changed
+set eco_repair [expr {![env_var_exists_and_non_empty ECO_REPAIR] || $::env(ECO_REPAIR)}]
+
 # Repair slew and capacitance
 # ECO_DESIGN_MARGIN (percent) leaves room for the reroute, which moved one
 # tile net from under the limit to 306 fF against 300 (run R13).
 set design_margin [expr {[env_var_exists_and_non_empty ECO_DESIGN_MARGIN] ? $::env(ECO_DESIGN_MARGIN) : 0}]
-repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
+if {$eco_repair} {
+  repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
+}
 
 # Cut the detoured routes by length
 # Every other net is held, so that the bound reaches only these routes.
-if {[llength $detoured]} {
+if {$eco_repair && [llength $detoured]} {
   # A net that an earlier edit merged away is no longer there
   foreach name $signal_nets {
     set net [$eco_block findNet $name]
@@ -180,9 +186,11 @@ if {[llength $detoured]} {
 # Pin swaps, cloning and buffer removal are left out because each reroutes
 # nets beyond the path (1,522 nets and setup from -1.34 to -2.29 ns on the
 # tile, run R10).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {$eco_repair} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 
 if {[env_var_exists_and_non_empty ECO_POST_TCL]} {
   source $::env(ECO_POST_TCL)
