@@ -343,13 +343,17 @@ top-antenna-eco: top-timing-eco
 # shorts, with new guides (eco/reroute_shorts.tcl), and repairs nothing.
 # The route repair of run R15 left one Metal5 short in the channel between
 # tiles 2 and 3 after 20 iterations; this round routed its two nets again
-# and ended with 10 Metal5 shorts there, all but two on one of them
-# (net17008), so the finish does not take it (run R15).
+# and ended with 10 Metal5 shorts there, 8 of them on one long net
+# (net17008). TOP_SHORT_NETS names the nets to route again instead: the
+# short's other net alone, so that the long one keeps its route, ended with
+# 6 shorts there. Neither is taken.
+TOP_SHORT_NETS ?= u_seg_ring/net17781
 TOP_SHORT_ECO = $(PROJECT_DIR)/flow/nerite_htf/eco/reroute_shorts.tcl
 top-short-eco: top-eco
 	$(STAGE) $(STAMPS)/nerite_htf-short-eco "$(TOP_RESULTS)/5_4_eco.odb $(TIMING_ECO_TCL) $(TOP_SHORT_ECO) $(TOP_ECO_LOAD)" \
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
 		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_PRE_TCL=$(TOP_SHORT_ECO) ECO_REPAIR=0 ECO_MAX_WIRE_LENGTH=0 \
+		$(if $(TOP_SHORT_NETS),ECO_REROUTE_NETS="$(TOP_SHORT_NETS)") \
 		ECO_INPUT=5_4_eco.odb ECO_NAME=5_5_short_eco \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_5_short_eco,$(TIMING_ECO_RUN))
 

@@ -214,9 +214,9 @@ Figures of the present layout
 -----------------------------
 
 The outline comes from the revised top's floorplan (R13, unchanged in
-R14), the port registers' clock from the sign-off run on the revised top's
-route repair (R14, the floorplan with clear channels), the tile's figures
-from its views and netlist of R13 and R14, power from R14, and the
+R14 and R15), the port registers' clock from the full sign-off run on the
+top's route repair of R15, the tile's figures from its views and netlist
+of R13 and R14, power from R15, and the
 boundary slack from the layout of the previous revision. They are replaced
 when the layout is signed off. Figures on placement estimates are marked
 as estimates.
@@ -230,9 +230,9 @@ Notch                                       1168.32 x           R13
                                             1965.60 um
 Inner corner of the notch                   x 1752.48 um,       R13
                                             y 2952.18 um
-``trg_clk`` insertion delay at the port     mean 5.93 ns,       R14
-registers (slow corner, sign-off)           earliest 4.76 ns,
-                                            skew 1.17 ns
+``trg_clk`` insertion delay at the port     mean 4.87 ns,       R15
+registers (slow corner, sign-off)           earliest 4.21 ns,
+                                            skew 0.66 ns
 Tile ``trg_clk`` insertion delay            1.78 to 2.19 ns     R13
 (slow view)
 Flops per chain, tile chains                411 to 412          R13
@@ -242,8 +242,8 @@ Boundary slack, views less flat, slow       up to +0.48 ns      R10, R11
 corner setup
 Boundary slack, views less flat, fast       up to +0.20 ns      R10, R11
 corner hold
-Standard-cell power at full load (typical)  166.8 mW            R14
-SRAM power at full load (typical)           19.0 mW             R14
+Standard-cell power at full load (typical)  170.8 mW            R15
+SRAM power at full load (typical)           19.0 mW             R15
 ==========================================  ==================  ===========
 
 The checksums of the top's views below were written by ``make views`` on

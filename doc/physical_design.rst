@@ -96,7 +96,8 @@ Route repair            ``tile-eco``, ``top-eco``            ``5_4_eco.odb``
 Timing repair           ``tile-timing-eco``,                 ``5_5_timing_eco.odb``,
                         ``tile-timing-eco2``,                ``5_6_timing_eco2.odb``,
                         ``tile-timing-eco3``,                ``5_6_timing_eco3.odb``,
-                        ``tile-timing-eco4``,                ``5_6_timing_eco4.odb``
+                        ``tile-timing-eco4``,                ``5_6_timing_eco4.odb``,
+                        ``tile-timing-eco5``,                ``5_6_timing_eco5.odb``
                         ``top-timing-eco``,                  (tile), ``5_5_timing_eco.odb``,
                         ``top-timing-eco2``                  ``5_6_timing_eco2.odb`` (top)
 Antenna repair          ``tile-antenna-eco``,                ``5_7_antenna_eco.odb``
@@ -210,6 +211,18 @@ Round 5 on round 4      -0.553      -5.4      12          0.051   0 / 0
 Round 4, bound 0.3 ns   -2.256      -123.3    258         0.047   2 / 1
 ======================  ==========  ========  ==========  ======  ===========
 
+A fifth round, ``tile-timing-eco5``, moves clocks instead
+(``flow/htf_tile/eco/useful_skew.tcl``): the last misses ran from the ten
+token flops into the cluster's column results and from there into
+selection, and the token flops had 5.19 ns of setup to spare on their
+inputs. The token flops take their clock from higher up the tree and the
+three batch clock gates by less, through new ``sg13g2_buf_8`` cells. On
+its own extraction it read -0.120 ns (18 endpoints), and signed off at
+-0.125 ns, but the command counts every register of the tile's clock port
+in the port skew: the token flops, 0.448 ns before the mean, broke the
+limit of 0.3 ns, and one token flop's clock slew read 158.7 ps against
+150 (run R15). It stays out of the chain.
+
 The tile's finish stage starts from the antenna repair after round 4.
 
 The top's rounds add two edits of their own. ``eco/timing_eco_early.tcl``
@@ -226,10 +239,14 @@ floorplan with clear channels, one round took setup from -1.948 to
 -0.965 ns and hold from -1.975 to -0.143 ns on its own extraction, but
 its 2,831 rerouted nets met in the channel between tiles 2 and 3: its
 router ended with 124 violations after 20 iterations, and the antenna
-repair's session with 186 Metal5 shorts there, so the round is not taken. The top's finish stage starts from the
-route repair's ``5_4_eco.odb`` (``scripts/take_eco.sh``), or with
+repair's session with 186 Metal5 shorts there, so the round is not taken.
+``make top-short-eco`` (``ECO_REPAIR=0``, ``eco/reroute_shorts.tcl``) only
+routes again the nets of the route repair's shorts with new guides: on
+R15's route repair it took one short to 10 in the same channel, 8 of them
+on one long net, and is not taken either. The top's finish stage starts
+from the route repair's ``5_4_eco.odb`` (``scripts/take_eco.sh``), or with
 ``TOP_FINISH_FROM=5_7_antenna_eco`` from the antenna repair after the
-first timing round.
+first timing round, or ``5_5_short_eco`` from the reroute of the shorts.
 
 Routing layers
 --------------
@@ -664,7 +681,10 @@ tap is an ``sg13g2_buf_8`` that hangs on the trunk's wire between two
 buffers, since a buffer at every tap cost about 0.15 ns a stage and put
 tile 0's pin at 4.3 ns (run R13). The taps are:
 
-* one per tile at its clock pin, feeding the tile through its root gate,
+* one per tile at its clock pin, feeding the tile through its root gate
+  and an ``sg13g2_buf_16`` that drives the tile's pin: the gate is the
+  library's only clock gate, ``sg13g2_slgcp_1``, and alone it took 0.81 ns
+  at 0.94 ns of slew into the pin's 150 fF (run R14),
 * one per group of top registers: the feeder, the rings and the readout,
   each sorter stage of ``sorter_stages.tcl``, and the south strip, which
   takes all remaining sinks of ``trg_clk`` (the tile controls among them).
@@ -689,7 +709,10 @@ to the tiles, broke the port registers' skew (3.82 ns) for that reason.
 ``flow/nerite_htf/clock_balance.tcl`` (the tree stage's ``POST_CTS_TCL``)
 therefore brings every top register to the latency of the tiles'
 registers, on placement parasitics at the slow corner, before the setup
-and hold repair:
+and hold repair. It estimates clock wires at Metal4's resistance and
+capacitance, since the routed trunk and taps run on Metal3 and Metal4 and
+the platform's clock wire estimate (2.5 ohm/um) put the trunk's third stage
+at 1.37 ns where sign-off read 0.78 ns (run R14, port skew 1.169 ns):
 
 1. Delay cells (``sg13g2_dlygate4sd3_1``, then ``sg13g2_buf_2`` to trim)
    go in front of each tile's tap until its clock pin is within 0.05 ns of
@@ -697,22 +720,36 @@ and hold repair:
 2. The registers' latency is that pin latency plus the mean of the tile
    view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 3. Each group's tap is delayed until the mean arrival at its ungated
-   registers is within 0.05 ns of that latency.
+   registers is within 0.05 ns of that latency. A copy of the tap's buffer
+   that the tree builder made (``clone_N_clock_tap_TAP``, on the trunk
+   beside the tap) is put behind the same delay, and its registers count
+   with the tap's: in R14 one such copy held a tile control's registers at
+   1.6 to 1.9 ns, and its scan paths into the feeder missed hold by
+   1.975 ns.
 4. Each clock gate below a group's tap is brought to the same latency: an
    early gate gets delay cells in front of it, and a late one, whose tree
    the tree builder made deeper than its siblings', takes its clock from
    the input of a tree buffer higher up, stage by stage, never from the
    tap's own delay cells (a gate hung on them loaded them with 0.3 pF and
-   2 ns of slew in a trial).
+   2 ns of slew in a trial). A moved pin joins a net only below 8 loads,
+   and otherwise an ``sg13g2_buf_8`` of its own on that net: moved pins had
+   gathered 38 loads on one tap (run R14).
 5. Each SRAM's clock is taken from higher up its tree until it is no later
    than the registers' latency less 0.3 ns, because its clock to output
    takes about 6.8 ns at the slow corner and its capture registers stand
    at the registers' latency.
 
+The balance then repairs slew and capacitance with the margins of
+``SLEW_MARGIN`` and ``CAP_MARGIN`` (50 and 20%) before the timing repair,
+since the timing repair buffers no net of one load: the last gate of a
+root gate's enable drove its wire at 2.28 ns of slew, under the library's
+limit (run R14).
+
 Insertion near a quarter of the period cannot hold with this structure.
 The trunk reaches tile 0's clock pin, at the far end of the column, at
-about 4 ns, and the tile's own tree adds 1.78 to 2.19 ns, so every register
-of the top stands at about 6 ns. The rule that every port register and
+about 2.5 ns (R15; 4.1 ns in R14, before the root buffers and the Metal4
+estimate), and the tile's own tree adds 1.78 to 2.19 ns, so every register
+of the top stands at about 4.4 ns. The rule that every port register and
 every register that faces a tile share one latency takes precedence here,
 and the insertion delay is listed as open (``top_clock``).
 

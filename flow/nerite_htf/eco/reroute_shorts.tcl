@@ -28,6 +28,11 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
+# ECO_REROUTE_NETS names the nets to route again instead, one side of
+# each short, so that the other keeps its route
+if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
+  set short_nets $::env(ECO_REROUTE_NETS)
+}
 foreach name $short_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} { set net [$block findNet [string map {"\\" ""} $name]] }
