@@ -47,6 +47,13 @@ R14  nerite_htf  det. route  12                                    0         1  
 R14  nerite_htf  sign-off    12        -1.968    -99.7     -1.975  0         0    706,510     r14_repair_rounds_channels
 R14  nerite_htf  timing ECO  12        -0.965    -21.1     -0.143            124              r14_repair_rounds_channels
 R14  nerite_htf  antenna     12                                              186              r14_repair_rounds_channels
+R15  htf_tile    ECO rnd 5   12        -0.120    -0.87     0.044             0                r15_clock_causes_useful_skew
+R15  htf_tile    sign-off    12        -0.125    -0.765    0.047   0         0    n/a         r15_clock_causes_useful_skew
+R15  nerite_htf  clock tree  12        -1.438    -62.5     0.050                              r15_clock_causes_useful_skew
+R15  nerite_htf  global rte  12        -0.657              -0.322  28                         r15_clock_causes_useful_skew
+R15  nerite_htf  det. route  12                                    28        28               r15_clock_causes_useful_skew
+R15  nerite_htf  route rep.  12        -0.789    -21.7     -0.103            1                r15_clock_causes_useful_skew
+R15  nerite_htf  sign-off    12        -0.778    -19.0     -0.096  28        1    759,404     r15_clock_causes_useful_skew
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -115,3 +122,16 @@ out, with its DRC from a run of the command on DRC alone), a timing
 repair round on that route repair, on its own extraction, with the
 router's count after 20 iterations, and the antenna repair after that
 round, with the router's count at its end.
+
+R15's tile rows are the fifth timing repair round (useful skew) on its own
+extraction, and its full sign-off through the antenna repair and finish,
+which failed the tile's port skew and is not taken; its DRC is the
+sign-off deck's count. The top's rows are the tree stage after its repair
+(placement parasitics, hold at the repair's margin), the global route after
+its repair on its own parasitics (an estimate, setup on one endpoint) with
+its overflow after 20 iterations, the detailed route's count after its
+antenna rounds, the route repair (the timing repair's own figures on its
+extraction, and the router's count), and the full sign-off on the route
+repair, whose TNS is the sum of the setup misses that the command reports
+and whose DRC count is the router's short; the sign-off deck found
+nothing.

@@ -19,16 +19,16 @@ nerite_htf,bench_frame_interval,5
 nerite_htf,bench_latency,24
 nerite_htf,bench_traffic_from_ns,2941.9
 nerite_htf,bench_traffic_to_ns,13101
-nerite_htf,cell_area_um2,677660
-nerite_htf,core_area_um2,1.37031e+07
-nerite_htf,die_area_um2,1.38611e+07
-nerite_htf,excepted_endpoints,5276
+nerite_htf,cell_area_um2,759404
+nerite_htf,core_area_um2,1.42036e+07
+nerite_htf,die_area_um2,1.43639e+07
+nerite_htf,excepted_endpoints,5526
 nerite_htf,exceptions,20
-nerite_htf,hold_slack_ns,-0.525194
+nerite_htf,hold_slack_ns,-0.0961
 nerite_htf,max_delays_ns,48.333
 nerite_htf,period_ns,8.333
-nerite_htf,power_mw,59.4054
-nerite_htf,setup_slack_ns,-9.91163
-nerite_htf,synth_cells,28165
-nerite_htf,timed_endpoints,24047
-nerite_htf,wire_length_um,7.97728e+06
+nerite_htf,power_mw,190.033
+nerite_htf,setup_slack_ns,-0.778192
+nerite_htf,synth_cells,27318
+nerite_htf,timed_endpoints,24512
+nerite_htf,wire_length_um,8.8555e+06

@@ -11,24 +11,25 @@ level `nerite_htf` holds four copies of one hardened tile `htf_tile`.
 
 ![Routed top level](doc/images/nerite_htf_routed.png)
 
-The routed top level (run R14, the floorplan with clear channels between
-the tiles, after its route repair): the L outline with its northeast
-notch, the four tiles in one column, tile 0 to the north, and the six
-SRAMs in three facing pairs under the notch, with the top's Metal2 and
-Metal3 routes. `scripts/layout_picture.py` makes the picture from the
-final DEF with KLayout.
+The routed top level (run R15, after its route repair, as signed off):
+the L outline with its northeast notch, the four tiles in one column, tile
+0 to the north, and the six SRAMs in three facing pairs under the notch,
+with the top's Metal2 and Metal3 routes. `scripts/layout_picture.py` makes
+the picture from the final DEF with KLayout.
 
 **The design is not signed off.** The tile's full `signoff run` on its
 present layout (run R14) ends in `SIGNOFF OPEN htf_tile`, with 26 checks
 passed and only slack open: setup misses by 0.250 ns at 53 of 9,964
 endpoints, inside the cluster unit. Routing, DRC, LVS, antennas, clocks,
 electrical limits, port buffers, equivalence, gate-level runs, coverage,
-mutants, power and IR drop pass. The top's sign-off on its revised RTL
-(run R14, without DRC, coverage and mutants) passes routing, LVS,
-equivalence, gate-level runs and IR drop, and misses setup by 1.968 ns,
-hold by 1.975 ns, port skew, electrical limits, one antenna net and the
-tile-view check; its DRC, run on its own, found nothing on the kit's main
-rules. Every miss stands in `signoff/pending`.
+mutants, power and IR drop pass. The top's full `signoff run` on its
+present layout (run R15, with the tile of R14) passes DRC (the kit's main
+rules), equivalence, gate-level runs, coverage, mutants, antennas, the
+tile-view check, IR drop and the other checks of the run. It misses setup by 0.778 ns
+(72 endpoints), hold by 0.096 ns (19), port skew (0.659 ns against 0.5)
+and a few electrical limits, and one Metal5 short in the channel between
+tiles 2 and 3 fails routing and LVS. Every miss stands in
+`signoff/pending`.
 
 Run R12 revised the design after the first full pass. The top's sorter is
 three register-bounded merges, each tile is clocked through a root gate
@@ -58,6 +59,19 @@ the top (global route overflow 198 to 0, detailed route 75 shorts to 1 in
 power at the three loads with the root gates: 0.096 of full load with empty
 frames.
 
+Run R15 took the top's clock and repair to the causes that R14's
+sign-off showed: a copy of a tap's buffer that kept a tile control's
+registers 4 ns early, moved clock pins over the fanout limit, clock wires
+estimated at 2.5 ohm/um where the routed trunk runs on Metal3 and Metal4,
+the root gate driving the
+tile's 150 fF clock pin alone, and slew under the library's limit that the
+timing repair never buffers. Setup at sign-off went from -1.968 to
+-0.778 ns, hold from -1.975 to -0.096 ns and port skew from 1.169 to
+0.659 ns, and power measured on the netlists that sign-off judged is 0.098 of full
+load with empty frames. A fifth tile repair round with useful skew read
+-0.125 ns at sign-off but broke the tile's port skew limit, and is not
+taken (`runs/r15_clock_causes_useful_skew.rst`).
+
 The RTL was frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
 (`ea787df`, two assertion flags start cleared; `5e75881`, the top's
@@ -70,8 +84,8 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.250 ns at 53 endpoints (R14, sign-off, routed, extracted); top -1.968 ns at 209 endpoints (R14, sign-off on the route repair, the tiles' R13 views), -0.965 ns after one timing repair round (R14, the stage's own extraction, not signed off) (open) | R14 |
-| Hold at the fast corner | tile +0.052 ns (R14, met); top -1.008 ns fast, -1.975 ns slow, on scan paths from the tile controls to the feeder (R14 sign-off), -0.143 ns after one timing repair round (stage figure) (open) | R14 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.250 ns at 53 endpoints (R14, sign-off, routed, extracted); top -0.778 ns at 72 endpoints (R15, full sign-off on the route repair, the tiles' R14 views) (open) | R14, R15 |
+| Hold at the fast corner | tile +0.052 ns (R14, met); top -0.059 ns fast, -0.096 ns slow, on scan data pins, and -0.030 ns at 3 `trk_data` outputs (R15 sign-off) (open) | R14, R15 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
 | Tiles start at 52% utilization | 52.0% at the floorplan (679,683 of 1,307,337 um2) | R07 |
@@ -81,16 +95,16 @@ Figures that rest on placement parasitics are marked as estimates.
 | Scan chains of at most about 1,200 flops | tile 8 of 411 to 412 (R13), top 4 of 974 and 1 of 230 (R09); every flop on a chain | R09, R13, `scan_shift.py` on the final netlists |
 | No control output unknown after reset | none on the RTL and on the final netlists | R09, `make xcheck` |
 | At least 90% of flops behind clock gates | 97.6% over the chip (tile 98.6%, top 94.2%) | R09, `make gate-share` on the final databases |
-| Power with empty frames at most 15% of full load | 0.096 of full load: 16.1 of 166.8 mW (met) | R14, `make power` on the route repair of R13's floorplan and R13's tile, extracted parasitics |
-| Power at 8% occupancy at most 45% of full load | 0.440 of full load (met) | R14, as above |
+| Power with empty frames at most 15% of full load | 0.098 of full load: 16.7 of 170.8 mW (met) | R15, `make power` on the top that R15's sign-off judged and the tile of R14, extracted parasitics |
+| Power at 8% occupancy at most 45% of full load | 0.438 of full load (met) | R15, as above |
 | Line and branch coverage 90% | top 100% / 97.9%, tile 100% / 98.5% | `make ci` |
 | Mutants caught (26 of 30, 14 of 20 in control) | top 30 / 15, tile 29 / 14 | `make ci`, R14 |
 | About 18,000 cells a tile | 54,662 at ROWS 12, 50% of the locked plan of 110,000 (open against the estimate) | R12 |
-| About 11,000 cells at the top | 24,109 cells, buffers and ties aside (R14 sign-off; R10: 28,165) (open against the estimate) | R14 |
-| Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.071% VSS, 0.067% VDD (sign-off, R14) | R09, R14 |
-| DRC and LVS | tile: clean (R14 sign-off); top: DRC clean on the kit's main rules (590 rules, 58 min), LVS and routing clean (R14, sign-off in two parts on the route repair) | R14 |
-| Gate-level runs from random starts | top 18 of 18 (R14), tile 18 of 18 (R14) | R14 |
-| Flat timing across the hierarchy | setup -2.167 ns on tile outputs into the top (slow), hold -1.975 ns (slow) and -1.008 ns (fast) on the top's own scan paths; every path across a tile's edge meets hold, the halo links by +0.152 ns (fast) (open) | R14, `make flat-timing` on the top's sign-off netlist and R13's tile |
+| About 11,000 cells at the top | 24,370 cells, buffers and ties aside (R15 sign-off; R14: 24,109) (open against the estimate) | R15 |
+| Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.113% VSS, 0.064% VDD (sign-off, R15) | R09, R15 |
+| DRC and LVS | tile: clean (R14 sign-off); top: DRC clean on the kit's main rules (R15 full sign-off, 2,985 s; R14 likewise), LVS with one short at the Metal5 short between `net17008` and `u_seg_ring/net17781` (R15) (open) | R14, R15 |
+| Gate-level runs from random starts | top 18 of 18 (R15), tile 18 of 18 (R14) | R14, R15 |
+| Flat timing across the hierarchy | setup -0.809 ns on tile outputs into the top and -0.225 ns on top outputs into the tiles (slow), hold -0.177 ns (slow) and -0.059 ns (fast) on the top's own paths; every path across a tile's edge meets hold, the halo links by +0.105 ns (fast) (open) | R15, `make flat-timing` on the top's sign-off netlist and R14's tile |
 
 The figures of R06 and R07 come from the tree of commit `676f131`, those of
 R08 from commit `ddd7008`, those of R09 from the flow of `ddd7008` to
@@ -105,7 +119,11 @@ figures come from the flow of commit `9a80c8e`; its top figures on R13's
 floorplan from the flow of `9a80c8e` with the finish hook of `ac94744`,
 and those on the floorplan with clear channels from the flow of `76b6ec0`;
 its power figures from the scripts of `942eeb6`
-(`runs/r14_repair_rounds_channels.rst`). The RTL of both is that of R13.
+(`runs/r14_repair_rounds_channels.rst`). R15's top figures come from the
+flow of commits `7609d00` to `ab9f4cf`, whose flow scripts for the stages
+that ran are those of `ab9f4cf`, with R14's tile, and its tile
+round from `d1d1bd9` (`runs/r15_clock_causes_useful_skew.rst`). The RTL of
+both is that of R13.
 
 ## What is closed and what is open
 
@@ -136,25 +154,23 @@ Open, each with its figure in `signoff/pending`:
   repair on the routed database (R14), on paths of 33 gates and 9 buffers
   from the frame tokens into the cluster unit's column results. The
   fourth round buffers weak drivers, since the repair's own buffering
-  fails on a routed database and the gates there come in one size only; a
-  fifth round made it worse. The fix is a register stage or precomputed
-  terms in the RTL.
-- The top's timing on its revised RTL. With the channels between tiles
-  kept free of logic, its global route has no overflow and its detailed
-  route is clean after the route repair (R14). Setup misses by 1.968 ns at
-  sign-off, where each root gate's enable runs from the feeder's input
-  register in the west strip across the tile to the gate at the tile's east
-  clock pin, clocked about 3 ns earlier; hold misses by up to 1.975 ns on
-  scan paths between the tile controls and the feeder. One timing repair
-  round read -0.965 ns and -0.143 ns on its own extraction, but its
-  reroute left 186 Metal5 shorts in the channel between tiles 2 and 3
-  after the antenna repair, so it is not taken. Port skew is 1.169 ns against 0.5, insertion
-  about 6 ns against a quarter of the period (`top_clock`), and slew,
-  capacitance and the rings' clock-tap fanout miss their limits.
-- The top was laid out with the tile's LEF less its Metal4 obstruction,
-  which the top replaces by its own routing obstructions, so the command's
-  tile-view check fails (`nerite_htf:macros`); one net breaks the antenna
-  rule (ratio 229 against 200).
+  fails on a routed database and the gates there come in one size only. A
+  fifth round that takes the token flops' clock earlier read -0.125 ns at
+  sign-off, but the command counts every register of the tile's clock port
+  in the port skew (limit 0.3 ns), which the token flops then broke (R15).
+  The fix is a register stage or precomputed terms in the RTL.
+- The top's timing (R15): setup -0.778 ns at 72 endpoints, on the tiles'
+  candidate outputs into the sorter's merges and at the root gates'
+  enables, which leave the feeder's input register at the registers'
+  latency and reach the gate at the tile's clock pin, about 2 ns earlier;
+  hold -0.096 ns at 19 endpoints on scan data pins, and -0.030 ns at three
+  `trk_data` outputs. Port skew is 0.659 ns against 0.5, insertion about
+  4.9 ns against a quarter of the period (`top_clock`), and slew,
+  capacitance and two clock taps' fanout miss their limits at a few pins.
+- One Metal5 short in the channel between tiles 2 and 3 fails routing and
+  LVS (R15). The global route had left 28 overflow there, after the tree
+  stage's slew repair added 1,466 buffers; two rounds that routed the
+  short's nets again with new guides left 10 and 6 shorts.
 - The cell counts are about three times the specification's estimates.
   `ROWS` is 12, the nearest value.
 - Mutant survivors that no test catches (R13): clock-gate enables and
@@ -178,6 +194,8 @@ global placement with its constraint and floorplan checks, and
 | `make tile-gds`, `make top-gds` | each level to GDS; stages rerun only when their inputs change |
 | `make tile-eco`, `make top-eco` | route repair: the detailed router again on the routed database |
 | `make tile-timing-eco` to `make tile-timing-eco4` | the tile's timing repair on the extracted routes in four rounds, failing paths only, the fourth buffering their weak drivers; the tile's finish takes the antenna repair after them |
+| `make tile-timing-eco5` | a fifth tile round that takes the token flops' and batch gates' clocks earlier (useful skew); not in the chain, since it breaks the tile's port skew (R15) |
+| `make top-short-eco` | routes again only the nets of the route repair's last shorts, with new guides and no repair; the finish takes it with `TOP_FINISH_FROM=5_5_short_eco` |
 | `make top-timing-eco`, `make top-timing-eco2` | the top's timing repair: the buf_1 chains removed, the last route's shorts rerouted, weak drivers buffered; the finish takes it, through `make top-antenna-eco`, only with `TOP_FINISH_FROM=5_7_antenna_eco` |
 | `make tile-antenna-eco`, `make top-antenna-eco` | antenna repair after the timing repair, in a session of its own |
 | `make views` | GDS, LEF with antenna areas, Liberty (slow, typical, fast, one session a corner, without driving cells), netlist, SPEF for the slow and fast corners and SDC of both levels in `build/handoff`, with a SHA-256 manifest (`VIEWS_RECORD=FILE` compares) |
