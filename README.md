@@ -23,13 +23,14 @@ passed and only slack open: setup misses by 0.250 ns at 53 of 9,964
 endpoints, inside the cluster unit. Routing, DRC, LVS, antennas, clocks,
 electrical limits, port buffers, equivalence, gate-level runs, coverage,
 mutants, power and IR drop pass. The top's full `signoff run` on its
-present layout (run R15, with the tile of R14) passes DRC (the kit's main
-rules), equivalence, gate-level runs, coverage, mutants, antennas, the
-tile-view check, IR drop and the other checks of the run. It misses setup by 0.778 ns
+present layout (run R15, with the tile of R14) ends in
+`SIGNOFF OPEN nerite_htf`, with 24 checks passed, among them DRC (the
+kit's main rules), equivalence, gate-level runs, coverage, mutants,
+antennas, the tile-view check and IR drop. It misses setup by 0.778 ns
 (72 endpoints), hold by 0.096 ns (19), port skew (0.659 ns against 0.5)
-and a few electrical limits, and one Metal5 short in the channel between
-tiles 2 and 3 fails routing and LVS. Every miss stands in
-`signoff/pending`.
+and a few electrical limits, one Metal5 short in the channel between
+tiles 2 and 3 fails routing and LVS, and its levels check reads the
+tile's run as open. Every miss stands in `signoff/pending`.
 
 Run R12 revised the design after the first full pass. The top's sorter is
 three register-bounded merges, each tile is clocked through a root gate
