@@ -63,6 +63,8 @@ export REMOVE_ABC_BUFFERS = 1
 # 0.1 pF at 1.3 ns each (run R13). The platform adds its own list.
 export DONT_USE_CELLS = sg13g2_buf_1
 export MAKE_TRACKS = $(FLOW_DIR)/common/make_tracks.tcl
+# Wire estimates before routing, with signal wires at Metal4's values
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/nerite_htf/set_rc.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/nerite_htf/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -81,7 +83,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/nerite_htf/global_place.tcl
 
 # Scan chains by clock, stitched after global placement
 export SCAN_CHAINS = trg_clk {32 33 34 35} cfg_clk {36}
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/nerite_htf/detail_place.tcl
 
 # Clock tree
 # The tiles' clock pins are macro sinks of the tree, which allows for the

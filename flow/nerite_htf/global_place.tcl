@@ -80,11 +80,15 @@ foreach bterm [$block getBTerms] {
 puts "global_place: $aligned cells behind the seg_* ports placed at their pins"
 
 # Cells at the SRAMs' pins, then the wraparound halo links buffered along
-# the channels and the east strip, both before the scan chains are
-# stitched by location
+# the channels and the east strip, then the tiles' long outputs, all before
+# the scan chains are stitched by location
 source $::env(FLOW_DIR)/nerite_htf/sram_pins.tcl
 sram_pins_place
 source $::env(FLOW_DIR)/nerite_htf/halo_wrap.tcl
 halo_wrap_buffer
+
+# Buffers at the tiles' long outputs, after the wraparound links have theirs
+source $::env(FLOW_DIR)/nerite_htf/tile_outputs.tcl
+tile_outputs_buffer
 
 source $::env(FLOW_DIR)/common/global_place.tcl

@@ -47,6 +47,19 @@ foreach lower $tile_boxes {
       [expr {min([$lower xMax], [$upper xMax])}] [$upper yMin]]
     $blockage setSoft
     incr channels
+    # With CHANNEL_EDGE_ROWS set, that many rows along each tile's edge are
+    # blocked outright, so that no cell's pin lies in the global router's
+    # cells that straddle a tile's edge, where Metal4 is blocked and Metal2
+    # is taken by the rows: those cells had no vertical capacity, and 26 of
+    # the 28 overflow of run R15 lay in them at the edges of tiles 2 and 3
+    set edge_rows [expr {[info exists ::env(CHANNEL_EDGE_ROWS)] ? $::env(CHANNEL_EDGE_ROWS) : 0}]
+    if {$edge_rows > 0} {
+      set depth [expr {round($edge_rows * 3.78 * $dbu)}]
+      set x0 [expr {max([$lower xMin], [$upper xMin])}]
+      set x1 [expr {min([$lower xMax], [$upper xMax])}]
+      odb::dbBlockage_create $block $x0 [$lower yMax] $x1 [expr {[$lower yMax] + $depth}]
+      odb::dbBlockage_create $block $x0 [expr {[$upper yMin] - $depth}] $x1 [$upper yMin]
+    }
   }
 }
 puts "macro_halo: placement blocked in $channels channels between tiles"
