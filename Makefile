@@ -29,7 +29,7 @@ TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
 	tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-timing-eco5 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
-	top-grt top-route top-eco top-short-eco top-timing-eco top-timing-eco2 top-antenna-eco top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
+	top-grt top-route top-eco top-short-eco top-timing-eco top-timing-eco2 top-timing-eco3 top-antenna-eco top-antenna-eco2 top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
 all: views
@@ -331,13 +331,37 @@ top-timing-eco2: top-timing-eco
 		ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_6_timing_eco2 \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco2,$(TIMING_ECO_RUN))
 
-# The antenna repair follows the first round; make top-timing-eco2 runs a
-# second one on its own.
-top-antenna-eco: top-timing-eco
-	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco "$(TOP_RESULTS)/5_5_timing_eco.odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
+# The antenna repair follows the second round (TOP_ANTENNA_FROM); with
+# TOP_ANTENNA_FROM=5_5_timing_eco it follows the first. In run R16 the
+# first round left setup at -1.167 ns on the feeder's paths through
+# fanout buffers of the global route's repair (sg13g2_buf_2 driving
+# 0.3 pF each), which the second round buffers and sizes.
+TOP_ANTENNA_FROM ?= 5_6_timing_eco2
+TOP_ANTENNA_AFTER = $(if $(filter 5_5_timing_eco,$(TOP_ANTENNA_FROM)),top-timing-eco,top-timing-eco2)
+top-antenna-eco: $(TOP_ANTENNA_AFTER)
+	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco "$(TOP_RESULTS)/$(TOP_ANTENNA_FROM).odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
 		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
-		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_7_antenna_eco \
+		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=$(TOP_ANTENNA_FROM).odb ECO_NAME=5_7_antenna_eco \
 		RUN_LOG_NAME_STEM=5_7_antenna_eco $(ANTENNA_ECO_RUN)
+
+# A third round on the antenna repair's result, with a setup margin of
+# 0.2 ns, then its own antenna repair. In run R16 the second round read
+# +0.055 ns on its own extraction, and sign-off -0.110 ns at three of the
+# readout's endpoints behind ro_ready. The finish takes them with
+# TOP_FINISH_FROM=5_9_antenna_eco2.
+TOP_ECO3_MARGIN ?= 0.2
+top-timing-eco3: top-antenna-eco
+	$(STAGE) $(STAMPS)/nerite_htf-timing-eco3 "$(TOP_RESULTS)/5_7_antenna_eco.odb $(TOP_TIMING_ECO_INPUTS)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		$(TOP_TIMING_ECO_SETTINGS) \
+		ECO_INPUT=5_7_antenna_eco.odb ECO_NAME=5_8_timing_eco3 \
+		$(subst ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(TOP_ECO3_MARGIN),$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_8_timing_eco3,$(TIMING_ECO_RUN)))
+
+top-antenna-eco2: top-timing-eco3
+	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco2 "$(TOP_RESULTS)/5_8_timing_eco3.odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_8_timing_eco3.odb ECO_NAME=5_9_antenna_eco2 \
+		RUN_LOG_NAME_STEM=5_9_antenna_eco2 $(ANTENNA_ECO_RUN)
 
 # A round that only routes again the nets of the route repair's last
 # shorts, with new guides (eco/reroute_shorts.tcl), and repairs nothing.
@@ -357,16 +381,15 @@ top-short-eco: top-eco
 		ECO_INPUT=5_4_eco.odb ECO_NAME=5_5_short_eco \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_5_short_eco,$(TIMING_ECO_RUN))
 
-# The top's finish starts from the route repair too: the timing repair's
-# second round routed a wrap link through the notch's obstructions (48
-# shorts with them on Metal2 and Metal3, x 1,757 um, y 3,250 um) and left
-# 103 antenna nets (run R11). make top-timing-eco2 runs the rounds on their
-# own.
-# TOP_FINISH_FROM=5_7_antenna_eco takes the timing repair's rounds and
-# the antenna repair after them instead, and TOP_FINISH_FROM=5_5_short_eco
-# the round that only routes the shorts again.
-TOP_FINISH_FROM ?= 5_4_eco
-TOP_FINISH_AFTER = $(if $(filter 5_4_eco,$(TOP_FINISH_FROM)),top-eco,$(if $(filter 5_5_short_eco,$(TOP_FINISH_FROM)),top-short-eco,top-antenna-eco))
+# The top's finish takes the antenna repair after the timing repair's two
+# rounds (run R16: setup from -1.055 to +0.055 ns on their own extraction,
+# with no router violation). Up to run R15 it took the route repair
+# instead, since the rounds of R11 and R14 had left shorts and antenna
+# nets after their reroute.
+# TOP_FINISH_FROM=5_4_eco takes the route repair, and
+# TOP_FINISH_FROM=5_5_short_eco the round that only routes the shorts again.
+TOP_FINISH_FROM ?= 5_7_antenna_eco
+TOP_FINISH_AFTER = $(if $(filter 5_4_eco,$(TOP_FINISH_FROM)),top-eco,$(if $(filter 5_5_short_eco,$(TOP_FINISH_FROM)),top-short-eco,$(if $(filter 5_9_antenna_eco2,$(TOP_FINISH_FROM)),top-antenna-eco2,top-antenna-eco)))
 top-finish: $(TOP_FINISH_AFTER)
 	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/$(TOP_FINISH_FROM).odb $(TOP_FLOW) $(TOP_FINISH_TCL) $(TOP_ECO_LOAD)" \
 		$(TAKE_ECO) $(TOP_RESULTS)/$(TOP_FINISH_FROM).odb $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FINISH_TCL) do-finish

@@ -51,7 +51,10 @@ foreach lower $tile_boxes {
     # blocked outright, so that no cell's pin lies in the global router's
     # cells that straddle a tile's edge, where Metal4 is blocked and Metal2
     # is taken by the rows: those cells had no vertical capacity, and 26 of
-    # the 28 overflow of run R15 lay in them at the edges of tiles 2 and 3
+    # the 28 overflow of run R15 lay in them at the edges of tiles 2 and 3.
+    # Run R16 tried 2 rows beside its wire estimate at Metal4's values: no
+    # overflow with or without them, and setup at the global route -1.010 ns
+    # with them against -0.649 ns without, so the flow leaves them out
     set edge_rows [expr {[info exists ::env(CHANNEL_EDGE_ROWS)] ? $::env(CHANNEL_EDGE_ROWS) : 0}]
     if {$edge_rows > 0} {
       set depth [expr {round($edge_rows * 3.78 * $dbu)}]

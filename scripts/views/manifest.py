@@ -45,7 +45,8 @@ def read_manifest(path):
     entries = {}
     with open(path) as channel:
         for line in channel:
-            if line.strip():
+            # A recorded manifest may open with comment lines
+            if line.strip() and not line.startswith("#"):
                 digest, name = line.split(None, 1)
                 entries[name.strip()] = digest
     return entries
