@@ -214,9 +214,9 @@ Figures of the present layout
 -----------------------------
 
 The outline comes from the revised top's floorplan (R13, unchanged in
-R14 and R15), the port registers' clock from the full sign-off run on the
-top's route repair of R15, the tile's figures from its views and netlist
-of R13 and R14, power from R15, and the
+R14 to R16), the port registers' clock from the full sign-off run on the
+top of R16, the tile's figures from its views and netlist
+of R13 and R14, power from R16, and the
 boundary slack from the layout of the previous revision. They are replaced
 when the layout is signed off. Figures on placement estimates are marked
 as estimates.
@@ -230,9 +230,11 @@ Notch                                       1168.32 x           R13
                                             1965.60 um
 Inner corner of the notch                   x 1752.48 um,       R13
                                             y 2952.18 um
-``trg_clk`` insertion delay at the port     mean 4.87 ns,       R15
-registers (slow corner, sign-off)           earliest 4.21 ns,
-                                            skew 0.66 ns
+``trg_clk`` insertion delay at the port     mean 5.28 ns,       R16
+registers (slow corner, sign-off)           earliest 4.52 ns,
+                                            skew 0.75 ns
+Tiles' ``trg_clk`` pins (slow corner,       2.76 to 2.96 ns     R16
+extracted, ``clock_boundary.tcl``)
 Tile ``trg_clk`` insertion delay            1.78 to 2.19 ns     R13
 (slow view)
 Flops per chain, tile chains                411 to 412          R13
@@ -242,26 +244,37 @@ Boundary slack, views less flat, slow       up to +0.48 ns      R10, R11
 corner setup
 Boundary slack, views less flat, fast       up to +0.20 ns      R10, R11
 corner hold
-Standard-cell power at full load (typical)  170.8 mW            R15
-SRAM power at full load (typical)           19.0 mW             R15
+Standard-cell power at full load (typical)  168.3 mW            R16
+SRAM power at full load (typical)           19.0 mW             R16
 ==========================================  ==================  ===========
 
-The checksums of the top's views below were written by ``make views`` on
-the databases of runs R10 (top) and R11 (tile). ``MANIFEST.sha256`` holds
-them in full.
+The checksums of the views below were written by ``make views`` on the
+databases of run R16 (top, from its antenna repair after two timing
+repair rounds) and R14 (tile). ``runs/r16_views.sha256`` holds them in full,
+and ``make views VIEWS_RECORD=runs/r16_views.sha256`` compares a new set.
 
-============================  ==================
-View                          SHA-256, first 16
-============================  ==================
-``6_final.gds``               72f50034e53563da
-``6_final.v``                 bd61bdc84956f930
-``6_final_fast.spef``         d8ce3a31dc9f5eb1
-``6_final_slow.spef``         833a776f29c5dbce
-``nerite_htf.func.sdc``       22aeebcffee79f0b
-``nerite_htf.func_mode.sdc``  b94bfc0f8076741e
-``nerite_htf.lef``            2642d47852727a82
-``nerite_htf.shift.sdc``      fc244cbbc4ae6c98
-``nerite_htf_fast.lib``       57bc5cb8f0f64dce
-``nerite_htf_slow.lib``       94de2492e9a19a00
-``nerite_htf_typ.lib``        312c8356e9372af5
-============================  ==================
+=======================================  ==================
+View                                     SHA-256, first 16
+=======================================  ==================
+``htf_tile/6_final.gds``                 643dce1d98a6a9ab
+``htf_tile/6_final.v``                   ea385404277d2758
+``htf_tile/6_final_fast.spef``           7becdbe63e57c6b2
+``htf_tile/6_final_slow.spef``           5086f7bad81241ac
+``htf_tile/htf_tile.func.sdc``           f70586f6222ca64f
+``htf_tile/htf_tile.lef``                f4b90de069d25350
+``htf_tile/htf_tile.shift.sdc``          0afb56c4ab4928f4
+``htf_tile/htf_tile_fast.lib``           cc917aea48ce0f99
+``htf_tile/htf_tile_slow.lib``           263583dd4fd2b769
+``htf_tile/htf_tile_typ.lib``            613675bd49f404f4
+``nerite_htf/6_final.gds``               4a5f7c209382d27a
+``nerite_htf/6_final.v``                 5c25783b0f9e3d6a
+``nerite_htf/6_final_fast.spef``         d4139140f5186820
+``nerite_htf/6_final_slow.spef``         c07c120686adfed3
+``nerite_htf/nerite_htf.func.sdc``       22aeebcffee79f0b
+``nerite_htf/nerite_htf.func_mode.sdc``  b94bfc0f8076741e
+``nerite_htf/nerite_htf.lef``            9bbed383b078c46c
+``nerite_htf/nerite_htf.shift.sdc``      fc244cbbc4ae6c98
+``nerite_htf/nerite_htf_fast.lib``       56631a1511e25886
+``nerite_htf/nerite_htf_slow.lib``       35adeeb323d302c9
+``nerite_htf/nerite_htf_typ.lib``        fbeaa9ac04368c35
+=======================================  ==================

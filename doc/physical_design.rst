@@ -69,9 +69,14 @@ Hook                         Script
 ``POST_GLOBAL_PLACE_TCL``    ``flow/common/global_place.tcl`` (chains, port
                              buffers, report). At the top
                              ``flow/nerite_htf/global_place.tcl`` places the SRAM
-                             pins' cells and the wraparound links first, then
-                             sources the common script.
-``POST_DETAIL_PLACE_TCL``    ``flow/common/detail_place.tcl`` (setup repair, report)
+                             pins' cells and the wraparound links and buffers the
+                             tiles' long outputs first, then sources the common
+                             script.
+``POST_DETAIL_PLACE_TCL``    ``flow/common/detail_place.tcl`` (setup repair, report);
+                             at the top through ``flow/nerite_htf/detail_place.tcl``,
+                             which sets the top's wire estimate again first
+``LAYER_PARASITICS_FILE``    ``flow/nerite_htf/set_rc.tcl`` (top only: signal
+                             wires estimated at Metal4's values)
 ``PRE_CTS_TCL``              ``flow/nerite_htf/clock_trunk.tcl`` (top only: clock
                              trunk and taps)
 ``POST_CTS_TCL``             ``flow/common/post_cts.tcl`` (far leaf sinks split,
@@ -243,10 +248,18 @@ repair's session with 186 Metal5 shorts there, so the round is not taken.
 ``make top-short-eco`` (``ECO_REPAIR=0``, ``eco/reroute_shorts.tcl``) only
 routes again the nets of the route repair's shorts with new guides: on
 R15's route repair it took one short to 10 in the same channel, 8 of them
-on one long net, and is not taken either. The top's finish stage starts
-from the route repair's ``5_4_eco.odb`` (``scripts/take_eco.sh``), or with
-``TOP_FINISH_FROM=5_7_antenna_eco`` from the antenna repair after the
-first timing round, or ``5_5_short_eco`` from the reroute of the shorts.
+on one long net, and is not taken either. On R16's layout, whose global
+route had no overflow, both rounds rerouted without a router violation:
+the first took setup from -1.055 to -1.167 ns but from 80 missing
+endpoints to 32, and the second, at the global route's fanout buffers
+(``sg13g2_buf_2`` driving 0.3 pF each) on the feeder's paths, to +0.055 ns
+with hold met, on its own extraction. The antenna repair then follows
+the second round (``TOP_ANTENNA_FROM``). The top's finish stage starts from
+that antenna repair's ``5_7_antenna_eco.odb`` (``scripts/take_eco.sh``),
+the default since R16; ``TOP_FINISH_FROM=5_4_eco`` takes the route repair,
+``5_5_short_eco`` the reroute of the shorts, and ``5_9_antenna_eco2`` a third
+round with a 0.2 ns setup margin and its own antenna repair
+(``make top-timing-eco3``, ``make top-antenna-eco2``).
 
 Routing layers
 --------------
@@ -623,6 +636,29 @@ with ``sg13g2_buf_1`` kept out of synthesis and every repair, the global
 route ended with no overflow and the detailed route with one short (run
 R14).
 
+The repair's buffers came back in R15, when the tree stage repaired slew
+with a 50% margin: 1,466 buffers, many of them strung along the long wires
+from the feeder to the segment ring's registers, and 208 cells in the
+channel between tiles 2 and 3 after the global route, which overflowed
+there by 28 and left one Metal5 short after the route repair. The cause
+was the platform's estimate of signal wires at 2.07 ohm/um, correlated on
+small designs that route on Metal2 and Metal3, where the top's long wires
+run on Metal4 and Metal5 at 0.63 and 0.68 ohm/um. The top now estimates
+signal wires at Metal4's values in every stage before routing
+(``flow/nerite_htf/set_rc.tcl``, ``LAYER_PARASITICS_FILE``, read again after
+the flow's detailed placement, ``flow/nerite_htf/detail_place.tcl``): the
+tree stage's repair inserted 346 buffers, the channel held 56 cells after
+placement, and the global route ended with no overflow (run R16).
+Blocking two rows along each tile's edge in the channels
+(``CHANNEL_EDGE_ROWS=2``) gave no overflow either, with setup at the global
+route -1.010 ns against -0.649 ns, and is left out.
+
+Each tile output whose farthest load lies more than 250 um away is
+buffered at its pin, 3 um outside the tile's edge, after global placement
+and before the resizer (``flow/nerite_htf/tile_outputs.tcl``, 911 outputs,
+``sg13g2_buf_8``): the tile's view gave 3.68 ns from its clock pin to
+``cand_data[16]`` with 151 fF of wire on it, and 2.88 ns at 10 fF (R15).
+
 =======================  ===============================================  =======
 Edge                     Ports                                            Layer
 =======================  ===============================================  =======
@@ -747,9 +783,10 @@ limit (run R14).
 
 Insertion near a quarter of the period cannot hold with this structure.
 The trunk reaches tile 0's clock pin, at the far end of the column, at
-about 2.5 ns (R15; 4.1 ns in R14, before the root buffers and the Metal4
-estimate), and the tile's own tree adds 1.78 to 2.19 ns, so every register
-of the top stands at about 4.4 ns. The rule that every port register and
+about 2.5 ns after the tree (R15; 4.1 ns in R14, before the root buffers
+and the Metal4 estimate) and 2.8 ns after the route (R16, extracted), and
+the tile's own tree adds 1.78 to 2.19 ns, so every register of the top
+stands at about 4.4 ns after the tree and 4.8 to 5.3 ns after the route. The rule that every port register and
 every register that faces a tile share one latency takes precedence here,
 and the insertion delay is listed as open (``top_clock``).
 

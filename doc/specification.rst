@@ -513,14 +513,15 @@ SRAMs are reported apart (``scripts/power/README.rst``).
 =====  =============  =========  =====  ==========  ======  =====  =====  =====
 Load   Clock network  Registers  Logic  Macro pins  Cells   Ratio  Limit  SRAMs
 =====  =============  =========  =====  ==========  ======  =====  =====  =====
-0%     10.31          3.17       3.16   0.03        16.68   0.098  0.15   16.36
-8%     41.06          18.37      15.20  0.15        74.78   0.438  0.45   17.11
-30%    59.40          43.41      67.73  0.22        170.76  1.000         19.00
+0%     10.17          3.19       3.03   0.03        16.42   0.098  0.15   16.36
+8%     40.86          18.23      14.54  0.15        73.78   0.438  0.45   17.11
+30%    59.03          43.05      66.02  0.22        168.32  1.000         19.00
 =====  =============  =========  =====  ==========  ======  =====  =====  =====
 
-mW, run R15: the top's route repair of R15, as signed off, and the tile's
-layout of R14 (its fourth repair round). R14 read 0.096 and 0.440 on the
-route repair of R13's floorplan and R13's tile. With empty frames the root
+mW, run R16: the top of R16, as signed off, and the tile's layout of R14
+(its fourth repair round). R15 read 0.098 and 0.438 on its route repair,
+and R14 0.096 and 0.440 on the route repair of R13's floorplan and R13's
+tile. With empty frames the root
 gates never open, and
 the top's own clock network is most of what remains.
 

@@ -54,6 +54,14 @@ R15  nerite_htf  global rte  12        -0.657              -0.322  28           
 R15  nerite_htf  det. route  12                                    28        28               r15_clock_causes_useful_skew
 R15  nerite_htf  route rep.  12        -0.789    -21.7     -0.103            1                r15_clock_causes_useful_skew
 R15  nerite_htf  sign-off    12        -0.778    -19.0     -0.096  28        1    759,404     r15_clock_causes_useful_skew
+R16  nerite_htf  clock tree  12        -0.05                                                  r16_wire_estimate_tile_outputs
+R16  nerite_htf  global rte  12        -0.649              -0.033  0                          r16_wire_estimate_tile_outputs
+R16  nerite_htf  det. route  12                                    0         0                r16_wire_estimate_tile_outputs
+R16  nerite_htf  route rep.  12        -1.055              -0.218            0                r16_wire_estimate_tile_outputs
+R16  nerite_htf  timing ECO  12        -1.167    -15.55    0.050             0                r16_wire_estimate_tile_outputs
+R16  nerite_htf  ECO rnd 2   12        0.055     0.000     0.044             0                r16_wire_estimate_tile_outputs
+R16  nerite_htf  antenna     12                                              0                r16_wire_estimate_tile_outputs
+R16  nerite_htf  sign-off    12        -0.110    -0.143    0.044   0         0    727,050     r16_wire_estimate_tile_outputs
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -135,3 +143,14 @@ extraction, and the router's count), and the full sign-off on the route
 repair, whose TNS is the sum of the setup misses that the command reports
 and whose DRC count is the router's short; the sign-off deck found
 nothing.
+
+R16's rows are the top alone, laid out again from synthesis with the
+tile's views of R14: the tree stage after its repair (placement parasitics
+with signal wires at Metal4's values, so not comparable with R15's), the
+global route after its repair on its own parasitics (an estimate, setup on
+two endpoints) with its overflow after 20 iterations, the detailed route's
+count after its antenna rounds, the route repair and the two timing repair
+rounds (each on its own extraction, with the router's count at its end),
+the antenna repair after the second round (the router's count), and the
+full sign-off on it, whose TNS is the sum of the setup misses that the
+command reports and whose DRC count is the sign-off deck's.

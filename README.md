@@ -11,7 +11,7 @@ level `nerite_htf` holds four copies of one hardened tile `htf_tile`.
 
 ![Routed top level](doc/images/nerite_htf_routed.png)
 
-The routed top level (run R15, after its route repair, as signed off):
+The routed top level (run R16, after its antenna repair, as signed off):
 the L outline with its northeast notch, the four tiles in one column, tile
 0 to the north, and the six SRAMs in three facing pairs under the notch,
 with the top's Metal2 and Metal3 routes. `scripts/layout_picture.py` makes
@@ -23,14 +23,13 @@ passed and only slack open: setup misses by 0.250 ns at 53 of 9,964
 endpoints, inside the cluster unit. Routing, DRC, LVS, antennas, clocks,
 electrical limits, port buffers, equivalence, gate-level runs, coverage,
 mutants, power and IR drop pass. The top's full `signoff run` on its
-present layout (run R15, with the tile of R14) ends in
-`SIGNOFF OPEN nerite_htf`, with 24 checks passed, among them DRC (the
-kit's main rules), equivalence, gate-level runs, coverage, mutants,
-antennas, the tile-view check and IR drop. It misses setup by 0.778 ns
-(72 endpoints), hold by 0.096 ns (19), port skew (0.659 ns against 0.5)
-and a few electrical limits, one Metal5 short in the channel between
-tiles 2 and 3 fails routing and LVS, and its levels check reads the
-tile's run as open. Every miss stands in `signoff/pending`.
+present layout (run R16, with the tile of R14) ends in
+`SIGNOFF OPEN nerite_htf`, with 26 checks passed, among them routing, DRC
+(the kit's main rules), LVS, antennas, equivalence, gate-level runs,
+coverage, mutants, the tile-view check and IR drop. It misses setup by
+0.110 ns at 3 endpoints, port skew (0.754 ns against 0.5) and a few
+electrical limits, meets hold at every corner, and its levels check reads
+the tile's run as open. Every miss stands in `signoff/pending`.
 
 Run R12 revised the design after the first full pass. The top's sorter is
 three register-bounded merges, each tile is clocked through a root gate
@@ -73,6 +72,16 @@ load with empty frames. A fifth tile repair round with useful skew read
 -0.125 ns at sign-off but broke the tile's port skew limit, and is not
 taken (`runs/r15_clock_causes_useful_skew.rst`).
 
+Run R16 estimated the top's signal wires at Metal4's values, where the
+platform's 2.07 ohm/um had made the tree stage string buffers along the
+long wires from the feeder to the SRAM rings into the channel between
+tiles 2 and 3, and buffered each tile output that drives a long wire at its
+pin. The global route then had no overflow (R15: 28), the detailed route
+and its repair no violation, and LVS no short. Two timing repair rounds on
+the routed database, each rerouted without a violation, and an antenna
+repair after them took setup at sign-off from -0.778 (R15) to -0.110 ns
+and hold from -0.096 ns to met (`runs/r16_wire_estimate_tile_outputs.rst`).
+
 The RTL was frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
 (`ea787df`, two assertion flags start cleared; `5e75881`, the top's
@@ -85,8 +94,8 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.250 ns at 53 endpoints (R14, sign-off, routed, extracted); top -0.778 ns at 72 endpoints (R15, full sign-off on the route repair, the tiles' R14 views) (open) | R14, R15 |
-| Hold at the fast corner | tile +0.052 ns (R14, met); top -0.059 ns fast, -0.096 ns slow, on scan data pins, and -0.030 ns at 3 `trk_data` outputs (R15 sign-off) (open) | R14, R15 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.250 ns at 53 endpoints (R14, sign-off, routed, extracted); top -0.110 ns at 3 endpoints (R16, full sign-off on the antenna repair after two timing repair rounds, the tiles' R14 views) (open) | R14, R16 |
+| Hold at the fast corner | tile +0.052 ns (R14, met); top met at every corner, +0.044 ns (R16 sign-off) | R14, R16 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
 | Tiles start at 52% utilization | 52.0% at the floorplan (679,683 of 1,307,337 um2) | R07 |
@@ -96,16 +105,16 @@ Figures that rest on placement parasitics are marked as estimates.
 | Scan chains of at most about 1,200 flops | tile 8 of 411 to 412 (R13), top 4 of 974 and 1 of 230 (R09); every flop on a chain | R09, R13, `scan_shift.py` on the final netlists |
 | No control output unknown after reset | none on the RTL and on the final netlists | R09, `make xcheck` |
 | At least 90% of flops behind clock gates | 97.6% over the chip (tile 98.6%, top 94.2%) | R09, `make gate-share` on the final databases |
-| Power with empty frames at most 15% of full load | 0.098 of full load: 16.7 of 170.8 mW (met) | R15, `make power` on the top that R15's sign-off judged and the tile of R14, extracted parasitics |
-| Power at 8% occupancy at most 45% of full load | 0.438 of full load (met) | R15, as above |
+| Power with empty frames at most 15% of full load | 0.098 of full load: 16.4 of 168.3 mW (met) | R16, `make power` on the top that R16's sign-off judged and the tile of R14, extracted parasitics |
+| Power at 8% occupancy at most 45% of full load | 0.438 of full load (met) | R16, as above |
 | Line and branch coverage 90% | top 100% / 97.9%, tile 100% / 98.5% | `make ci` |
 | Mutants caught (26 of 30, 14 of 20 in control) | top 30 / 15, tile 29 / 14 | `make ci`, R14 |
 | About 18,000 cells a tile | 54,662 at ROWS 12, 50% of the locked plan of 110,000 (open against the estimate) | R12 |
-| About 11,000 cells at the top | 24,370 cells, buffers and ties aside (R15 sign-off; R14: 24,109) (open against the estimate) | R15 |
-| Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.113% VSS, 0.064% VDD (sign-off, R15) | R09, R15 |
-| DRC and LVS | tile: clean (R14 sign-off); top: DRC clean on the kit's main rules (R15 full sign-off, 2,985 s; R14 likewise), LVS with one short at the Metal5 short between `net17008` and `u_seg_ring/net17781` (R15) (open) | R14, R15 |
-| Gate-level runs from random starts | top 18 of 18 (R15), tile 18 of 18 (R14) | R14, R15 |
-| Flat timing across the hierarchy | setup -0.809 ns on tile outputs into the top and -0.225 ns on top outputs into the tiles (slow), hold -0.177 ns (slow) and -0.059 ns (fast) on the top's own paths; every path across a tile's edge meets hold, the halo links by +0.105 ns (fast) (open) | R15, `make flat-timing` on the top's sign-off netlist and R14's tile |
+| About 11,000 cells at the top | 24,370 cells, buffers and ties aside (R15 and R16 sign-off; R14: 24,109) (open against the estimate) | R16 |
+| Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.084% VSS, 0.107% VDD (sign-off, R16) | R09, R16 |
+| DRC and LVS | tile: clean (R14 sign-off); top: routing, DRC on the kit's main rules (3,109 s) and LVS clean (R16 full sign-off) | R14, R16 |
+| Gate-level runs from random starts | top 18 of 18 (R16), tile 18 of 18 (R14) | R14, R16 |
+| Flat timing across the hierarchy | setup -0.248 ns on 1 of 416 paths from the top into the tiles (slow, func); tile outputs into the top +0.119 ns, tile to tile +0.778 ns; hold met on every path, the halo links by +0.147 ns (fast); the shift mode passes (open) | R16, `make flat-timing` on the top's sign-off netlist and R14's tile |
 
 The figures of R06 and R07 come from the tree of commit `676f131`, those of
 R08 from commit `ddd7008`, those of R09 from the flow of `ddd7008` to
@@ -123,8 +132,11 @@ its power figures from the scripts of `942eeb6`
 (`runs/r14_repair_rounds_channels.rst`). R15's top figures come from the
 flow of commits `7609d00` to `ab9f4cf`, whose flow scripts for the stages
 that ran are those of `ab9f4cf`, with R14's tile, and its tile
-round from `d1d1bd9` (`runs/r15_clock_causes_useful_skew.rst`). The RTL of
-both is that of R13.
+round from `d1d1bd9` (`runs/r15_clock_causes_useful_skew.rst`). R16's top
+figures come from the flow of commit `d7fb2e4` to the global route and the
+repair rounds and finish of the commit that records them, with R14's tile
+(`runs/r16_wire_estimate_tile_outputs.rst`). The RTL of both is that of
+R13.
 
 ## What is closed and what is open
 
@@ -160,24 +172,41 @@ Open, each with its figure in `signoff/pending`:
   sign-off, but the command counts every register of the tile's clock port
   in the port skew (limit 0.3 ns), which the token flops then broke (R15).
   The fix is a register stage or precomputed terms in the RTL.
-- The top's timing (R15): setup -0.778 ns at 72 endpoints, on the tiles'
-  candidate outputs into the sorter's merges and at the root gates'
-  enables, which leave the feeder's input register at the registers'
-  latency and reach the gate at the tile's clock pin, about 2 ns earlier;
-  hold -0.096 ns at 19 endpoints on scan data pins, and -0.030 ns at three
-  `trk_data` outputs. Port skew is 0.659 ns against 0.5, insertion about
-  4.9 ns against a quarter of the period (`top_clock`), and slew,
-  capacitance and two clock taps' fanout miss their limits at a few pins.
-- One Metal5 short in the channel between tiles 2 and 3 fails routing and
-  LVS (R15). The global route had left 28 overflow there, after the tree
-  stage's slew repair added 1,466 buffers; two rounds that routed the
-  short's nets again with new guides left 10 and 6 shorts.
+- The top's timing (R16): setup -0.110 ns at 3 endpoints behind the
+  `ro_ready` input, where the timing repair's own extraction read
+  +0.055 ns; hold is met. A third repair round with a 0.2 ns setup margin
+  read -0.010 ns at one endpoint on a run of the command on slack,
+  electrical and clocks alone; its full run has not been made, and the
+  finish keeps the second round. Port skew is 0.754 ns against 0.5, insertion
+  about 5.3 ns against a quarter of the period (`top_clock`), and slew (3
+  pins at diode cells on tile inputs), capacitance (4) and fanout (3 clock
+  drivers) miss their limits.
 - The cell counts are about three times the specification's estimates.
   `ROWS` is 12, the nearest value.
 - Mutant survivors that no test catches (R13): clock-gate enables and
   content flags whose only effect is power (among them a root gate held
   open), which the bench cannot see because it does not look inside the
   design, and reset values that are overwritten before they are read.
+
+## Hand-off views
+
+No release is made: neither level is signed off. The views of the present
+layouts (the top of R16, the tile of R14) are built by `make views` and not
+committed; `runs/r16_views.sha256` records their SHA-256, and
+`make views VIEWS_RECORD=runs/r16_views.sha256` compares a new set (the LEF,
+netlists and SDC must repeat exactly; GDS, Liberty and SPEF differences are
+listed). `doc/integration.rst` lists them with their corners.
+
+| View | `htf_tile` (R14) | `nerite_htf` (R16) |
+|---|---|---|
+| GDS `6_final.gds` | `643dce1d98a6a9ab` | `4a5f7c209382d27a` |
+| LEF | `f4b90de069d25350` | `9bbed383b078c46c` |
+| Liberty slow / fast / typical | `263583dd4fd2b769` / `cc917aea48ce0f99` / `613675bd49f404f4` | `35adeeb323d302c9` / `56631a1511e25886` / `fbeaa9ac04368c35` |
+| Netlist `6_final.v` | `ea385404277d2758` | `5c25783b0f9e3d6a` |
+| SPEF slow / fast | `5086f7bad81241ac` / `7becdbe63e57c6b2` | `c07c120686adfed3` / `d4139140f5186820` |
+| SDC func / shift | `f70586f6222ca64f` / `0afb56c4ab4928f4` | `22aeebcffee79f0b` / `fc244cbbc4ae6c98` (func_mode `b94bfc0f8076741e`) |
+
+(first 16 hex digits of each SHA-256)
 
 ## Building and testing
 
@@ -197,7 +226,8 @@ global placement with its constraint and floorplan checks, and
 | `make tile-timing-eco` to `make tile-timing-eco4` | the tile's timing repair on the extracted routes in four rounds, failing paths only, the fourth buffering their weak drivers; the tile's finish takes the antenna repair after them |
 | `make tile-timing-eco5` | a fifth tile round that takes the token flops' and batch gates' clocks earlier (useful skew); not in the chain, since it breaks the tile's port skew (R15) |
 | `make top-short-eco` | routes again only the nets of the route repair's last shorts, with new guides and no repair; the finish takes it with `TOP_FINISH_FROM=5_5_short_eco` |
-| `make top-timing-eco`, `make top-timing-eco2` | the top's timing repair: the buf_1 chains removed, the last route's shorts rerouted, weak drivers buffered; the finish takes it, through `make top-antenna-eco`, only with `TOP_FINISH_FROM=5_7_antenna_eco` |
+| `make top-timing-eco`, `make top-timing-eco2` | the top's timing repair in two rounds on the routed database: the buf_1 chains removed, the last route's shorts rerouted, weak drivers buffered; the finish takes the antenna repair after the second (`make top-antenna-eco`, `TOP_FINISH_FROM=5_7_antenna_eco`, the default since R16) |
+| `make top-timing-eco3`, `make top-antenna-eco2` | a third round with a 0.2 ns setup margin and its own antenna repair; the finish takes them only with `TOP_FINISH_FROM=5_9_antenna_eco2` |
 | `make tile-antenna-eco`, `make top-antenna-eco` | antenna repair after the timing repair, in a session of its own |
 | `make views` | GDS, LEF with antenna areas, Liberty (slow, typical, fast, one session a corner, without driving cells), netlist, SPEF for the slow and fast corners and SDC of both levels in `build/handoff`, with a SHA-256 manifest (`VIEWS_RECORD=FILE` compares) |
 | `make views-readback` | the tile's views placed and timed in the top against flat timing, and a picture of the top's LEF |
