@@ -152,8 +152,17 @@ violation). One full run of the command with ``--record``:
   (R15: 8.86 m).
 
 Round 2 read +0.055 ns on its own extraction where sign-off reads
--0.110 ns: on the readout's paths behind ``ro_ready`` the two extractions
-differ by about 0.16 ns.
+-0.110 ns, on the readout's paths behind ``ro_ready``. The cause is not the
+extraction but the constraints: the functional SDC times each port from
+the register whose clock arrives at the mean of the port registers
+(``at_mean_arrival``), and that register is chosen when the SDC is read. The
+repair rounds load ``5_1_grt.sdc``, written at the global route, which
+names ``u_cdc/status_hold[75]/CLK``; sign-off reads the SDC on the routed
+clock and names ``u_readout/copy_remaining[3]/CLK``. On sign-off's slow
+parasitics these clock pins stand at 5.292 and 5.482 ns, so the rounds saw
+``ro_ready`` arrive 0.19 ns earlier than sign-off does. A round that reads
+the mode's SDC again on the routed clock would repair against sign-off's
+budgets; it was not run.
 
 The scan shift simulation and the four-state check ran on the final
 netlists (the top of R16, the tile of R14): ``scan_shift: PASS`` at both

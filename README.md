@@ -173,8 +173,10 @@ Open, each with its figure in `signoff/pending`:
   in the port skew (limit 0.3 ns), which the token flops then broke (R15).
   The fix is a register stage or precomputed terms in the RTL.
 - The top's timing (R16): setup -0.110 ns at 3 endpoints behind the
-  `ro_ready` input, where the timing repair's own extraction read
-  +0.055 ns; hold is met. A third repair round with a 0.2 ns setup margin
+  `ro_ready` input, where the timing repair read +0.055 ns: it reads the
+  constraints as written at the global route, whose port delays refer to a
+  register clocked 0.19 ns earlier after the route than the one sign-off
+  refers them to; hold is met. A third repair round with a 0.2 ns setup margin
   read -0.010 ns at one endpoint on a run of the command on slack,
   electrical and clocks alone; its full run has not been made, and the
   finish keeps the second round. Port skew is 0.754 ns against 0.5, insertion
