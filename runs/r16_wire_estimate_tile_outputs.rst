@@ -212,6 +212,20 @@ and judged by the command on slack, electrical and clocks alone:
 
     fail setup/func/slow_1p08V_125C: -0.01022 ns (at least 0), ro_ready to u_readout/reserved[4]$_DFF_PN0_/D; 1 of 9550 endpoints miss
 
-with the same electrical and clock misses as the run above. Its full run
-has not been made, so the finish keeps round 2's antenna repair.
+with the same electrical and clock misses as the run above. A full run of
+the command on it then ended:
+
+::
+
+    SIGNOFF FAIL nerite_htf (not signed off): 26 passed; failed: record; open: slack, clocks, electrical, levels
+
+with setup -0.010 ns at 1 endpoint, hold +0.044 ns, capacitance at 3 pins
+and otherwise the misses of the run above; DRC found nothing (3,069 s).
+``record`` failed only because that run was made from a checkout of commit
+``ec663b1``, whose ``runs/signoff.csv`` still held R15's figures. ``make
+power`` on it gave 0.098 and 0.438 (``POWER PASS``), and the scan shift
+and four-state checks passed. Since this record, the views, their
+checksums and the figures above were made on round 2's finish, the finish
+keeps round 2's antenna repair; the third round is the next finish, with a
+recorded run.
 

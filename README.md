@@ -177,9 +177,8 @@ Open, each with its figure in `signoff/pending`:
   constraints as written at the global route, whose port delays refer to a
   register clocked 0.19 ns earlier after the route than the one sign-off
   refers them to; hold is met. A third repair round with a 0.2 ns setup margin
-  read -0.010 ns at one endpoint on a run of the command on slack,
-  electrical and clocks alone; its full run has not been made, and the
-  finish keeps the second round. Port skew is 0.754 ns against 0.5, insertion
+  read -0.010 ns at one endpoint in a full run of the command that was not
+  recorded, so the finish keeps the second round. Port skew is 0.754 ns against 0.5, insertion
   about 5.3 ns against a quarter of the period (`top_clock`), and slew (3
   pins at diode cells on tile inputs), capacitance (4) and fanout (3 clock
   drivers) miss their limits.
