@@ -29,7 +29,7 @@ TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
 	tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-timing-eco5 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
-	top-grt top-route top-eco top-short-eco top-timing-eco top-timing-eco2 top-timing-eco3 top-antenna-eco top-antenna-eco2 top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
+	top-grt top-route top-eco top-short-eco top-timing-eco top-timing-eco2 top-timing-eco3 top-timing-eco4 top-antenna-eco top-antenna-eco2 top-antenna-eco3 top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
 all: views
@@ -128,7 +128,7 @@ tile-eco: tile-route
 # Each level adds its own edits in flow/LEVEL/eco. The finish stage starts
 # from its result.
 TIMING_ECO_TCL = $(PROJECT_DIR)/flow/common/eco/timing_eco.tcl $(PROJECT_DIR)/flow/common/eco/extract.tcl \
-	$(PROJECT_DIR)/flow/common/outline.tcl
+	$(PROJECT_DIR)/flow/common/outline.tcl $(PROJECT_DIR)/flow/common/eco/reference_sdc.tcl
 TIMING_ECO_CORES ?= 8
 ECO_SETUP_MARGIN ?= 0.0
 TIMING_ECO_RUN = RUN_SCRIPT=$(firstword $(TIMING_ECO_TCL)) RUN_LOG_NAME_STEM=5_5_timing_eco \
@@ -363,6 +363,38 @@ top-antenna-eco2: top-timing-eco3
 		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_8_timing_eco3.odb ECO_NAME=5_9_antenna_eco2 \
 		RUN_LOG_NAME_STEM=5_9_antenna_eco2 $(ANTENNA_ECO_RUN)
 
+# A fourth round on the third round's antenna repair, with the mode's SDC
+# read again on the routed clock (ECO_ROUTED_SDC=1, eco/reference_sdc.tcl)
+# and the clock and drive edits of eco/clock_eco.tcl: the port registers
+# toward the mean arrival, copies of the clock drivers over the fanout
+# limit, buffers up the tiles' scan_mode pins and after the flops on long
+# wires. Then its own antenna repair. The finish takes them with
+# TOP_FINISH_FROM=5_11_antenna_eco3.
+# The round also gives the paths into the tiles the setup margin by which
+# the tiles' views read them optimistically (eco/tile_view_margin.tcl).
+# With ECO_REPEAT=1 (TOP_ECO4_REPEAT=1 here) it also puts repeaters halfway
+# along the long wires of the paths that still miss
+# (common/eco/path_repeater.tcl). In run R17 that took the worst path into
+# tile 0 from -0.307 to -0.396 ns on the round's own extraction: its wires
+# cross tiles 1 and 2 on Metal5, and the repeaters can only stand at the
+# tiles' edges. It is left out.
+TOP_ECO4_REPEAT ?=
+TOP_CLOCK_ECO = $(PROJECT_DIR)/flow/nerite_htf/eco/clock_eco.tcl
+TOP_VIEW_MARGIN = $(PROJECT_DIR)/flow/nerite_htf/eco/tile_view_margin.tcl
+TOP_ECO4_MARGIN ?= 0.05
+top-timing-eco4: top-antenna-eco2
+	$(STAGE) $(STAMPS)/nerite_htf-timing-eco4 "$(TOP_RESULTS)/5_9_antenna_eco2.odb $(TOP_TIMING_ECO_INPUTS) $(TOP_CLOCK_ECO) $(TOP_VIEW_MARGIN)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		$(TOP_TIMING_ECO_SETTINGS) ECO_ROUTED_SDC=1 ECO_EDIT_TCL=$(TOP_CLOCK_ECO) ECO_SDC_TCL=$(TOP_VIEW_MARGIN) \
+		$(if $(TOP_ECO4_REPEAT),ECO_REPEAT=1) ECO_INPUT=5_9_antenna_eco2.odb ECO_NAME=5_10_timing_eco4 \
+		$(subst ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(TOP_ECO4_MARGIN),$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_10_timing_eco4,$(TIMING_ECO_RUN)))
+
+top-antenna-eco3: top-timing-eco4
+	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco3 "$(TOP_RESULTS)/5_10_timing_eco4.odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_10_timing_eco4.odb ECO_NAME=5_11_antenna_eco3 \
+		RUN_LOG_NAME_STEM=5_11_antenna_eco3 $(ANTENNA_ECO_RUN)
+
 # A round that only routes again the nets of the route repair's last
 # shorts, with new guides (eco/reroute_shorts.tcl), and repairs nothing.
 # The route repair of run R15 left one Metal5 short in the channel between
@@ -389,7 +421,7 @@ top-short-eco: top-eco
 # TOP_FINISH_FROM=5_4_eco takes the route repair, and
 # TOP_FINISH_FROM=5_5_short_eco the round that only routes the shorts again.
 TOP_FINISH_FROM ?= 5_7_antenna_eco
-TOP_FINISH_AFTER = $(if $(filter 5_4_eco,$(TOP_FINISH_FROM)),top-eco,$(if $(filter 5_5_short_eco,$(TOP_FINISH_FROM)),top-short-eco,$(if $(filter 5_9_antenna_eco2,$(TOP_FINISH_FROM)),top-antenna-eco2,top-antenna-eco)))
+TOP_FINISH_AFTER = $(if $(filter 5_4_eco,$(TOP_FINISH_FROM)),top-eco,$(if $(filter 5_5_short_eco,$(TOP_FINISH_FROM)),top-short-eco,$(if $(filter 5_9_antenna_eco2,$(TOP_FINISH_FROM)),top-antenna-eco2,$(if $(filter 5_11_antenna_eco3,$(TOP_FINISH_FROM)),top-antenna-eco3,top-antenna-eco))))
 top-finish: $(TOP_FINISH_AFTER)
 	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/$(TOP_FINISH_FROM).odb $(TOP_FLOW) $(TOP_FINISH_TCL) $(TOP_ECO_LOAD)" \
 		$(TAKE_ECO) $(TOP_RESULTS)/$(TOP_FINISH_FROM).odb $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FINISH_TCL) do-finish

@@ -104,9 +104,13 @@ Timing repair           ``tile-timing-eco``,                 ``5_5_timing_eco.od
                         ``tile-timing-eco4``,                ``5_6_timing_eco4.odb``,
                         ``tile-timing-eco5``,                ``5_6_timing_eco5.odb``
                         ``top-timing-eco``,                  (tile), ``5_5_timing_eco.odb``,
-                        ``top-timing-eco2``                  ``5_6_timing_eco2.odb`` (top)
-Antenna repair          ``tile-antenna-eco``,                ``5_7_antenna_eco.odb``
-                        ``top-antenna-eco``
+                        ``top-timing-eco2``,                 ``5_6_timing_eco2.odb``,
+                        ``top-timing-eco3``,                 ``5_8_timing_eco3.odb``,
+                        ``top-timing-eco4``                  ``5_10_timing_eco4.odb`` (top)
+Antenna repair          ``tile-antenna-eco``,                ``5_7_antenna_eco.odb``,
+                        ``top-antenna-eco``,                 ``5_9_antenna_eco2.odb``,
+                        ``top-antenna-eco2``,                ``5_11_antenna_eco3.odb``
+                        ``top-antenna-eco3``
 ======================  ===================================  ==========================
 
 The route repair (``flow/common/eco/route_eco.tcl``) removes the fillers,
@@ -260,6 +264,56 @@ the default since R16; ``TOP_FINISH_FROM=5_4_eco`` takes the route repair,
 ``5_5_short_eco`` the reroute of the shorts, and ``5_9_antenna_eco2`` a third
 round with a 0.2 ns setup margin and its own antenna repair
 (``make top-timing-eco3``, ``make top-antenna-eco2``).
+
+A fourth round (``make top-timing-eco4``, ``make top-antenna-eco3``,
+``TOP_FINISH_FROM=5_11_antenna_eco3``) starts from the third round's antenna
+repair and answers three causes that the rounds before it could not see
+(run R17):
+
+- **The constraints' reference register.** The functional SDC refers its
+  port delays to the register at the mean clock arrival, picked when the
+  SDC is read (``at_mean_arrival``). The earlier rounds read the SDC
+  written at the global route, whose register stood 0.19 ns before the
+  one that sign-off picks once the clock is routed. With
+  ``ECO_ROUTED_SDC=1`` the round extracts first, reads the flow's SDC in a
+  session of its own on the routed database with the slow corner alone
+  (``flow/common/eco/reference_sdc.tcl``), and loads the SDC that this
+  session writes, with the register that it picked. OpenSTA cannot replace
+  an input delay that has a reference pin, so the repair's own session
+  does not read the SDC twice.
+- **The clock at the ports.** Sign-off holds each register on a path from
+  or to a port, the scan chains' ends among them, within 0.5 ns of the mean
+  arrival of all the clock's registers. ``eco/clock_eco.tcl`` puts
+  ``sg13g2_buf_2`` cells ahead of the subtrees of the early port
+  registers (the feeder's input registers, the readout's reserved[],
+  fifo_count and fifo_read_ptr, the sorter's track outputs, the request
+  register that ends a chain), as many as leave the paths that they launch
+  most of their slack, and gives the drivers over the fanout limit a copy
+  beside them that takes half their sinks. The copy of ``clock_retap_3``
+  brings the readout's output registers forward. It also chains
+  ``sg13g2_buf_8`` cells up the tiles' ``scan_mode`` pins and buffers the
+  flops that drive long wires.
+- **The tiles' views.** They read the paths from the top into a tile up to
+  0.41 ns more optimistically than flat timing does (``make
+  views-readback``), since the tile's Liberty view carries no derate on
+  the tile's own tree and input paths. ``eco/tile_view_margin.tcl`` gives
+  the repair, and only the repair, a setup uncertainty of 0.70 ns at the
+  tiles' clock pins, the clock's 0.25 ns and 0.45 ns more.
+
+The repair's buffering fails on routed nets (RSZ-0075), and the worst path
+into tile 0 keeps three wires of 0.35 to 0.76 ns. ``TOP_ECO4_REPEAT=1``
+(``flow/common/eco/path_repeater.tcl``) puts a repeater halfway along each
+such wire; the wires cross tiles 1 and 2, so the repeaters stood at the
+tiles' edges and the path lost 0.09 ns. It is left out.
+
+The flow's SPEF reader drops the parasitics of the 100 nets of the tree's
+delay chains, whose names are also instance names (STA-1652 on their
+internal nodes), so a round reads those nets as ideal. They are short,
+except where an edit joins a far cell to one: a first version of the
+fourth round placed the copy of ``clock_tap_rings_1`` among its sinks,
+0.45 mm from the chain's last ``sg13g2_buf_2``, and sign-off read the tap
+0.28 ns later than the round did (hold -0.250 ns at the slow corner). The
+copies now stand beside their drivers.
 
 Routing layers
 --------------

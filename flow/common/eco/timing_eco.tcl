@@ -4,29 +4,60 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/common/outline.tcl
 if {![env_var_exists_and_non_empty ECO_INPUT]} { set ::env(ECO_INPUT) 5_4_eco.odb }
 if {![env_var_exists_and_non_empty ECO_NAME]} { set ::env(ECO_NAME) 5_5_timing_eco }
-load_design $::env(ECO_INPUT) 5_1_grt.sdc
-if {[env_var_exists_and_non_empty ECO_LOAD_TCL]} {
-  source $::env(ECO_LOAD_TCL)
-}
-set_propagated_clock [all_clocks]
-
-set ::eco_block [ord::get_db_block]
 set ::eco_spef $::env(RESULTS_DIR)/$::env(ECO_NAME)
-set ::eco_dbu [$::eco_block getDbUnitsPerMicron]
 
 # Extract in a session of its own
 # OpenRCX rewrites the wires of the database that it extracts, and the
 # detailed router then stops on them (DRT-1010), so this session never
 # extracts.
-proc eco_extract {name database} {
+proc eco_run_extract {name database} {
   set spef $::eco_spef.$name
   set ::env(ECO_EXTRACT_DB) $database
   set ::env(ECO_SPEF) $spef
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::env(FLOW_DIR)/common/eco/extract.tcl >@ stdout 2>@ stderr
+}
+proc eco_read_spef {name} {
+  set spef $::eco_spef.$name
   read_spef -corner slow $spef.slow.spef
   read_spef -corner fast $spef.fast.spef
 }
+proc eco_extract {name database} {
+  eco_run_extract $name $database
+  eco_read_spef $name
+}
+
+# The constraints of the repair
+# Without ECO_ROUTED_SDC the repair reads the SDC written at the global
+# route. With ECO_ROUTED_SDC=1 the routed database is extracted first, and
+# a session of its own reads the flow's SDC again on the routed clock
+# (reference_sdc.tcl), so that the port delays refer to the register that
+# sign-off picks.
+set eco_routed_sdc [expr {[env_var_exists_and_non_empty ECO_ROUTED_SDC] && $::env(ECO_ROUTED_SDC)}]
+if {$eco_routed_sdc} {
+  eco_run_extract before $::env(ECO_INPUT)
+  set eco_sdc $::env(ECO_NAME)_input.sdc
+  set ::env(ECO_REFERENCE_DB) $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+  set ::env(ECO_REFERENCE_SPEF) $::eco_spef.before.slow.spef
+  set ::env(ECO_REFERENCE_OUT) $::env(RESULTS_DIR)/$eco_sdc
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(FLOW_DIR)/common/eco/reference_sdc.tcl >@ stdout 2>@ stderr
+} else {
+  set eco_sdc 5_1_grt.sdc
+}
+load_design $::env(ECO_INPUT) $eco_sdc
+if {[env_var_exists_and_non_empty ECO_LOAD_TCL]} {
+  source $::env(ECO_LOAD_TCL)
+}
+set_propagated_clock [all_clocks]
+# Constraints of the repair's own, such as margins for paths that the
+# level's views read optimistically
+if {[env_var_exists_and_non_empty ECO_SDC_TCL]} {
+  source $::env(ECO_SDC_TCL)
+}
+
+set ::eco_block [ord::get_db_block]
+set ::eco_dbu [$::eco_block getDbUnitsPerMicron]
 
 # Report slack and electrical misses
 # sta::max_fanout_violation_count crashes in this OpenROAD (signal 11 in
@@ -69,7 +100,11 @@ proc eco_snapshot {} {
 }
 
 # Measure the slack before any edit
-eco_extract before $::env(ECO_INPUT)
+if {$eco_routed_sdc} {
+  eco_read_spef before
+} else {
+  eco_extract before $::env(ECO_INPUT)
+}
 eco_report "before the repair"
 
 # Find routes far longer than their placed span
@@ -146,6 +181,11 @@ if {$macros && $above ne "NULL"} {
 }
 
 global_route -start_incremental
+
+# Edits of the level's own, such as the clock tree's, ahead of the repair
+if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
+  source $::env(ECO_EDIT_TCL)
+}
 
 if {[env_var_exists_and_non_empty ECO_PRE_TCL]} {
   source $::env(ECO_PRE_TCL)

@@ -27,3 +27,8 @@ puts "timing_eco_pre: $marked nets of the removed chains marked for the global r
 
 # Then buffer the weak drivers on the paths that still miss
 source $::env(FLOW_DIR)/common/eco/path_buffer.tcl
+
+# And, with ECO_REPEAT=1, put repeaters on the long wires of those paths
+if {[env_var_exists_and_non_empty ECO_REPEAT] && $::env(ECO_REPEAT)} {
+  source $::env(FLOW_DIR)/common/eco/path_repeater.tcl
+}
