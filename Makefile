@@ -29,7 +29,7 @@ TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
 	tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-timing-eco5 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
-	top-grt top-route top-eco top-short-eco top-timing-eco top-timing-eco2 top-timing-eco3 top-timing-eco4 top-antenna-eco top-antenna-eco2 top-antenna-eco3 top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
+	top-grt top-route top-eco top-short-eco top-timing-eco top-timing-eco2 top-timing-eco3 top-timing-eco4 top-timing-eco5 top-antenna-eco top-antenna-eco2 top-antenna-eco3 top-antenna-eco4 top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
 all: views
@@ -395,6 +395,29 @@ top-antenna-eco3: top-timing-eco4
 		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_10_timing_eco4.odb ECO_NAME=5_11_antenna_eco3 \
 		RUN_LOG_NAME_STEM=5_11_antenna_eco3 $(ANTENNA_ECO_RUN)
 
+# A fifth round on the fourth round's antenna repair, with the SDC read
+# again on the routed clock and the view margin as in round 4. Before the
+# repair it makes the hold buffers on the paths below 0.15 ns buffers where
+# hold allows (flow/common/eco/hold_cells.tcl): sign-off read round 4 at
+# -0.058 ns from ro_ready into ro_data[37] through two delay cells of 0.36
+# and 0.57 ns, with 0.48 and 0.52 ns of hold to spare (run R17). Then its
+# own antenna repair; the finish takes them with
+# TOP_FINISH_FROM=5_13_antenna_eco4.
+TOP_HOLD_CELLS = $(PROJECT_DIR)/flow/common/eco/hold_cells.tcl
+TOP_ECO5_MARGIN ?= 0.05
+top-timing-eco5: top-antenna-eco3
+	$(STAGE) $(STAMPS)/nerite_htf-timing-eco5 "$(TOP_RESULTS)/5_11_antenna_eco3.odb $(TOP_TIMING_ECO_INPUTS) $(TOP_HOLD_CELLS) $(TOP_VIEW_MARGIN)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		$(TOP_TIMING_ECO_SETTINGS) ECO_ROUTED_SDC=1 ECO_EDIT_TCL=$(TOP_HOLD_CELLS) ECO_SDC_TCL=$(TOP_VIEW_MARGIN) \
+		ECO_HOLD_CELL_SLACK=0.15 ECO_INPUT=5_11_antenna_eco3.odb ECO_NAME=5_12_timing_eco5 \
+		$(subst ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(TOP_ECO5_MARGIN),$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_12_timing_eco5,$(TIMING_ECO_RUN)))
+
+top-antenna-eco4: top-timing-eco5
+	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco4 "$(TOP_RESULTS)/5_12_timing_eco5.odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_12_timing_eco5.odb ECO_NAME=5_13_antenna_eco4 \
+		RUN_LOG_NAME_STEM=5_13_antenna_eco4 $(ANTENNA_ECO_RUN)
+
 # A round that only routes again the nets of the route repair's last
 # shorts, with new guides (eco/reroute_shorts.tcl), and repairs nothing.
 # The route repair of run R15 left one Metal5 short in the channel between
@@ -421,7 +444,7 @@ top-short-eco: top-eco
 # TOP_FINISH_FROM=5_4_eco takes the route repair, and
 # TOP_FINISH_FROM=5_5_short_eco the round that only routes the shorts again.
 TOP_FINISH_FROM ?= 5_7_antenna_eco
-TOP_FINISH_AFTER = $(if $(filter 5_4_eco,$(TOP_FINISH_FROM)),top-eco,$(if $(filter 5_5_short_eco,$(TOP_FINISH_FROM)),top-short-eco,$(if $(filter 5_9_antenna_eco2,$(TOP_FINISH_FROM)),top-antenna-eco2,$(if $(filter 5_11_antenna_eco3,$(TOP_FINISH_FROM)),top-antenna-eco3,top-antenna-eco))))
+TOP_FINISH_AFTER = $(if $(filter 5_4_eco,$(TOP_FINISH_FROM)),top-eco,$(if $(filter 5_5_short_eco,$(TOP_FINISH_FROM)),top-short-eco,$(if $(filter 5_9_antenna_eco2,$(TOP_FINISH_FROM)),top-antenna-eco2,$(if $(filter 5_11_antenna_eco3,$(TOP_FINISH_FROM)),top-antenna-eco3,$(if $(filter 5_13_antenna_eco4,$(TOP_FINISH_FROM)),top-antenna-eco4,top-antenna-eco)))))
 top-finish: $(TOP_FINISH_AFTER)
 	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/$(TOP_FINISH_FROM).odb $(TOP_FLOW) $(TOP_FINISH_TCL) $(TOP_ECO_LOAD)" \
 		$(TAKE_ECO) $(TOP_RESULTS)/$(TOP_FINISH_FROM).odb $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FINISH_TCL) do-finish
