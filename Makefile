@@ -436,14 +436,16 @@ top-short-eco: top-eco
 		ECO_INPUT=5_4_eco.odb ECO_NAME=5_5_short_eco \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_5_short_eco,$(TIMING_ECO_RUN))
 
-# The top's finish takes the antenna repair after the timing repair's two
-# rounds (run R16: setup from -1.055 to +0.055 ns on their own extraction,
-# with no router violation). Up to run R15 it took the route repair
-# instead, since the rounds of R11 and R14 had left shorts and antenna
-# nets after their reroute.
+# The top's finish takes the antenna repair after the fifth timing repair
+# round (run R17: setup +0.094 ns and hold +0.024 ns at sign-off, every
+# clock and electrical limit met). R16 took the antenna repair after the
+# second round (setup from -1.055 to +0.055 ns on their own extraction,
+# -0.110 ns at sign-off). Up to run R15 it took the route repair instead,
+# since the rounds of R11 and R14 had left shorts and antenna nets after
+# their reroute. TOP_FINISH_FROM=5_7_antenna_eco takes R16's choice.
 # TOP_FINISH_FROM=5_4_eco takes the route repair, and
 # TOP_FINISH_FROM=5_5_short_eco the round that only routes the shorts again.
-TOP_FINISH_FROM ?= 5_7_antenna_eco
+TOP_FINISH_FROM ?= 5_13_antenna_eco4
 TOP_FINISH_AFTER = $(if $(filter 5_4_eco,$(TOP_FINISH_FROM)),top-eco,$(if $(filter 5_5_short_eco,$(TOP_FINISH_FROM)),top-short-eco,$(if $(filter 5_9_antenna_eco2,$(TOP_FINISH_FROM)),top-antenna-eco2,$(if $(filter 5_11_antenna_eco3,$(TOP_FINISH_FROM)),top-antenna-eco3,$(if $(filter 5_13_antenna_eco4,$(TOP_FINISH_FROM)),top-antenna-eco4,top-antenna-eco)))))
 top-finish: $(TOP_FINISH_AFTER)
 	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/$(TOP_FINISH_FROM).odb $(TOP_FLOW) $(TOP_FINISH_TCL) $(TOP_ECO_LOAD)" \

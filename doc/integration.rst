@@ -207,18 +207,21 @@ tools, so a difference in them is listed but does not fail.
 Liberty, compares the worst boundary slack with flat timing of both
 netlists, and draws the top's LEF. The two must agree within 0.05 ns. On
 the present views they do not (table below): the tile's views read the
-tile-to-tile and tile-to-top paths more optimistically than flat timing,
-so you judge the paths across the tile's edge by flat timing.
+paths from the top into a tile 0.41 ns, and the paths between tiles
+0.21 ns, more optimistically than flat timing, since the tile's Liberty
+view carries no derate on the tile's own clock tree and input paths
+(run R17). The tile's outputs into the top and every hold check agree
+within 0.05 ns. You judge the paths into the tile by flat timing, or give
+them that margin: the top's repair rounds do (``flow/nerite_htf/eco/tile_view_margin.tcl``).
 
 Figures of the present layout
 -----------------------------
 
 The outline comes from the revised top's floorplan (R13, unchanged in
-R14 to R16), the port registers' clock from the full sign-off run on the
-top of R16, the tile's figures from its views and netlist
-of R13 and R14, power from R16, and the
-boundary slack from the layout of the previous revision. They are replaced
-when the layout is signed off. Figures on placement estimates are marked
+R14 to R17), the port registers' clock from the full sign-off run on the
+top of R17, the tile's figures from its views and netlist
+of R13 and R14, and power and the boundary slack from R17. They are
+replaced when both levels are signed off. Figures on placement estimates are marked
 as estimates.
 
 ==========================================  ==================  ===========
@@ -230,9 +233,9 @@ Notch                                       1168.32 x           R13
                                             1965.60 um
 Inner corner of the notch                   x 1752.48 um,       R13
                                             y 2952.18 um
-``trg_clk`` insertion delay at the port     mean 5.28 ns,       R16
-registers (slow corner, sign-off)           earliest 4.52 ns,
-                                            skew 0.75 ns
+``trg_clk`` insertion delay at the port     mean 5.23 ns,       R17
+registers (slow corner, sign-off)           earliest 4.78 ns,
+                                            skew 0.45 ns
 Tiles' ``trg_clk`` pins (slow corner,       2.76 to 2.96 ns     R16
 extracted, ``clock_boundary.tcl``)
 Tile ``trg_clk`` insertion delay            1.78 to 2.19 ns     R13
@@ -240,18 +243,18 @@ Tile ``trg_clk`` insertion delay            1.78 to 2.19 ns     R13
 Flops per chain, tile chains                411 to 412          R13
 Flops per chain, top ``trg_clk`` chains     974                 R09
 Flops in the ``cfg_clk`` chain              230                 R09
-Boundary slack, views less flat, slow       up to +0.48 ns      R10, R11
-corner setup
-Boundary slack, views less flat, fast       up to +0.20 ns      R10, R11
+Boundary slack, views less flat, slow       up to +0.41 ns      R17
+corner setup                                (top into a tile)
+Boundary slack, views less flat, fast       +0.05 to -0.01 ns   R17
 corner hold
-Standard-cell power at full load (typical)  168.3 mW            R16
-SRAM power at full load (typical)           19.0 mW             R16
+Standard-cell power at full load (typical)  168.5 mW            R17
+SRAM power at full load (typical)           19.0 mW             R17
 ==========================================  ==================  ===========
 
 The checksums of the views below were written by ``make views`` on the
-databases of run R16 (top, from its antenna repair after two timing
-repair rounds) and R14 (tile). ``runs/r16_views.sha256`` holds them in full,
-and ``make views VIEWS_RECORD=runs/r16_views.sha256`` compares a new set.
+databases of run R17 (top, from the antenna repair after its fifth timing
+repair round) and R14 (tile). ``runs/r17_views.sha256`` holds them in full,
+and ``make views VIEWS_RECORD=runs/r17_views.sha256`` compares a new set.
 
 =======================================  ==================
 View                                     SHA-256, first 16
@@ -266,15 +269,15 @@ View                                     SHA-256, first 16
 ``htf_tile/htf_tile_fast.lib``           cc917aea48ce0f99
 ``htf_tile/htf_tile_slow.lib``           263583dd4fd2b769
 ``htf_tile/htf_tile_typ.lib``            613675bd49f404f4
-``nerite_htf/6_final.gds``               4a5f7c209382d27a
-``nerite_htf/6_final.v``                 5c25783b0f9e3d6a
-``nerite_htf/6_final_fast.spef``         d4139140f5186820
-``nerite_htf/6_final_slow.spef``         c07c120686adfed3
+``nerite_htf/6_final.gds``               fd15fa10f41f5888
+``nerite_htf/6_final.v``                 a138e2bc2e1b058b
+``nerite_htf/6_final_fast.spef``         2a02bfebc0e2a137
+``nerite_htf/6_final_slow.spef``         916b6512dd5f00c8
 ``nerite_htf/nerite_htf.func.sdc``       22aeebcffee79f0b
 ``nerite_htf/nerite_htf.func_mode.sdc``  b94bfc0f8076741e
 ``nerite_htf/nerite_htf.lef``            9bbed383b078c46c
 ``nerite_htf/nerite_htf.shift.sdc``      fc244cbbc4ae6c98
-``nerite_htf/nerite_htf_fast.lib``       56631a1511e25886
-``nerite_htf/nerite_htf_slow.lib``       35adeeb323d302c9
-``nerite_htf/nerite_htf_typ.lib``        fbeaa9ac04368c35
+``nerite_htf/nerite_htf_fast.lib``       8d75d8664b5b1ee7
+``nerite_htf/nerite_htf_slow.lib``       110dab3fa7a47828
+``nerite_htf/nerite_htf_typ.lib``        2da46be986145d1e
 =======================================  ==================

@@ -258,12 +258,15 @@ the first took setup from -1.055 to -1.167 ns but from 80 missing
 endpoints to 32, and the second, at the global route's fanout buffers
 (``sg13g2_buf_2`` driving 0.3 pF each) on the feeder's paths, to +0.055 ns
 with hold met, on its own extraction. The antenna repair then follows
-the second round (``TOP_ANTENNA_FROM``). The top's finish stage starts from
-that antenna repair's ``5_7_antenna_eco.odb`` (``scripts/take_eco.sh``),
-the default since R16; ``TOP_FINISH_FROM=5_4_eco`` takes the route repair,
-``5_5_short_eco`` the reroute of the shorts, and ``5_9_antenna_eco2`` a third
-round with a 0.2 ns setup margin and its own antenna repair
-(``make top-timing-eco3``, ``make top-antenna-eco2``).
+the second round (``TOP_ANTENNA_FROM``), and R16's finish started from
+that antenna repair's ``5_7_antenna_eco.odb`` (``scripts/take_eco.sh``).
+A third round with a 0.2 ns setup margin and its own antenna repair
+(``make top-timing-eco3``, ``make top-antenna-eco2``) follows it. The
+finish stage takes the database that ``TOP_FINISH_FROM`` names:
+``5_13_antenna_eco4``, after the fifth round, by default since R17;
+``5_4_eco`` the route repair, ``5_5_short_eco`` the reroute of the shorts,
+``5_7_antenna_eco``, ``5_9_antenna_eco2`` and ``5_11_antenna_eco3`` the
+antenna repair after the second, third and fourth rounds.
 
 A fourth round (``make top-timing-eco4``, ``make top-antenna-eco3``,
 ``TOP_FINISH_FROM=5_11_antenna_eco3``) starts from the third round's antenna
@@ -305,6 +308,16 @@ into tile 0 keeps three wires of 0.35 to 0.76 ns. ``TOP_ECO4_REPEAT=1``
 (``flow/common/eco/path_repeater.tcl``) puts a repeater halfway along each
 such wire; the wires cross tiles 1 and 2, so the repeaters stood at the
 tiles' edges and the path lost 0.09 ns. It is left out.
+
+A fifth round (``make top-timing-eco5``, ``make top-antenna-eco4``) is the
+fourth without its clock edits and with one edit of its own
+(``flow/common/eco/hold_cells.tcl``): each delay cell on a path below
+0.15 ns becomes an ``sg13g2_buf_4`` in place, and goes back if hold
+through it then falls below 0.15 ns at either corner. The fourth round's
+sign-off had read setup -0.058 ns from ``ro_ready`` through two delay cells
+that an earlier hold repair had put there (0.36 and 0.57 ns), with 0.48 and
+0.52 ns of hold to spare; the fifth round made 22 such cells buffers, and
+its sign-off read setup +0.094 ns and hold +0.024 ns (run R17).
 
 The flow's SPEF reader drops the parasitics of the 100 nets of the tree's
 delay chains, whose names are also instance names (STA-1652 on their

@@ -513,13 +513,14 @@ SRAMs are reported apart (``scripts/power/README.rst``).
 =====  =============  =========  =====  ==========  ======  =====  =====  =====
 Load   Clock network  Registers  Logic  Macro pins  Cells   Ratio  Limit  SRAMs
 =====  =============  =========  =====  ==========  ======  =====  =====  =====
-0%     10.17          3.19       3.03   0.03        16.42   0.098  0.15   16.36
-8%     40.86          18.23      14.54  0.15        73.78   0.438  0.45   17.11
-30%    59.03          43.05      66.02  0.22        168.32  1.000         19.00
+0%     10.30          3.19       3.04   0.03        16.55   0.098  0.15   16.36
+8%     40.98          18.23      14.57  0.15        73.94   0.439  0.45   17.11
+30%    59.16          43.03      66.08  0.22        168.49  1.000         19.00
 =====  =============  =========  =====  ==========  ======  =====  =====  =====
 
-mW, run R16: the top of R16, as signed off, and the tile's layout of R14
-(its fourth repair round). R15 read 0.098 and 0.438 on its route repair,
+mW, run R17: the top of R17, as signed off, and the tile's layout of R14
+(its fourth repair round). R16 read 0.098 and 0.438 on its own top, R15
+0.098 and 0.438 on its route repair,
 and R14 0.096 and 0.440 on the route repair of R13's floorplan and R13's
 tile. With empty frames the root
 gates never open, and

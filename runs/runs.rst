@@ -62,6 +62,12 @@ R16  nerite_htf  timing ECO  12        -1.167    -15.55    0.050             0  
 R16  nerite_htf  ECO rnd 2   12        0.055     0.000     0.044             0                r16_wire_estimate_tile_outputs
 R16  nerite_htf  antenna     12                                              0                r16_wire_estimate_tile_outputs
 R16  nerite_htf  sign-off    12        -0.110    -0.143    0.044   0         0    727,050     r16_wire_estimate_tile_outputs
+R17  nerite_htf  ECO rnd 4   12        -0.307    -0.515    0.021             0                r17_routed_clock_balance
+R17  nerite_htf  antenna     12                                              0                r17_routed_clock_balance
+R17  nerite_htf  sign-off    12        -0.058    -0.070    0.015   0         n/a               r17_routed_clock_balance
+R17  nerite_htf  ECO rnd 5   12        -0.303    -0.303    0.028             0                r17_routed_clock_balance
+R17  nerite_htf  antenna     12                                              0                r17_routed_clock_balance
+R17  nerite_htf  sign-off    12        0.094     0.000     0.024   0         0    728,883     r17_routed_clock_balance
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -154,3 +160,15 @@ rounds (each on its own extraction, with the router's count at its end),
 the antenna repair after the second round (the router's count), and the
 full sign-off on it, whose TNS is the sum of the setup misses that the
 command reports and whose DRC count is the sign-off deck's.
+
+R17's rows are the top alone, on R16's routed database from the antenna
+repair after its third round, with the tile's views of R14: the fourth and
+fifth timing repair rounds on their own extraction, with the constraints
+they repair against (the functional SDC read on the routed clock, and a
+setup uncertainty of 0.70 ns at the tiles' clock pins, so that their worst
+endpoint, a path into tile 0, stands at +0.143 and +0.147 ns without it),
+each with the router's count at its end; the antenna repair after each
+(the router's count); a run of the command on the fourth round's finish,
+stopped in its DRC once slack, clocks, electrical limits, routing and LVS
+had been read (the hold figure is the fast corner's); and the full
+sign-off on the fifth, whose DRC count is the sign-off deck's.

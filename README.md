@@ -11,7 +11,8 @@ level `nerite_htf` holds four copies of one hardened tile `htf_tile`.
 
 ![Routed top level](doc/images/nerite_htf_routed.png)
 
-The routed top level (run R16, after its antenna repair, as signed off):
+The routed top level (run R17, after the antenna repair of its fifth timing
+repair round, as signed off):
 the L outline with its northeast notch, the four tiles in one column, tile
 0 to the north, and the six SRAMs in three facing pairs under the notch,
 with the top's Metal2 and Metal3 routes. `scripts/layout_picture.py` makes
@@ -23,13 +24,14 @@ passed and only slack open: setup misses by 0.250 ns at 53 of 9,964
 endpoints, inside the cluster unit. Routing, DRC, LVS, antennas, clocks,
 electrical limits, port buffers, equivalence, gate-level runs, coverage,
 mutants, power and IR drop pass. The top's full `signoff run` on its
-present layout (run R16, with the tile of R14) ends in
-`SIGNOFF OPEN nerite_htf`, with 26 checks passed, among them routing, DRC
-(the kit's main rules), LVS, antennas, equivalence, gate-level runs,
-coverage, mutants, the tile-view check and IR drop. It misses setup by
-0.110 ns at 3 endpoints, port skew (0.754 ns against 0.5) and a few
-electrical limits, meets hold at every corner, and its levels check reads
-the tile's run as open. Every miss stands in `signoff/pending`.
+present layout (run R17, with the tile of R14) ends in
+`SIGNOFF OPEN nerite_htf` with 29 checks passed: setup, hold,
+clocks (port skew, clock slew), every electrical limit, routing, DRC (the
+kit's main rules), LVS, antennas, equivalence, gate-level runs, coverage,
+mutants and IR drop pass, and only its levels check is open, since it reads
+the tile's run as open. Flat timing of both netlists still misses setup by
+0.316 ns on one path from the top into tile 0, which the tile's views read
+0.41 ns more optimistically. Every miss stands in `signoff/pending`.
 
 Run R12 revised the design after the first full pass. The top's sorter is
 three register-bounded merges, each tile is clocked through a root gate
@@ -82,6 +84,20 @@ the routed database, each rerouted without a violation, and an antenna
 repair after them took setup at sign-off from -0.778 (R15) to -0.110 ns
 and hold from -0.096 ns to met (`runs/r16_wire_estimate_tile_outputs.rst`).
 
+Run R17 gave the top's routed database a fourth and a fifth timing repair
+round at the causes that R16's sign-off showed. The rounds now read the
+functional SDC on the routed clock, so that the port delays refer to the
+register that sign-off picks; a scripted edit delays the early port
+registers' clock subtrees with small buffers, gives the clock drivers over
+the fanout limit a copy beside them, chains buffers up the tiles'
+`scan_mode` pins and buffers the flops on long wires; the repair sees the
+paths into a tile with the 0.45 ns by which the tile's views read them
+optimistically; and the fifth round turns the hold buffers on the paths
+that still missed into plain buffers where hold allows. Setup at sign-off
+went from -0.110 ns to +0.094 ns, port skew from 0.754 to 0.446 ns, and
+the slew, capacitance, fanout and clock slew misses to none
+(`runs/r17_routed_clock_balance.rst`).
+
 The RTL was frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
 (`ea787df`, two assertion flags start cleared; `5e75881`, the top's
@@ -94,8 +110,8 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.250 ns at 53 endpoints (R14, sign-off, routed, extracted); top -0.110 ns at 3 endpoints (R16, full sign-off on the antenna repair after two timing repair rounds, the tiles' R14 views) (open) | R14, R16 |
-| Hold at the fast corner | tile +0.052 ns (R14, met); top met at every corner, +0.044 ns (R16 sign-off) | R14, R16 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.250 ns at 53 endpoints (R14, sign-off, routed, extracted) (open); top +0.094 ns (R17, full sign-off on the antenna repair after five timing repair rounds, the tiles' R14 views, met) | R14, R17 |
+| Hold at the fast corner | tile +0.052 ns (R14, met); top met at every corner, +0.024 ns (R17 sign-off) | R14, R17 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
 | Tiles start at 52% utilization | 52.0% at the floorplan (679,683 of 1,307,337 um2) | R07 |
@@ -105,16 +121,16 @@ Figures that rest on placement parasitics are marked as estimates.
 | Scan chains of at most about 1,200 flops | tile 8 of 411 to 412 (R13), top 4 of 974 and 1 of 230 (R09); every flop on a chain | R09, R13, `scan_shift.py` on the final netlists |
 | No control output unknown after reset | none on the RTL and on the final netlists | R09, `make xcheck` |
 | At least 90% of flops behind clock gates | 97.6% over the chip (tile 98.6%, top 94.2%) | R09, `make gate-share` on the final databases |
-| Power with empty frames at most 15% of full load | 0.098 of full load: 16.4 of 168.3 mW (met) | R16, `make power` on the top that R16's sign-off judged and the tile of R14, extracted parasitics |
-| Power at 8% occupancy at most 45% of full load | 0.438 of full load (met) | R16, as above |
+| Power with empty frames at most 15% of full load | 0.098 of full load: 16.6 of 168.5 mW (met) | R17, `make power` on the top that R17's sign-off judged and the tile of R14, extracted parasitics |
+| Power at 8% occupancy at most 45% of full load | 0.439 of full load (met) | R17, as above |
 | Line and branch coverage 90% | top 100% / 97.9%, tile 100% / 98.5% | `make ci` |
 | Mutants caught (26 of 30, 14 of 20 in control) | top 30 / 15, tile 29 / 14 | `make ci`, R14 |
 | About 18,000 cells a tile | 54,662 at ROWS 12, 50% of the locked plan of 110,000 (open against the estimate) | R12 |
-| About 11,000 cells at the top | 24,370 cells, buffers and ties aside (R15 and R16 sign-off; R14: 24,109) (open against the estimate) | R16 |
-| Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.084% VSS, 0.107% VDD (sign-off, R16) | R09, R16 |
-| DRC and LVS | tile: clean (R14 sign-off); top: routing, DRC on the kit's main rules (3,109 s) and LVS clean (R16 full sign-off) | R14, R16 |
-| Gate-level runs from random starts | top 18 of 18 (R16), tile 18 of 18 (R14) | R14, R16 |
-| Flat timing across the hierarchy | setup -0.248 ns on 1 of 416 paths from the top into the tiles (slow, func); tile outputs into the top +0.119 ns, tile to tile +0.778 ns; hold met on every path, the halo links by +0.147 ns (fast); the shift mode passes (open) | R16, `make flat-timing` on the top's sign-off netlist and R14's tile |
+| About 11,000 cells at the top | 24,370 cells, buffers and ties aside (R15 to R17 sign-off; R14: 24,109) (open against the estimate) | R17 |
+| Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.084% VSS, 0.107% VDD (sign-off, R17) | R09, R17 |
+| DRC and LVS | tile: clean (R14 sign-off); top: routing, DRC on the kit's main rules (3,217 s) and LVS clean (R17 full sign-off) | R14, R17 |
+| Gate-level runs from random starts | top 18 of 18 (R17), tile 18 of 18 (R14) | R14, R17 |
+| Flat timing across the hierarchy | setup -0.316 ns on 1 of 416 paths from the top into the tiles (slow, func; R16: -0.248); tile outputs into the top +0.182 ns, tile to tile +0.779 ns; hold met on every path, the halo links by +0.147 ns (fast); the shift mode passes (open) | R17, `make flat-timing` on the top's sign-off netlist and R14's tile |
 
 The figures of R06 and R07 come from the tree of commit `676f131`, those of
 R08 from commit `ddd7008`, those of R09 from the flow of `ddd7008` to
@@ -135,8 +151,11 @@ that ran are those of `ab9f4cf`, with R14's tile, and its tile
 round from `d1d1bd9` (`runs/r15_clock_causes_useful_skew.rst`). R16's top
 figures come from the flow of commit `d7fb2e4` to the global route and the
 repair rounds and finish of the commit that records them, with R14's tile
-(`runs/r16_wire_estimate_tile_outputs.rst`). The RTL of both is that of
-R13.
+(`runs/r16_wire_estimate_tile_outputs.rst`). R17's top figures come from
+R16's database up to its third repair round and the flow of commits
+`fe6f70b` and `472a1f3` for the fourth and fifth rounds and the finish,
+with R14's tile (`runs/r17_routed_clock_balance.rst`). The RTL of both is
+that of R13.
 
 ## What is closed and what is open
 
@@ -172,16 +191,19 @@ Open, each with its figure in `signoff/pending`:
   sign-off, but the command counts every register of the tile's clock port
   in the port skew (limit 0.3 ns), which the token flops then broke (R15).
   The fix is a register stage or precomputed terms in the RTL.
-- The top's timing (R16): setup -0.110 ns at 3 endpoints behind the
-  `ro_ready` input, where the timing repair read +0.055 ns: it reads the
-  constraints as written at the global route, whose port delays refer to a
-  register clocked 0.19 ns earlier after the route than the one sign-off
-  refers them to; hold is met. A third repair round with a 0.2 ns setup margin
-  read -0.010 ns at one endpoint in a full run of the command that was not
-  recorded, so the finish keeps the second round. Port skew is 0.754 ns against 0.5, insertion
-  about 5.3 ns against a quarter of the period (`top_clock`), and slew (3
-  pins at diode cells on tile inputs), capacitance (4) and fanout (3 clock
-  drivers) miss their limits.
+- The top's levels check, which reads the tile's run as open. The top
+  itself meets setup (+0.094 ns), hold, port skew, clock slew and every
+  electrical limit at sign-off (R17). Its clock insertion is about 5.2 ns
+  against a quarter of the period (`top_clock`), since every register that
+  faces a tile shares the tiles' latency.
+- Flat timing across the hierarchy: one path from the feeder's
+  `input_layer[1]` into tile 0's `beat_end` misses setup by 0.316 ns
+  (R16: 0.248), through the 1.31 ns hold buffer on that tile input. The
+  tile's views read it 0.41 ns better, so the top's sign-off, which times
+  the tiles by their views, passes it. Its launch register moved 0.24 ns
+  later in R17 to meet port skew, and the top's repair cannot shorten its
+  wires, which cross tiles 1 and 2 on Metal5; the fix lies in the tile's
+  input path or in a tile view with its own derates.
 - The cell counts are about three times the specification's estimates.
   `ROWS` is 12, the nearest value.
 - Mutant survivors that no test catches (R13): clock-gate enables and
@@ -192,19 +214,22 @@ Open, each with its figure in `signoff/pending`:
 ## Hand-off views
 
 No release is made: neither level is signed off. The views of the present
-layouts (the top of R16, the tile of R14) are built by `make views` and not
-committed; `runs/r16_views.sha256` records their SHA-256, and
-`make views VIEWS_RECORD=runs/r16_views.sha256` compares a new set (the LEF,
+layouts (the top of R17, the tile of R14) are built by `make views` and not
+committed; `runs/r17_views.sha256` records their SHA-256, and
+`make views VIEWS_RECORD=runs/r17_views.sha256` compares a new set (the LEF,
 netlists and SDC must repeat exactly; GDS, Liberty and SPEF differences are
 listed). `doc/integration.rst` lists them with their corners.
+`make views-readback` on them fails with 2 findings: the tile's views read
+the paths from the top into a tile 0.41 ns, and those between tiles
+0.21 ns, more optimistically than flat timing (R17).
 
-| View | `htf_tile` (R14) | `nerite_htf` (R16) |
+| View | `htf_tile` (R14) | `nerite_htf` (R17) |
 |---|---|---|
-| GDS `6_final.gds` | `643dce1d98a6a9ab` | `4a5f7c209382d27a` |
+| GDS `6_final.gds` | `643dce1d98a6a9ab` | `fd15fa10f41f5888` |
 | LEF | `f4b90de069d25350` | `9bbed383b078c46c` |
-| Liberty slow / fast / typical | `263583dd4fd2b769` / `cc917aea48ce0f99` / `613675bd49f404f4` | `35adeeb323d302c9` / `56631a1511e25886` / `fbeaa9ac04368c35` |
-| Netlist `6_final.v` | `ea385404277d2758` | `5c25783b0f9e3d6a` |
-| SPEF slow / fast | `5086f7bad81241ac` / `7becdbe63e57c6b2` | `c07c120686adfed3` / `d4139140f5186820` |
+| Liberty slow / fast / typical | `263583dd4fd2b769` / `cc917aea48ce0f99` / `613675bd49f404f4` | `110dab3fa7a47828` / `8d75d8664b5b1ee7` / `2da46be986145d1e` |
+| Netlist `6_final.v` | `ea385404277d2758` | `a138e2bc2e1b058b` |
+| SPEF slow / fast | `5086f7bad81241ac` / `7becdbe63e57c6b2` | `916b6512dd5f00c8` / `2a02bfebc0e2a137` |
 | SDC func / shift | `f70586f6222ca64f` / `0afb56c4ab4928f4` | `22aeebcffee79f0b` / `fc244cbbc4ae6c98` (func_mode `b94bfc0f8076741e`) |
 
 (first 16 hex digits of each SHA-256)
@@ -227,8 +252,10 @@ global placement with its constraint and floorplan checks, and
 | `make tile-timing-eco` to `make tile-timing-eco4` | the tile's timing repair on the extracted routes in four rounds, failing paths only, the fourth buffering their weak drivers; the tile's finish takes the antenna repair after them |
 | `make tile-timing-eco5` | a fifth tile round that takes the token flops' and batch gates' clocks earlier (useful skew); not in the chain, since it breaks the tile's port skew (R15) |
 | `make top-short-eco` | routes again only the nets of the route repair's last shorts, with new guides and no repair; the finish takes it with `TOP_FINISH_FROM=5_5_short_eco` |
-| `make top-timing-eco`, `make top-timing-eco2` | the top's timing repair in two rounds on the routed database: the buf_1 chains removed, the last route's shorts rerouted, weak drivers buffered; the finish takes the antenna repair after the second (`make top-antenna-eco`, `TOP_FINISH_FROM=5_7_antenna_eco`, the default since R16) |
-| `make top-timing-eco3`, `make top-antenna-eco2` | a third round with a 0.2 ns setup margin and its own antenna repair; the finish takes them only with `TOP_FINISH_FROM=5_9_antenna_eco2` |
+| `make top-timing-eco`, `make top-timing-eco2` | the top's timing repair in two rounds on the routed database: the buf_1 chains removed, the last route's shorts rerouted, weak drivers buffered; then an antenna repair (`make top-antenna-eco`, `TOP_FINISH_FROM=5_7_antenna_eco` finishes there, as R16 did) |
+| `make top-timing-eco3`, `make top-antenna-eco2` | a third round with a 0.2 ns setup margin and its own antenna repair |
+| `make top-timing-eco4`, `make top-antenna-eco3` | a fourth round: the SDC read again on the routed clock, the clock and drive edits of `flow/nerite_htf/eco/clock_eco.tcl` (port registers toward the mean arrival, copies of the clock drivers over the fanout limit), and 0.45 ns of setup margin at the tiles' clock pins for the repair alone |
+| `make top-timing-eco5`, `make top-antenna-eco4` | a fifth round that makes the hold buffers on the missing paths plain buffers where hold allows; the finish takes its antenna repair (`TOP_FINISH_FROM=5_13_antenna_eco4`, the default since R17) |
 | `make tile-antenna-eco`, `make top-antenna-eco` | antenna repair after the timing repair, in a session of its own |
 | `make views` | GDS, LEF with antenna areas, Liberty (slow, typical, fast, one session a corner, without driving cells), netlist, SPEF for the slow and fast corners and SDC of both levels in `build/handoff`, with a SHA-256 manifest (`VIEWS_RECORD=FILE` compares) |
 | `make views-readback` | the tile's views placed and timed in the top against flat timing, and a picture of the top's LEF |
