@@ -188,7 +188,8 @@ electrical checks had no miss left, and failed only because the pending
 rows of R16 still stood for them; its levels check was open. Its DRC ran
 the kit's 590 main rules in 3,217 s and found nothing. With the three rows
 removed, a second full run with ``--record`` on the same layout ended in
-``SIGNOFF OPEN nerite_htf``: 29 checks passed, among them slack, clocks,
+``SIGNOFF OPEN nerite_htf``: 29 checks passed (DRC in 3,681 s, clean),
+among them slack, clocks,
 electrical, routing, DRC, LVS, antennas, equivalence, gate-level runs,
 coverage, mutants, power and IR drop (0.084% VSS, 0.107% VDD), and only
 levels open.
