@@ -128,7 +128,7 @@ Figures that rest on placement parasitics are marked as estimates.
 | About 18,000 cells a tile | 54,662 at ROWS 12, 50% of the locked plan of 110,000 (open against the estimate) | R12 |
 | About 11,000 cells at the top | 24,370 cells, buffers and ties aside (R15 to R17 sign-off; R14: 24,109) (open against the estimate) | R17 |
 | Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.084% VSS, 0.107% VDD (sign-off, R17) | R09, R17 |
-| DRC and LVS | tile: clean (R14 sign-off); top: routing, DRC on the kit's main rules (3,217 s) and LVS clean (R17 full sign-off) | R14, R17 |
+| DRC and LVS | tile: clean (R14 sign-off); top: routing, DRC on the kit's main rules (3,681 s) and LVS clean (R17 full sign-off) | R14, R17 |
 | Gate-level runs from random starts | top 18 of 18 (R17), tile 18 of 18 (R14) | R14, R17 |
 | Flat timing across the hierarchy | setup -0.316 ns on 1 of 416 paths from the top into the tiles (slow, func; R16: -0.248); tile outputs into the top +0.182 ns, tile to tile +0.779 ns; hold met on every path, the halo links by +0.147 ns (fast); the shift mode passes (open) | R17, `make flat-timing` on the top's sign-off netlist and R14's tile |
 
