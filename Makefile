@@ -28,7 +28,7 @@ TILE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
-	tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-timing-eco5 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
+	frame-spacing tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-timing-eco5 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
 	top-grt top-route top-eco top-short-eco top-timing-eco top-timing-eco2 top-timing-eco3 top-timing-eco4 top-timing-eco5 top-antenna-eco top-antenna-eco2 top-antenna-eco3 top-antenna-eco4 top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
@@ -557,6 +557,11 @@ scan-shift:
 	python3 $(PROJECT_DIR)/scripts/scan_shift/scan_shift.py --level nerite_htf \
 		--tile $(TILE_NETLIST) --top $(TOP_NETLIST) --out $(CHECKS_DIR)/scan_shift/nerite_htf
 
+# The frame-spacing assertion behind selection's multicycle paths, seen to
+# pass on legal spacing and to stop on frames two cycles apart
+frame-spacing:
+	sh $(PROJECT_DIR)/scripts/spacing/frame_spacing.sh $(CHECKS_DIR)/frame_spacing
+
 xcheck-rtl:
 	python3 $(PROJECT_DIR)/scripts/xcheck/xcheck.py --rtl --out $(CHECKS_DIR)/xcheck/rtl
 
@@ -680,6 +685,7 @@ ci-function: $(SRAM_LIBS)
 	signoff run signoff/htf_tile.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD_DIR)/ci_function/htf_tile
 	signoff run signoff/nerite_htf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD_DIR)/ci_function/nerite_htf
 	$(MAKE) --no-print-directory xcheck-rtl
+	$(MAKE) --no-print-directory frame-spacing
 
 clean-flow:
 	rm -rf $(WORK_HOME)

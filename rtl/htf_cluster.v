@@ -8,7 +8,7 @@ module htf_cluster #(
     input  wire [32*ROWS-1:0]  active,
     input  wire [ROWS-1:0]     halo_lo_in,
     input  wire [3*ROWS-1:0]   halo_hi_in,
-    input  wire [8:4]          token,
+    input  wire [8:3]          token,
     input  wire [8:4]          live,
     output wire [319:0]        result
 );
@@ -138,10 +138,6 @@ module htf_cluster #(
     // Line up columns -1 to 34 and four empty columns for the idle slot
     wire [40*ROWS-1:0] columns = {{4*ROWS{1'b0}}, halo[ROWS +: 3*ROWS], active, halo[0 +: ROWS]};
 
-    // Decode the batch in each stage
-    wire [2:0] first_batch = token[6:4];
-    wire [2:0] second_batch = token[7:5];
-    wire [2:0] third_batch = token[8:6];
     // Clock the units only for frames with cells
     // Their registers are never cleared, because a column without cells is invalid and
     // its result is forced to zero whatever the units hold.
@@ -155,6 +151,28 @@ module htf_cluster #(
     genvar unit;
     generate
         for (unit = 0; unit < UNITS; unit = unit + 1) begin : g_unit
+            // Copy each stage's batch select into the unit a cycle early
+            // One copy per unit keeps the select nets from fanning out over all eleven
+            // units. The copies equal the token one stage on, because the token shifts
+            // on every cycle and both reset to zero. Keep stops synthesis from merging
+            // them.
+            reg [2:0] first_batch;
+            reg [2:0] second_batch;
+            reg [2:0] third_batch;
+
+            (* keep *)
+            always @(posedge clk or negedge rst_n)
+                if (!rst_n) begin
+                    first_batch <= 3'd0;
+                    second_batch <= 3'd0;
+                    third_batch <= 3'd0;
+                end
+                else begin
+                    first_batch <= token[5:3];
+                    second_batch <= token[6:4];
+                    third_batch <= token[7:5];
+                end
+
             wire [5*ROWS-1:0] batch0 = columns[seed_column(unit, 0) * ROWS +: 5*ROWS];
             wire [5*ROWS-1:0] batch1 = columns[seed_column(unit, 1) * ROWS +: 5*ROWS];
             wire [5*ROWS-1:0] batch2 = columns[seed_column(unit, 2) * ROWS +: 5*ROWS];

@@ -84,6 +84,14 @@ module htf_tile (
             live <= {live[11:4], token[3] & active_any};
         end
 
+    // Check the frame spacing that selection's multicycle paths need
+    // The rank registers take the results of the first two batches three and two
+    // cycles after those load (flow constraints), which holds while frame ends
+    // stay at least three cycles apart. The feeder keeps them five apart.
+    always @(posedge trg_clk)
+        if (token[9])
+            assert (!token[7] && !token[8]);
+
     // Vote into the superlayer windows
     wire [429:0]        windows;
     wire [160*ROWS-1:0] masks;
@@ -139,7 +147,7 @@ module htf_tile (
         .active     (active),
         .halo_lo_in (halo_lo_in),
         .halo_hi_in (halo_hi_in),
-        .token      (token[8:4]),
+        .token      (token[8:3]),
         .live       (live[8:4]),
         .result     (result)
     );

@@ -1,0 +1,54 @@
+#!/bin/sh
+# Frame-spacing assertion check
+#
+# usage: frame_spacing.sh OUT
+#
+# Builds the tile's RTL with a bench that sends frames a set number of
+# cycles apart. Frames five cycles apart must pass without an assertion, and
+# frames two cycles apart must stop on the tile's frame-spacing assertion,
+# which guards the multicycle paths into selection.
+set -eu
+
+out=$1
+project=$(cd "$(dirname "$0")/../.." && pwd)
+mkdir -p "$out"
+
+# Build the bench
+echo "frame_spacing: building the tile bench in $out"
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module htf_tile_spacing_tb \
+    --Mdir "$out/obj" -o spacing_tb \
+    "$project/tb/htf_tile_spacing_tb.sv" \
+    "$project/rtl/htf_clock_gate.v" "$project/rtl/htf_vote.v" "$project/rtl/htf_threshold.v" \
+    "$project/rtl/htf_cluster.v" "$project/rtl/htf_select.v" "$project/rtl/htf_trackback.v" \
+    "$project/rtl/htf_tile.v" "$project/tb/sg13g2_slgcp_1.sv" > "$out/build.log" 2>&1; then
+    tail -n 20 "$out/build.log"
+    echo "frame_spacing: FAIL (the bench did not build)"
+    exit 1
+fi
+
+# Run one spacing and keep its log
+run() {
+    "$out/obj/spacing_tb" "+gap=$1" > "$out/gap_$1.log" 2>&1 || true
+    cat "$out/gap_$1.log"
+}
+
+failed=""
+
+# Legal spacing passes
+run 5
+if ! grep -q "^BENCH PASS$" "$out/gap_5.log" || grep -q "Assertion failed" "$out/gap_5.log"; then
+    failed="$failed gap-5-did-not-pass"
+fi
+
+# Frames two cycles apart trip the assertion
+run 2
+if ! grep -q "htf_tile.v:[0-9]*: Assertion failed" "$out/gap_2.log"; then
+    failed="$failed gap-2-not-caught"
+fi
+
+if [ -n "$failed" ]; then
+    echo "frame_spacing: FAIL ($failed )"
+    exit 1
+fi
+echo "frame_spacing: frames 5 cycles apart pass, frames 2 cycles apart stop on the assertion"
+echo "frame_spacing: PASS"
