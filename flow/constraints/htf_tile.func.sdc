@@ -14,14 +14,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Selection from the first two batches
+set first_batches [get_cells {u_cluster/g_batch?0?.*column_result*}]
+set second_batches [get_cells {u_cluster/g_batch?1?.*column_result*}]
+set rank_registers [get_cells {u_select/place* u_select/taken*}]
+
 # The cluster unit's first two batches load their results at the ends of
 # cycles E+6 and E+7, and the rank registers take them at the end of E+9.
 # The results hold until the next frame's load, at least five cycles on, so
 # those paths have three and two cycles. The assertion on the frame spacing
 # in htf_tile checks this on every frame of the bench.
-set first_batches [get_cells {u_cluster/g_batch?0?.*column_result*}]
-set second_batches [get_cells {u_cluster/g_batch?1?.*column_result*}]
-set rank_registers [get_cells {u_select/place* u_select/taken*}]
 set_multicycle_path 3 -setup -from $first_batches -to $rank_registers
 set_multicycle_path 2 -hold -from $first_batches -to $rank_registers
 set_multicycle_path 2 -setup -from $second_batches -to $rank_registers

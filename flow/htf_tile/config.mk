@@ -27,6 +27,12 @@ export CORNERS = slow fast
 export CORE_AREA = 10.08 11.34 1151.52 1156.68
 export DIE_AREA = 0 0 1161.60 1168.02
 export REMOVE_ABC_BUFFERS = 1
+# The smallest buffer stays out of synthesis and every repair, as at the
+# top: the repair at the global route built fanout trees of sg13g2_buf_1
+# (2.2 ns in four of them from a cluster result into selection) and a
+# chain of six in series (0.76 ns) on a path into a cluster result (run
+# R18). The platform adds its own list.
+export DONT_USE_CELLS = sg13g2_buf_1
 export MAKE_TRACKS = $(FLOW_DIR)/common/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/htf_tile/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
