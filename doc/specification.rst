@@ -222,9 +222,21 @@ column from reporting it again.
 Eleven cluster units serve the 32 columns in three batches, which enter in
 cycles *E* + 4, *E* + 5 and *E* + 6 and pass three register stages each. The
 columns that need the halo are in the last batch, so every result is
-registered in cycle *E* + 9. Each unit keeps its own copy of the token bits
-that pick its batch in each stage, loaded a cycle ahead, so that no select
-net spans all eleven units.
+registered in cycle *E* + 9. Each unit works on neighbouring columns, so
+that its logic can sit beside the map columns that it reads:
+
+=========  =======  =======  =======
+Unit       Batch 0  Batch 1  Batch 2
+=========  =======  =======  =======
+u (0-7)    3u + 1   3u + 2   3u
+8          24       25       29
+9          26       27       30
+10         28       idle     31
+=========  =======  =======  =======
+
+Each unit also keeps its own copy of the token bits that pick its batch in
+each stage, loaded a cycle ahead, so that no select net spans all eleven
+units.
 
 The architecture's rule takes the whole 8-connected set within columns *c* to
 *c* + 3 and lets every run of column *c* seed. The stage evaluates one pass in
@@ -242,10 +254,11 @@ The rank registers load in cycle *E* + 9. The first two batches' results
 were registered two cycles and one cycle before the last batch's, and they
 hold until the next frame's, at least five cycles later. The tile's
 constraints therefore give the paths from them into the rank registers three
-and two cycles. This needs frame ends at least three cycles apart, which the
-five-cycle slot guarantees. An assertion in ``htf_tile`` stops any
-simulation in which two frame ends come closer, and ``make frame-spacing``
-shows it stopping a bench that sends frames two cycles apart.
+and two cycles. Like the map's lifetime, this rests on frame ends at least
+five cycles apart, which the five-cycle slot guarantees. An assertion in
+``htf_tile`` stops any simulation in which two frame ends come closer, and
+``make frame-spacing`` shows it stopping a bench that sends frames two or
+four cycles apart.
 
 Track-back
 ^^^^^^^^^^

@@ -566,6 +566,17 @@ def shape_frame(s, cells):
     return s.frame([(1, int(k == 0), k, hits[k]) for k in range(5)])
 
 
+def seed_column(unit, batch):
+    """Seed column of a cluster unit in a batch, as htf_cluster maps them."""
+    if unit < 8:
+        return 3 * unit + (batch + 1) % 3
+    if batch == 0:
+        return 24 + 2 * (unit - 8)
+    if batch == 2:
+        return 21 + unit
+    return 25 + 2 * (unit - 8)
+
+
 def scan_shapes(s, rows):
     """Second runs of the seed column, reached from one end only, in every cluster unit."""
     # Place the reached end on every row, so that the fill crosses every block boundary of
@@ -583,9 +594,9 @@ def scan_shapes(s, rows):
     for i, cells in enumerate(shapes):
         for unit in range(11):
             batch = (i + unit) % 3
-            if batch == 2 and unit == 10:
+            if batch == 1 and unit == 10:
                 batch = 0
-            column = (1 + unit, 12 + unit, 0 if unit == 0 else 22 + unit)[batch]
+            column = seed_column(unit, batch)
             waiting.append((i, column, cells))
 
     # pack one shape per tile into each frame, keeping only those that light up alone

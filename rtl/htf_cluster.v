@@ -17,21 +17,22 @@ module htf_cluster #(
 
     // Map each unit to its seed column in the three batches
     // Eleven units serve the 32 columns in three batches, entering in cycles E+4, E+5
-    // and E+6. The columns that need the halo are all in the last batch, because the
-    // halo is registered only in E+6. The map stays valid until E+8. Column 35 marks
-    // the idle slot.
+    // and E+6. The columns that need the halo (0 and 29 to 31) are all in the last
+    // batch, because the halo is registered only in E+6. The map stays valid until
+    // E+8. Each unit takes neighbouring columns, so that its logic sits beside the
+    // map columns that it reads. Column 35 marks the idle slot.
     function integer seed_column;
         input integer unit;
         input integer batch;
         begin
-            if (batch == 0)
-                seed_column = 1 + unit;
-            else if (batch == 1)
-                seed_column = 12 + unit;
-            else if (unit == 0)
-                seed_column = 0;
+            if (unit < 8)
+                seed_column = 3 * unit + (batch + 1) % 3;
+            else if (batch == 0)
+                seed_column = 24 + 2 * (unit - 8);
+            else if (batch == 2)
+                seed_column = 21 + unit;
             else if (unit < 10)
-                seed_column = 22 + unit;
+                seed_column = 25 + 2 * (unit - 8);
             else
                 seed_column = 35;
         end

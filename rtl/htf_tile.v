@@ -84,13 +84,14 @@ module htf_tile (
             live <= {live[11:4], token[3] & active_any};
         end
 
-    // Check the frame spacing that selection's multicycle paths need
-    // The rank registers take the results of the first two batches three and two
-    // cycles after those load (flow constraints), which holds while frame ends
-    // stay at least three cycles apart. The feeder keeps them five apart.
+    // Check the frame spacing that the pipeline relies on
+    // The cluster unit reads each frame's map until E+8, and the rank registers
+    // take the first two batches' results three and two cycles after those load
+    // (flow constraints). Both hold while frame ends stay at least five cycles
+    // apart, as the feeder keeps them.
     always @(posedge trg_clk)
         if (token[9])
-            assert (!token[7] && !token[8]);
+            assert (token[8:5] == 4'd0);
 
     // Vote into the superlayer windows
     wire [429:0]        windows;

@@ -5,8 +5,9 @@
 #
 # Builds the tile's RTL with a bench that sends frames a set number of
 # cycles apart. Frames five cycles apart must pass without an assertion, and
-# frames two cycles apart must stop on the tile's frame-spacing assertion,
-# which guards the multicycle paths into selection.
+# frames two or four cycles apart must stop on the tile's frame-spacing
+# assertion, which guards the map's lifetime and the multicycle paths into
+# selection.
 set -eu
 
 out=$1
@@ -40,15 +41,17 @@ if ! grep -q "^BENCH PASS$" "$out/gap_5.log" || grep -q "Assertion failed" "$out
     failed="$failed gap-5-did-not-pass"
 fi
 
-# Frames two cycles apart trip the assertion
-run 2
-if ! grep -q "htf_tile.v:[0-9]*: Assertion failed" "$out/gap_2.log"; then
-    failed="$failed gap-2-not-caught"
-fi
+# Frames two and four cycles apart trip the assertion
+for gap in 2 4; do
+    run $gap
+    if ! grep -q "htf_tile.v:[0-9]*: Assertion failed" "$out/gap_$gap.log"; then
+        failed="$failed gap-$gap-not-caught"
+    fi
+done
 
 if [ -n "$failed" ]; then
     echo "frame_spacing: FAIL ($failed )"
     exit 1
 fi
-echo "frame_spacing: frames 5 cycles apart pass, frames 2 cycles apart stop on the assertion"
+echo "frame_spacing: frames 5 cycles apart pass, frames 2 and 4 cycles apart stop on the assertion"
 echo "frame_spacing: PASS"
