@@ -52,14 +52,20 @@ The settings of each level are in ``flow/htf_tile/config.mk`` and
 ``flow/nerite_htf/config.mk``. Both synthesize hierarchically with the
 area script of ABC and remove ABC's buffers at the floorplan, because the
 delay script gave slower logic on this kit. Both load the slow and the fast
-corner, so that repair sees both. The hooks are:
+corner, so that repair sees both. Both keep ``sg13g2_buf_1`` out of
+synthesis and every repair, because the repairs strung it into fanout
+trees and chains that took up to 2.5 ns on one path (runs R13 and R18). The
+hooks are:
 
 ===========================  ====================================================
 Hook                         Script
 ===========================  ====================================================
 ``MAKE_TRACKS``              ``flow/common/make_tracks.tcl``
 ``FASTROUTE_TCL``            ``flow/LEVEL/fastroute.tcl``
-``POST_FLOORPLAN_TCL``       ``flow/LEVEL/floorplan.tcl`` (scan replacement)
+``POST_FLOORPLAN_TCL``       ``flow/LEVEL/floorplan.tcl`` (scan replacement; the
+                             tile then reads its SDC again, since its
+                             multicycle paths name flops that the replacement
+                             puts new instances in place of)
 ``IO_CONSTRAINTS``           ``flow/LEVEL/pins.tcl``
 ``MACRO_PLACEMENT_TCL``      ``flow/nerite_htf/macro_place.tcl`` (tiles and SRAMs
                              at the places of ``floorplan_plan.tcl``)
@@ -508,6 +514,16 @@ placement the tile used at most 1.91 ns of its 3.08 ns on an output
 (``cand_data``), and the shift enable took 3.15 ns to reach its 3,269 flops
 before any tree was built. Feeder and sorter registers that face a tile pin
 use far less than their 5.0 ns.
+
+Tile timing exceptions
+----------------------
+
+The tile's only exceptions are the multicycle paths from the cluster unit's
+first two batches into selection's rank registers: three and two cycles for
+setup, with hold kept on the launch edge (``htf_tile.func.sdc``). The
+specification's selection section gives the reason and the assertion that
+checks it. The flat timing of the top reads the top's constraints alone, so
+its figure for paths inside a tile takes those paths as single-cycle paths.
 
 Top floorplan
 -------------

@@ -61,6 +61,35 @@ foreach sdc_file $::env(SDC) {
 if {$::env(CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
+
+# Give each tile the multicycle paths of its own constraints
+# In the functional mode the tile's first two cluster batches have three and
+# two cycles into its rank registers (htf_tile.func.sdc). The tile's cell
+# names hold a slash, so its registers are matched by name here.
+proc tile_cells {tile pattern} {
+  set found {}
+  foreach cell [get_cells $tile/*] {
+    if {[string match $tile/$pattern [get_full_name $cell]]} {
+      lappend found $cell
+    }
+  }
+  if {![llength $found]} {
+    error "no cell of $tile matches $pattern"
+  }
+  return $found
+}
+if {$mode eq "func"} {
+  foreach tile $tiles {
+    set first_batches [tile_cells $tile {u_cluster/g_batch?0?.*column_result?*?$_DFF_P_}]
+    set second_batches [tile_cells $tile {u_cluster/g_batch?1?.*column_result?*?$_DFF_P_}]
+    set rank_registers [concat [tile_cells $tile {u_select/place?*?$_DFF_P_}] [tile_cells $tile {u_select/taken?*?$_DFF_P_}]]
+    set_multicycle_path 3 -setup -from $first_batches -to $rank_registers
+    set_multicycle_path 2 -hold -from $first_batches -to $rank_registers
+    set_multicycle_path 2 -setup -from $second_batches -to $rank_registers
+    set_multicycle_path 1 -hold -from $second_batches -to $rank_registers
+  }
+  progress "the tiles' multicycle paths into selection set"
+}
 progress "constraints of $mode read, clocks $::env(CLOCKS)"
 
 # Count loaded nets without parasitics
