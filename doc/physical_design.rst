@@ -522,8 +522,8 @@ The tile's only exceptions are the multicycle paths from the cluster unit's
 first two batches into selection's rank registers: three and two cycles for
 setup, with hold kept on the launch edge (``htf_tile.func.sdc``). The
 specification's selection section gives the reason and the assertion that
-checks it. The flat timing of the top reads the top's constraints alone, so
-its figure for paths inside a tile takes those paths as single-cycle paths.
+checks it. ``make flat-timing`` sets the same paths on every tile copy of
+the flat netlist.
 
 Top floorplan
 -------------
