@@ -68,6 +68,11 @@ R17  nerite_htf  sign-off    12        -0.058    -0.070    0.015   0         n/a
 R17  nerite_htf  ECO rnd 5   12        -0.303    -0.303    0.028             0                r17_routed_clock_balance
 R17  nerite_htf  antenna     12                                              0                r17_routed_clock_balance
 R17  nerite_htf  sign-off    12        0.094     0.000     0.024   0         0    728,883     r17_routed_clock_balance
+R18  htf_tile    global rte  12        -0.273    -10.3     0.054   0                          r18_cluster_locality
+R18  htf_tile    global rte  12        -0.715    -33.7     0.053   0                          r18_cluster_locality
+R18  htf_tile    global rte  12        -0.694    -19.9     0.052   0                          r18_cluster_locality
+R18  htf_tile    global rte  12        -0.038    -7.3      0.058   0                          r18_cluster_locality
+R18  htf_tile    det. route  12                                    0         237              r18_cluster_locality
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -172,3 +177,11 @@ each with the router's count at its end; the antenna repair after each
 stopped in its DRC once slack, clocks, electrical limits, routing and LVS
 had been read (the hold figure is the fast corner's); and the full
 sign-off on the fifth, whose DRC count is the sign-off deck's.
+
+R18's rows are the tile alone, each laid out from synthesis to the global
+route and its repair, whose own figures they are (global-route parasitics,
+an estimate): R14's RTL with ``sg13g2_buf_1`` left out (on 4 threads), the
+select copies and multicycle paths, the same with ``sg13g2_buf_1`` left out,
+and the cluster units on neighbouring columns with the constraints read
+again after scan replacement. The last row is the detailed route of the
+fourth, with the router's count after its antenna rounds.

@@ -33,6 +33,11 @@ the tile's run as open. Flat timing of both netlists still misses setup by
 0.316 ns on one path from the top into tile 0, which the tile's views read
 0.41 ns more optimistically. Every miss stands in `signoff/pending`.
 
+Run R18 revised the tile's RTL and flow at the causes of its last misses,
+and the tile is being laid out again from synthesis. The figures below
+still come from the layouts of R14 (tile) and R17 (top), built from commit
+`11ee0ab`. The top will be laid out again on the new tile.
+
 Run R12 revised the design after the first full pass. The top's sorter is
 three register-bounded merges, each tile is clocked through a root gate
 that only frames with hits in its window open, and the frame's threshold
@@ -98,11 +103,22 @@ went from -0.110 ns to +0.094 ns, port skew from 0.754 to 0.446 ns, and
 the slew, capacitance, fanout and clock slew misses to none
 (`runs/r17_routed_clock_balance.rst`).
 
+Run R18 changed the tile at the causes of its last setup misses. Each
+cluster unit keeps its own copy of the token bits that pick its batch, the
+paths from the first two batches' results into selection have three and two
+cycles, guarded by an assertion on the frame spacing (`make frame-spacing`),
+and each unit now works on neighbouring columns instead of columns spread
+over the tile. The flow keeps `sg13g2_buf_1` out of the tile, as at the
+top, and reads the constraints again after scan replacement, which had
+emptied the multicycle paths. At the global route setup went from -0.694 ns
+on the first revision to -0.038 ns (4 endpoints), with no overflow
+(`runs/r18_cluster_locality.rst`).
+
 The RTL was frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
 (`ea787df`, two assertion flags start cleared; `5e75881`, the top's
-revision). The freeze is declared again once the tile's part of the
-revision is settled.
+revision; `3180a92` and `617c94a`, the tile's revision of R18). The freeze
+is declared again once the tile's revision is signed off.
 
 ## Targets and results
 
@@ -155,7 +171,8 @@ repair rounds and finish of the commit that records them, with R14's tile
 R16's database up to its third repair round and the flow of commits
 `fe6f70b` and `472a1f3` for the fourth and fifth rounds and the finish,
 with R14's tile (`runs/r17_routed_clock_balance.rst`). The RTL of both is
-that of R13.
+that of R13. R18's figures come from the tile RTL and flow of commits
+`3180a92` to `617c94a` (`runs/r18_cluster_locality.rst`).
 
 ## What is closed and what is open
 
@@ -190,7 +207,10 @@ Open, each with its figure in `signoff/pending`:
   fifth round that takes the token flops' clock earlier read -0.125 ns at
   sign-off, but the command counts every register of the tile's clock port
   in the port skew (limit 0.3 ns), which the token flops then broke (R15).
-  The fix is a register stage or precomputed terms in the RTL.
+  R18 took the fix into the RTL (select copies in each cluster unit,
+  multicycle paths into selection, units on neighbouring columns), which
+  brought the new layout to -0.038 ns at the global route; its detailed
+  route, repair rounds and sign-off are still to come.
 - The top's levels check, which reads the tile's run as open. The top
   itself meets setup (+0.094 ns), hold, port skew, clock slew and every
   electrical limit at sign-off (R17). Its clock insertion is about 5.2 ns
