@@ -89,3 +89,43 @@ antenna violations, and its two antenna rounds left 13 and then none, with
     [INFO DRT-0199]   Number of violations = 221.
     [INFO GRT-0012] Found 13 antenna violations.
     [INFO DRT-0199]   Number of violations = 237.
+
+The route repair (``make tile-eco``, 20 iterations on 4 threads) took the
+237 violations to none.
+
+Timing repair on the routed database
+------------------------------------
+
+The first round (``make tile-timing-eco``) read, on its own extraction:
+
+::
+
+    timing_eco: before the repair
+    worst slack max -0.663
+    worst slack min 0.056
+    timing_eco: before the repair: 153 setup and 0 hold endpoints missed; 7 slew and 3 capacitance violations
+    timing_eco: after the repair
+    worst slack max -4.957
+    worst slack min 0.054
+    timing_eco: after the repair: 173 setup and 0 hold endpoints missed; 17 slew and 3 capacitance violations
+
+Before the round the routed tile stood at -0.663 ns, against R12's -0.937
+ns at its sign-off before any round. After it, unit 5's last stage missed by
+4.96 ns on all three batches: the round's reroute left four of its nets at
+97 to 203 fF, and an ``sg13g2_xnor2_1`` took 1.98 ns at 2.6 ns of slew.
+R10 and R13 saw the same kind of detour after a first round, and the
+second round exists to repair its slew and capacitance misses. Here the
+second round stopped in its setup repair:
+
+::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver u_cluster/_21120_/Y
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_cluster/_20876_/Y' and net 'u_cluster/_12903_' at grid (284400, 392400): found route to 1 pins, expected 4
+
+The buffering step of ``repair_timing`` builds its tree from the global
+route of the net, which the first round's edits left without a route to
+three of its four pins. The driver ``_21120_`` is the xnor of the 203 fF
+net. The tile's chain therefore stops after the first round, and the tile
+has no new sign-off in R18. The next step is to keep the first round's
+reroute from detouring in unit 5, or to let the second round repair without
+the repair's own buffering, as the fourth round already does.

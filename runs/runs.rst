@@ -73,6 +73,8 @@ R18  htf_tile    global rte  12        -0.715    -33.7     0.053   0            
 R18  htf_tile    global rte  12        -0.694    -19.9     0.052   0                          r18_cluster_locality
 R18  htf_tile    global rte  12        -0.038    -7.3      0.058   0                          r18_cluster_locality
 R18  htf_tile    det. route  12                                    0         237              r18_cluster_locality
+R18  htf_tile    route rep.  12                                              0                r18_cluster_locality
+R18  htf_tile    timing ECO  12        -4.957              0.054             0                r18_cluster_locality
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -184,4 +186,7 @@ an estimate): R14's RTL with ``sg13g2_buf_1`` left out (on 4 threads), the
 select copies and multicycle paths, the same with ``sg13g2_buf_1`` left out,
 and the cluster units on neighbouring columns with the constraints read
 again after scan replacement. The last row is the detailed route of the
-fourth, with the router's count after its antenna rounds.
+fourth, with the router's count after its antenna rounds, its route repair,
+and the first timing repair round on its own extraction, with the router's
+count at its end (-0.663 ns before the round); the second round stopped on
+``RSZ-0074``.

@@ -111,8 +111,11 @@ and each unit now works on neighbouring columns instead of columns spread
 over the tile. The flow keeps `sg13g2_buf_1` out of the tile, as at the
 top, and reads the constraints again after scan replacement, which had
 emptied the multicycle paths. At the global route setup went from -0.694 ns
-on the first revision to -0.038 ns (4 endpoints), with no overflow
-(`runs/r18_cluster_locality.rst`).
+on the first revision to -0.038 ns (4 endpoints), with no overflow. The
+routed tile stood at -0.663 ns before any repair round (R12's: -0.937 ns),
+but the first round's reroute detoured four nets of one cluster unit
+(-4.957 ns), and the second round stopped on `RSZ-0074`, so the tile has no
+new sign-off yet (`runs/r18_cluster_locality.rst`).
 
 The RTL was frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
@@ -209,8 +212,10 @@ Open, each with its figure in `signoff/pending`:
   in the port skew (limit 0.3 ns), which the token flops then broke (R15).
   R18 took the fix into the RTL (select copies in each cluster unit,
   multicycle paths into selection, units on neighbouring columns), which
-  brought the new layout to -0.038 ns at the global route; its detailed
-  route, repair rounds and sign-off are still to come.
+  brought the new layout to -0.038 ns at the global route and -0.663 ns
+  after its route, before any repair round. Its first repair round's
+  reroute detoured four nets (-4.957 ns) and its second round stopped on
+  `RSZ-0074`, so its repair rounds and sign-off are still to come.
 - The top's levels check, which reads the tile's run as open. The top
   itself meets setup (+0.094 ns), hold, port skew, clock slew and every
   electrical limit at sign-off (R17). Its clock insertion is about 5.2 ns
