@@ -128,6 +128,7 @@ tile-eco: tile-route
 # Each level adds its own edits in flow/LEVEL/eco. The finish stage starts
 # from its result.
 TIMING_ECO_TCL = $(PROJECT_DIR)/flow/common/eco/timing_eco.tcl $(PROJECT_DIR)/flow/common/eco/extract.tcl \
+	$(PROJECT_DIR)/flow/common/eco/legalize.tcl \
 	$(PROJECT_DIR)/flow/common/outline.tcl $(PROJECT_DIR)/flow/common/eco/reference_sdc.tcl
 TIMING_ECO_CORES ?= 8
 ECO_SETUP_MARGIN ?= 0.0
@@ -142,10 +143,15 @@ TOP_ECO_LOAD = $(PROJECT_DIR)/flow/nerite_htf/eco/rename_wrap.tcl
 # The tile's repair leaves its detoured routes alone: their length bound
 # put chains of small buffers on paths from the cluster unit into selection
 # and took setup from -0.94 to -1.31 ns after the reroute (run R13).
+# Every round keeps a resized cell in place where its neighbours have 1 ns
+# of setup to spare, and undoes a resize that still moves the cell over
+# 10 um (flow/common/eco/legalize.tcl, run R19).
+TILE_ECO_PLACE = ECO_YIELD_SLACK=1.0 ECO_MAX_MOVE=10
+
 tile-timing-eco: tile-eco
 	$(STAGE) $(STAMPS)/htf_tile-timing-eco "$(TILE_RESULTS)/5_4_eco.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE)" \
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO_PRE) \
-		ECO_MAX_WIRE_LENGTH=0 $(TIMING_ECO_RUN)
+		ECO_MAX_WIRE_LENGTH=0 $(TILE_ECO_PLACE) $(TIMING_ECO_RUN)
 
 # A second round of the repair, on the first round's extraction, mends
 # the slew and capacitance misses of the routes that the first one changed

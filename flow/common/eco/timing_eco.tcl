@@ -80,7 +80,7 @@ proc eco_report {label} {
 proc eco_snapshot {} {
   set cells [dict create]
   foreach inst [$::eco_block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   set nets [dict create]
   foreach net [$::eco_block getNets] {
@@ -227,8 +227,13 @@ if {$eco_repair && [llength $detoured]} {
 # nets beyond the path (1,522 nets and setup from -1.34 to -2.29 ns on the
 # tile, run R10).
 if {$eco_repair} {
+  # ECO_SKIP_BUFFERING=1 leaves out the repair's own buffering, which builds
+  # its trees from the incremental global route and stopped where that
+  # route reached one of a net's four pins (RSZ-0074, run R18).
+  set skip_buffering [expr {[env_var_exists_and_non_empty ECO_SKIP_BUFFERING] && $::env(ECO_SKIP_BUFFERING)}]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose \
+    {*}[expr {$skip_buffering ? "-skip_buffering" : ""}]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
@@ -237,19 +242,10 @@ if {[env_var_exists_and_non_empty ECO_POST_TCL]} {
 }
 
 # Place the new and resized cells among the locked rest
-set locked {}
-foreach inst [$eco_block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $::eco_cells $name]} continue
-  if {[lindex [dict get $::eco_cells $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+source $::env(FLOW_DIR)/common/eco/legalize.tcl
+set yield_slack [expr {[env_var_exists_and_non_empty ECO_YIELD_SLACK] ? $::env(ECO_YIELD_SLACK) : ""}]
+set max_move [expr {[env_var_exists_and_non_empty ECO_MAX_MOVE] ? $::env(ECO_MAX_MOVE) : 0}]
+legalize_changes $::eco_cells $yield_slack $max_move timing_eco
 check_placement
 
 # Remove the wires of nets whose pins changed or moved
