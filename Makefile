@@ -143,9 +143,11 @@ TOP_ECO_LOAD = $(PROJECT_DIR)/flow/nerite_htf/eco/rename_wrap.tcl
 # The tile's repair leaves its detoured routes alone: their length bound
 # put chains of small buffers on paths from the cluster unit into selection
 # and took setup from -0.94 to -1.31 ns after the reroute (run R13).
-# Every round keeps a resized cell in place where its neighbours have 1 ns
-# of setup to spare, and undoes a resize that still moves the cell over
-# 10 um (flow/common/eco/legalize.tcl, run R19).
+# Every round keeps a resized or new cell in place where its neighbours
+# have 1 ns of setup to spare, and undoes a resize that still moves the
+# cell over 10 um (flow/common/eco/legalize.tcl, run R19). Rounds 2 and 3
+# leave out the repair's own buffering, which stopped R18's second round
+# on RSZ-0074, and round 4 buffers by its own hook.
 TILE_ECO_PLACE = ECO_YIELD_SLACK=1.0 ECO_MAX_MOVE=10
 
 tile-timing-eco: tile-eco
@@ -158,14 +160,14 @@ tile-timing-eco: tile-eco
 tile-timing-eco2: tile-timing-eco
 	$(STAGE) $(STAMPS)/htf_tile-timing-eco2 "$(TILE_RESULTS)/5_5_timing_eco.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE)" \
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO_PRE) \
-		ECO_MAX_WIRE_LENGTH=0 ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_6_timing_eco2 \
+		ECO_MAX_WIRE_LENGTH=0 ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_6_timing_eco2 $(TILE_ECO_PLACE) ECO_SKIP_BUFFERING=1 \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco2,$(TIMING_ECO_RUN))
 
 # A third round, with a margin on slew and capacitance for the reroute
 tile-timing-eco3: tile-timing-eco2
 	$(STAGE) $(STAMPS)/htf_tile-timing-eco3 "$(TILE_RESULTS)/5_6_timing_eco2.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE)" \
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO_PRE) \
-		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_INPUT=5_6_timing_eco2.odb ECO_NAME=5_6_timing_eco3 \
+		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_INPUT=5_6_timing_eco2.odb ECO_NAME=5_6_timing_eco3 $(TILE_ECO_PLACE) ECO_SKIP_BUFFERING=1 \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco3,$(TIMING_ECO_RUN))
 
 # A fourth round buffers the weak drivers on the paths that still miss
@@ -177,7 +179,7 @@ TILE_ECO4_PRE = $(PROJECT_DIR)/flow/htf_tile/eco/timing_eco4_pre.tcl
 tile-timing-eco4: tile-timing-eco3
 	$(STAGE) $(STAMPS)/htf_tile-timing-eco4 "$(TILE_RESULTS)/5_6_timing_eco3.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE) $(TILE_ECO4_PRE) $(PATH_BUFFER_TCL)" \
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO4_PRE) \
-		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_timing_eco3.odb ECO_NAME=5_6_timing_eco4 \
+		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_timing_eco3.odb ECO_NAME=5_6_timing_eco4 $(TILE_ECO_PLACE) \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco4,$(TIMING_ECO_RUN))
 
 # A fifth round takes the last two stages' clocks apart. It is not in the
@@ -197,7 +199,7 @@ tile-timing-eco5: tile-timing-eco4
 	$(STAGE) $(STAMPS)/htf_tile-timing-eco5 "$(TILE_RESULTS)/5_6_timing_eco4.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE) $(TILE_ECO5_PRE) $(TILE_SKEW_TCL) $(PATH_BUFFER_TCL)" \
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO5_PRE) \
 		SKEW_TOKEN=0.65 SKEW_BATCH=0.30 \
-		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_timing_eco4.odb ECO_NAME=5_6_timing_eco5 \
+		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_timing_eco4.odb ECO_NAME=5_6_timing_eco5 $(TILE_ECO_PLACE) \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco5,$(TIMING_ECO_RUN))
 
 # Antenna repair after the timing repair, in a session of its own, since
