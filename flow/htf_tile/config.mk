@@ -43,6 +43,11 @@ export PDN_TCL = $(FLOW_DIR)/htf_tile/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# The placer spaces cells by a site on each side, so that the repairs after
+# it find room beside the cells that they resize or buffer. Without it the
+# cluster units' regions filled up, and the legalizer took repaired cells up
+# to 62 um away at the global route (run R18).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_place.tcl
