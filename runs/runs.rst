@@ -75,6 +75,19 @@ R18  htf_tile    global rte  12        -0.038    -7.3      0.058   0            
 R18  htf_tile    det. route  12                                    0         237              r18_cluster_locality
 R18  htf_tile    route rep.  12                                              0                r18_cluster_locality
 R18  htf_tile    timing ECO  12        -4.957              0.054             0                r18_cluster_locality
+R19  htf_tile    timing ECO  12        -1.511    -117.0    0.055             0                r19_placement_padding
+R19  htf_tile    global rte  12        -0.891              0.051   0                          r19_placement_padding
+R19  htf_tile    global rte  12        -0.101              0.051   0                          r19_placement_padding
+R19  htf_tile    det. route  12                                    0         0                r19_placement_padding
+R19  htf_tile    route rep.  12                                              0                r19_placement_padding
+R19  htf_tile    timing ECO  12        -0.610    -7.6      0.060             0                r19_placement_padding
+R19  htf_tile    ECO rnd 2   12        -0.365    -2.9      0.060             0                r19_placement_padding
+R19  htf_tile    ECO rnd 3   12        -0.349    -2.7      0.060             0                r19_placement_padding
+R19  htf_tile    ECO rnd 4   12        -0.391    -4.2      0.060             0                r19_placement_padding
+R19  htf_tile    antenna     12                                              0                r19_placement_padding
+R19  htf_tile    sign-off    12        -0.388    -3.892    0.114   0         0    n/a         r19_placement_padding
+R19  htf_tile    ECO rnd 4   12        -0.417    -0.9      0.060             0                r19_placement_padding
+R19  htf_tile    antenna     12                                              0                r19_placement_padding
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -189,4 +202,19 @@ again after scan replacement. The last row is the detailed route of the
 fourth, with the router's count after its antenna rounds, its route repair,
 and the first timing repair round on its own extraction, with the router's
 count at its end (-0.663 ns before the round); the second round stopped on
-``RSZ-0074``.
+``RSZ-0074``. At the end of the global route stage, after its legalizer and
+incremental route, the first, third and fourth trials read -0.437, -0.858
+and -0.662 ns (R19).
+
+R19's rows are the tile alone: the first repair round on R18's route with
+the repaired cells held in place (``legalize.tcl``), the global route of
+R18's RTL with the same hold in the tree's and the global route's
+legalizations, and the global route with placement padding (taken), each at
+the end of its stage after legalizing (the second and third with the hold
+figure of the stage's repair); then the padded layout's detailed route with
+the router's count after its antenna round, its route repair, four timing
+repair rounds on their own extraction with the router's count at their end,
+the antenna repair after the fourth (the router's count), the full sign-off
+on it (hold at the fast corner, DRC count the sign-off deck's), and the
+fourth round again with its hook for drivers over their capacitance limit,
+its antenna repair and the full sign-off on that.

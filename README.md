@@ -34,9 +34,14 @@ the tile's run as open. Flat timing of both netlists still misses setup by
 0.41 ns more optimistically. Every miss stands in `signoff/pending`.
 
 Run R18 revised the tile's RTL and flow at the causes of its last misses,
-and the tile is being laid out again from synthesis. The figures below
-still come from the layouts of R14 (tile) and R17 (top), built from commit
-`11ee0ab`. The top will be laid out again on the new tile.
+and run R19 laid the revised tile out with its cells spaced for the
+repairs. Its full `signoff run` (R19, commit `b0eb70f`) ends in
+`SIGNOFF FAIL htf_tile`: setup misses by 0.388 ns at 27 of 10,255
+endpoints, and one flop drives 309.4 fF against its 300 fF limit, which
+the fourth repair round now buffers. DRC, LVS, antennas, routing, clocks,
+hold (+0.114 ns) and the other checks pass. The top's figures below still
+come from R17, built from commit `11ee0ab` on the tile of R14. The top will
+be laid out again on the new tile.
 
 Run R12 revised the design after the first full pass. The top's sorter is
 three register-bounded merges, each tile is clocked through a root gate
@@ -110,12 +115,26 @@ cycles, guarded by an assertion on the frame spacing (`make frame-spacing`),
 and each unit now works on neighbouring columns instead of columns spread
 over the tile. The flow keeps `sg13g2_buf_1` out of the tile, as at the
 top, and reads the constraints again after scan replacement, which had
-emptied the multicycle paths. At the global route setup went from -0.694 ns
-on the first revision to -0.038 ns (4 endpoints), with no overflow. The
-routed tile stood at -0.663 ns before any repair round (R12's: -0.937 ns),
-but the first round's reroute detoured four nets of one cluster unit
-(-4.957 ns), and the second round stopped on `RSZ-0074`, so the tile has no
-new sign-off yet (`runs/r18_cluster_locality.rst`).
+emptied the multicycle paths. At the global route the repair's own figure
+went from -0.694 ns on the first revision to -0.038 ns (4 endpoints), with
+no overflow, but the stage ended at -0.662 ns once the legalizer had placed
+the repair's cells. The routed tile stood at -0.663 ns before any repair
+round (R12's: -0.937 ns), the first round's legalizer moved resized cells up
+to 98 um (-4.957 ns), and the second round stopped on `RSZ-0074`
+(`runs/r18_cluster_locality.rst`).
+
+Run R19 found the cause of those losses in the cluster units' full
+regions: the legalizer had no free sites near the cells that the repairs
+resized or added. The global placer now spaces each cell by a site on each
+side, which took the global route from -0.662 to -0.101 ns with the same
+RTL, and the detailed route from 1 h 34 min to 49 min. The repair rounds on
+the routed database keep a resized or new cell in place where its
+neighbours have slack to yield, and undo a resize that would still move its
+cell far. The routed tile read -0.487 ns before its repair rounds, and its
+sign-off after the fourth read -0.388 ns at 27 endpoints, with one flop over
+its capacitance limit. The fourth round now buffers such drivers, and
+ended at -0.417 ns at 7 endpoints on its own extraction
+(`runs/r19_placement_padding.rst`).
 
 The RTL was frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
@@ -129,8 +148,8 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.250 ns at 53 endpoints (R14, sign-off, routed, extracted) (open); top +0.094 ns (R17, full sign-off on the antenna repair after five timing repair rounds, the tiles' R14 views, met) | R14, R17 |
-| Hold at the fast corner | tile +0.052 ns (R14, met); top met at every corner, +0.024 ns (R17 sign-off) | R14, R17 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.250 ns at 53 endpoints (R14, sign-off, routed, extracted) and -0.388 ns at 27 endpoints (R19, sign-off of the revised RTL) (open); top +0.094 ns (R17, full sign-off on the antenna repair after five timing repair rounds, the tiles' R14 views, met) | R14, R17, R19 |
+| Hold at the fast corner | tile +0.052 ns (R14, met) and +0.114 ns (R19, met); top met at every corner, +0.024 ns (R17 sign-off) | R14, R17, R19 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
 | Tiles start at 52% utilization | 52.0% at the floorplan (679,683 of 1,307,337 um2) | R07 |
@@ -211,11 +230,18 @@ Open, each with its figure in `signoff/pending`:
   sign-off, but the command counts every register of the tile's clock port
   in the port skew (limit 0.3 ns), which the token flops then broke (R15).
   R18 took the fix into the RTL (select copies in each cluster unit,
-  multicycle paths into selection, units on neighbouring columns), which
-  brought the new layout to -0.038 ns at the global route and -0.663 ns
-  after its route, before any repair round. Its first repair round's
-  reroute detoured four nets (-4.957 ns) and its second round stopped on
-  `RSZ-0074`, so its repair rounds and sign-off are still to come.
+  multicycle paths into selection, units on neighbouring columns), and R19
+  gave the repairs room by spacing the cells in global placement. R19's
+  sign-off after four repair rounds reads -0.388 ns at 27 endpoints (TNS
+  -3.89 ns, against R14's -5.08 ns at 53), with hold at +0.114 ns. The
+  paths left are single-cycle paths from batch 2's column results across
+  the tile into selection, and from the frame token into track-back. They
+  need a register copy near selection and near track-back in the RTL.
+- The tile's capacitance limit: one pin over at R19's sign-off
+  (`u_cluster/g_unit[4].east2[4]`, an `sg13g2_sdfrbpq_1` with five loads,
+  309.4 fF against 300 fF). The repair rounds counted it among their
+  capacitance misses but left the flop and its net as they were. R14's
+  sign-off met every electrical limit.
 - The top's levels check, which reads the tile's run as open. The top
   itself meets setup (+0.094 ns), hold, port skew, clock slew and every
   electrical limit at sign-off (R17). Its clock insertion is about 5.2 ns
