@@ -173,3 +173,16 @@ the fourth round buffered that flop and ended at -0.417 ns on its own
 extraction, with 7 endpoints (TNS -0.90 ns) and no slew or capacitance
 miss.
 
+The second full run of the command, on the antenna repair after that
+round (commit ``35243a7``), ends in ``SIGNOFF OPEN htf_tile``:
+
+::
+
+    OPEN  slack        41 of 42 items passed
+      fail setup/func/slow_1p08V_125C: -0.42537 ns (at least 0), token[12]$_DFF_PN0_/Q
+      to u_trackback/cand[221]$_DFF_PN0_/D; 7 of 10255 endpoints miss, by 0.905 ns in all
+    PASS  electrical   19 of 19 items passed
+
+Hold at the fast corner is met by +0.113 ns. Against R14's sign-off
+(-0.250 ns at 53 of 9,964 endpoints, TNS -5.08 ns) the worst path is
+0.175 ns worse and the misses are fewer and smaller in sum.

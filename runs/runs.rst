@@ -88,6 +88,7 @@ R19  htf_tile    antenna     12                                              0  
 R19  htf_tile    sign-off    12        -0.388    -3.892    0.114   0         0    n/a         r19_placement_padding
 R19  htf_tile    ECO rnd 4   12        -0.417    -0.9      0.060             0                r19_placement_padding
 R19  htf_tile    antenna     12                                              0                r19_placement_padding
+R19  htf_tile    sign-off    12        -0.425    -0.905    0.113   0         0    n/a         r19_placement_padding
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the

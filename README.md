@@ -35,11 +35,11 @@ the tile's run as open. Flat timing of both netlists still misses setup by
 
 Run R18 revised the tile's RTL and flow at the causes of its last misses,
 and run R19 laid the revised tile out with its cells spaced for the
-repairs. Its full `signoff run` (R19, commit `b0eb70f`) ends in
-`SIGNOFF FAIL htf_tile`: setup misses by 0.388 ns at 27 of 10,255
-endpoints, and one flop drives 309.4 fF against its 300 fF limit, which
-the fourth repair round now buffers. DRC, LVS, antennas, routing, clocks,
-hold (+0.114 ns) and the other checks pass. The top's figures below still
+repairs. Its full `signoff run` (R19, commit `35243a7`) ends in
+`SIGNOFF OPEN htf_tile` with only slack open: setup misses by 0.425 ns at 7
+of 10,255 endpoints (TNS -0.91 ns), from the frame token into track-back
+and from batch 2's results into selection. Hold (+0.113 ns), every
+electrical limit, DRC, LVS, antennas, routing and clocks pass. The top's figures below still
 come from R17, built from commit `11ee0ab` on the tile of R14. The top will
 be laid out again on the new tile.
 
@@ -130,11 +130,11 @@ side, which took the global route from -0.662 to -0.101 ns with the same
 RTL, and the detailed route from 1 h 34 min to 49 min. The repair rounds on
 the routed database keep a resized or new cell in place where its
 neighbours have slack to yield, and undo a resize that would still move its
-cell far. The routed tile read -0.487 ns before its repair rounds, and its
-sign-off after the fourth read -0.388 ns at 27 endpoints, with one flop over
-its capacitance limit. The fourth round now buffers such drivers, and
-ended at -0.417 ns at 7 endpoints on its own extraction
-(`runs/r19_placement_padding.rst`).
+cell far. The routed tile read -0.487 ns before its repair rounds. A first
+sign-off after the fourth read -0.388 ns at 27 endpoints, with one flop
+over its capacitance limit. The fourth round now buffers such drivers, and
+the sign-off on it reads -0.425 ns at 7 endpoints (TNS -0.91 ns) with every
+electrical limit met (`runs/r19_placement_padding.rst`).
 
 The RTL was frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
@@ -148,8 +148,8 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.250 ns at 53 endpoints (R14, sign-off, routed, extracted) and -0.388 ns at 27 endpoints (R19, sign-off of the revised RTL) (open); top +0.094 ns (R17, full sign-off on the antenna repair after five timing repair rounds, the tiles' R14 views, met) | R14, R17, R19 |
-| Hold at the fast corner | tile +0.052 ns (R14, met) and +0.114 ns (R19, met); top met at every corner, +0.024 ns (R17 sign-off) | R14, R17, R19 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.250 ns at 53 endpoints (R14, sign-off, routed, extracted) and -0.425 ns at 7 endpoints (R19, sign-off of the revised RTL) (open); top +0.094 ns (R17, full sign-off on the antenna repair after five timing repair rounds, the tiles' R14 views, met) | R14, R17, R19 |
+| Hold at the fast corner | tile +0.052 ns (R14, met) and +0.113 ns (R19, met); top met at every corner, +0.024 ns (R17 sign-off) | R14, R17, R19 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
 | Tiles start at 52% utilization | 52.0% at the floorplan (679,683 of 1,307,337 um2) | R07 |
@@ -232,16 +232,11 @@ Open, each with its figure in `signoff/pending`:
   R18 took the fix into the RTL (select copies in each cluster unit,
   multicycle paths into selection, units on neighbouring columns), and R19
   gave the repairs room by spacing the cells in global placement. R19's
-  sign-off after four repair rounds reads -0.388 ns at 27 endpoints (TNS
-  -3.89 ns, against R14's -5.08 ns at 53), with hold at +0.114 ns. The
+  sign-off after four repair rounds reads -0.425 ns at 7 endpoints (TNS
+  -0.91 ns, against R14's -5.08 ns at 53), with hold at +0.113 ns. The
   paths left are single-cycle paths from batch 2's column results across
   the tile into selection, and from the frame token into track-back. They
   need a register copy near selection and near track-back in the RTL.
-- The tile's capacitance limit: one pin over at R19's sign-off
-  (`u_cluster/g_unit[4].east2[4]`, an `sg13g2_sdfrbpq_1` with five loads,
-  309.4 fF against 300 fF). The repair rounds counted it among their
-  capacitance misses but left the flop and its net as they were. R14's
-  sign-off met every electrical limit.
 - The top's levels check, which reads the tile's run as open. The top
   itself meets setup (+0.094 ns), hold, port skew, clock slew and every
   electrical limit at sign-off (R17). Its clock insertion is about 5.2 ns
