@@ -271,6 +271,12 @@ is ``100`` (none). Every ``i0 + d`` lies in 1 to 84, inside the tile's own
 window, so the rule is the same at every column: a segment that lies beyond
 the tile's edge, or that voted only into halo cells, is found like any other.
 
+Four trace units share the work: they take slots 0 to 3 in cycle *E* + 11
+and slots 4 to 7 in cycle *E* + 12. Each unit keeps its own copy of the token
+bit that picks the second half, loaded a cycle ahead, so that no select net
+spans all four units. An assertion in ``htf_trackback`` stops any
+simulation in which a copy differs from the token.
+
 Candidate format
 ^^^^^^^^^^^^^^^^
 

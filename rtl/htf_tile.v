@@ -181,6 +181,7 @@ module htf_tile (
         .keep_live  (live[8]),
         .slots      (slots),
         .first_live (live[11]),
+        .last_next  (token[11]),
         .last_load  (token[12]),
         .last_live  (live[12]),
         .cand_data  (cand_data)

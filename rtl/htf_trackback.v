@@ -11,6 +11,7 @@ module htf_trackback #(
     input  wire          keep_live,
     input  wire [119:0]  slots,
     input  wire          first_live,
+    input  wire          last_next,
     input  wire          last_load,
     input  wire          last_live,
     output wire [239:0]  cand_data
@@ -126,7 +127,26 @@ module htf_trackback #(
     genvar unit;
     generate
         for (unit = 0; unit < 4; unit = unit + 1) begin : g_unit
-            wire [9:0] slot = last_load ? slots[15*(unit + 4) + 4 +: 10] : slots[15*unit + 4 +: 10];
+            // Copy the frame token of E+12 into each unit for its slot select
+            // One copy per unit drives the select of that unit's ten slot bits, so
+            // that the token's own flop does not fan out over all four units. The
+            // copy takes the token one stage earlier, and both reset to zero, so it
+            // equals last_load on every cycle. Keep stops synthesis from merging
+            // the copies.
+            reg late;
+
+            (* keep *)
+            always @(posedge clk or negedge rst_n)
+                if (!rst_n)
+                    late <= 1'b0;
+                else
+                    late <= last_next;
+
+            always @(posedge clk)
+                if (rst_n)
+                    assert (late == last_load);
+
+            wire [9:0] slot = late ? slots[15*(unit + 4) + 4 +: 10] : slots[15*unit + 4 +: 10];
             wire [4:0] column = slot[9:5];
             wire [4:0] reference = slot[4:0];
             for (layer = 0; layer < 5; layer = layer + 1) begin : g_layer

@@ -13,6 +13,7 @@ module htf_tile_spacing_tb;
   logic [85:0] win_hits = '0;
   logic win_end = 1'b0;
   int gap;
+  int upset;
 
   wire [7:0] scan_out;
   wire [35:0] halo_lo_out;
@@ -40,9 +41,23 @@ module htf_tile_spacing_tb;
 
   always #4.1665 trg_clk = ~trg_clk;
 
+  // With +upset=1, hold track-back's second unit's token copy high for a
+  // cycle in the middle of the run, which its assertion must stop
+  initial begin
+    int frames_gap;
+    if (!$value$plusargs("gap=%d", frames_gap)) frames_gap = 5;
+    if ($value$plusargs("upset=%d", upset) && upset != 0) begin
+      repeat (8 + 6 * frames_gap) @(posedge trg_clk);
+      #1 force dut.u_trackback.g_unit[1].late = 1'b1;
+      @(posedge trg_clk);
+      #1 release dut.u_trackback.g_unit[1].late;
+    end
+  end
+
   // Send frames whose ends lie the given number of cycles apart
   initial begin
     if (!$value$plusargs("gap=%d", gap)) gap = 5;
+    if (!$value$plusargs("upset=%d", upset)) upset = 0;
     $display("spacing: frame ends %0d cycles apart", gap);
     repeat (4) @(posedge trg_clk);
     rst_n <= 1'b1;

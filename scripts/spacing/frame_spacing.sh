@@ -7,7 +7,8 @@
 # cycles apart. Frames five cycles apart must pass without an assertion, and
 # frames two or four cycles apart must stop on the tile's frame-spacing
 # assertion, which guards the map's lifetime and the multicycle paths into
-# selection.
+# selection. A run at legal spacing in which one of track-back's token
+# copies is forced high for a cycle must stop on that copy's assertion.
 set -eu
 
 out=$1
@@ -49,9 +50,17 @@ for gap in 2 4; do
     fi
 done
 
+# A token copy that differs from the token trips track-back's assertion
+"$out/obj/spacing_tb" "+gap=5" "+upset=1" > "$out/upset.log" 2>&1 || true
+cat "$out/upset.log"
+if ! grep -q "htf_trackback.v:[0-9]*: Assertion failed" "$out/upset.log"; then
+    failed="$failed token-copy-upset-not-caught"
+fi
+
 if [ -n "$failed" ]; then
     echo "frame_spacing: FAIL ($failed )"
     exit 1
 fi
 echo "frame_spacing: frames 5 cycles apart pass, frames 2 and 4 cycles apart stop on the assertion"
+echo "frame_spacing: a token copy forced away from the token stops on track-back's assertion"
 echo "frame_spacing: PASS"
