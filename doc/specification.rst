@@ -275,7 +275,13 @@ Four trace units share the work: they take slots 0 to 3 in cycle *E* + 11
 and slots 4 to 7 in cycle *E* + 12. Each unit keeps its own copy of the token
 bit that picks the second half, loaded a cycle ahead, so that no select net
 spans all four units. An assertion in ``htf_trackback`` stops any
-simulation in which a copy differs from the token.
+simulation in which a copy differs from the token. The offsets of slots 0
+to 3 are registered at the end of *E* + 11, while the copies are low from
+*E* + 10 on, so the tile's constraints give the paths from the copies into
+those registers two cycles. An assertion in ``htf_tile`` stops any
+simulation in which the token's bit for *E* + 12 is high in *E* + 10 or
+*E* + 11, and ``make frame-spacing`` shows it stopping a bench that sends
+frames two cycles apart.
 
 Candidate format
 ^^^^^^^^^^^^^^^^

@@ -93,6 +93,13 @@ module htf_tile (
         if (token[9])
             assert (token[8:5] == 4'd0);
 
+    // Track-back's token copies follow token[12], and its offset registers for
+    // slots 0 to 3 load at the end of E+11, so the flow constraints give the
+    // paths between them two cycles: token[12] is low in E+10 and E+11.
+    always @(posedge trg_clk)
+        if (token[10] | token[11])
+            assert (!token[12]);
+
     // Vote into the superlayer windows
     wire [429:0]        windows;
     wire [160*ROWS-1:0] masks;

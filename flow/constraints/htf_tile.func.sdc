@@ -28,6 +28,17 @@ set_multicycle_path 2 -hold -from $first_batches -to $rank_registers
 set_multicycle_path 2 -setup -from $second_batches -to $rank_registers
 set_multicycle_path 1 -hold -from $second_batches -to $rank_registers
 
+# Track-back's offset registers for slots 0 to 3 (early) load only at the end
+# of cycle E+11, and its units' token copies (late) follow token[12], which is
+# low in E+10 and E+11 of every frame while frame ends stay at least five
+# cycles apart (assertions in htf_tile and htf_trackback). The paths from the
+# copies into those registers therefore have two cycles. The copies' paths
+# into the candidate registers, which load in E+12, keep one.
+set token_copies [get_cells {u_trackback/g_unit?*?.late*}]
+set early_offsets [get_cells {u_trackback/early*}]
+set_multicycle_path 2 -setup -from $token_copies -to $early_offsets
+set_multicycle_path 1 -hold -from $token_copies -to $early_offsets
+
 # Test mode
 # scan_mode is static and held low in functional operation. The shift mode
 # times the reset bypass that it selects.

@@ -64,6 +64,16 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_LEAF_SPAN = 250
 export HOLD_SLACK_MARGIN = 0.05
+# The tree's and the global route's repairs aim 0.3 ns above the limit, and
+# repair slew and capacitance against 40% of the library's slew limit
+# (1.0 ns) and half of each pin's capacitance limit. R20's tile lost 0.51 ns
+# from its global route (-0.090 ns) to its detailed route (-0.597 ns), as
+# R19's lost 0.39 ns, on paths through size-1 flops and gates whose routed
+# nets came to 0.7 to 1.2 ns of slew: a column result driving 195 fF into
+# selection and track-back's token copies driving 110 fF.
+export SETUP_SLACK_MARGIN = 0.3
+export SLEW_MARGIN = 60
+export CAP_MARGIN = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl

@@ -7,8 +7,10 @@
 # cycles apart. Frames five cycles apart must pass without an assertion, and
 # frames two or four cycles apart must stop on the tile's frame-spacing
 # assertion, which guards the map's lifetime and the multicycle paths into
-# selection. A run at legal spacing in which one of track-back's token
-# copies is forced high for a cycle must stop on that copy's assertion.
+# selection, and on the assertion that token[12] is low in E+10 and E+11,
+# which guards the multicycle paths from track-back's token copies. A run at
+# legal spacing in which one of track-back's token copies is forced high for
+# a cycle must stop on that copy's assertion.
 set -eu
 
 out=$1
@@ -50,6 +52,15 @@ for gap in 2 4; do
     fi
 done
 
+# Frames two cycles apart also trip the assertion on token[12] behind the
+# multicycle paths from track-back's token copies, which a run that goes on
+# after the first failure shows
+"$out/obj/spacing_tb" "+gap=2" "+verilator+error+limit+1000" > "$out/gap_2_all.log" 2>&1 || true
+line=$(grep -n 'assert (!token\[12\]);' "$project/rtl/htf_tile.v" | cut -d: -f1)
+if [ -z "$line" ] || ! grep -q "htf_tile.v:$line: Assertion failed" "$out/gap_2_all.log"; then
+    failed="$failed token-12-not-caught"
+fi
+
 # A token copy that differs from the token trips track-back's assertion
 "$out/obj/spacing_tb" "+gap=5" "+upset=1" > "$out/upset.log" 2>&1 || true
 cat "$out/upset.log"
@@ -62,5 +73,6 @@ if [ -n "$failed" ]; then
     exit 1
 fi
 echo "frame_spacing: frames 5 cycles apart pass, frames 2 and 4 cycles apart stop on the assertion"
+echo "frame_spacing: frames 2 cycles apart also stop on the assertion on token[12]"
 echo "frame_spacing: a token copy forced away from the token stops on track-back's assertion"
 echo "frame_spacing: PASS"
