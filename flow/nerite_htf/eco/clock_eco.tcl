@@ -227,7 +227,10 @@ clock_eco_delay clkbuf_regs_5_ 2 sg13g2_buf_2
 clock_eco_delay clkbuf_0_clock_tap_feeder_3_net 3 sg13g2_buf_2
 clock_eco_delay clkbuf_regs_2_ 2 sg13g2_buf_2
 clock_eco_delay clock_tap_south_1 1 sg13g2_buf_2
-clock_eco_delay u_sorter/u_trk_control_gate/clock_delay_gate16592 1 sg13g2_buf_2
+# The sorter's trk_control gate takes its buffer at its own clock pin: the
+# tree's delay chain ahead of it is numbered anew in each layout, and a
+# buffer anywhere in that chain adds the same delay
+clock_eco_delay u_sorter/u_trk_control_gate/u_cell 1 sg13g2_buf_2
 # Two groups that the first run of this round left near the limit, on its
 # own extraction (mean 5.134 ns): the readout's fifo_count and
 # fifo_read_ptr 0.43 ns before the mean, once the copy of
