@@ -157,12 +157,17 @@ tile-timing-eco: tile-eco
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO_PRE) \
 		ECO_MAX_WIRE_LENGTH=0 $(TILE_ECO_PLACE) $(TIMING_ECO_RUN)
 
-# A second round of the repair, on the first round's extraction, mends
-# the slew and capacitance misses of the routes that the first one changed
-tile-timing-eco2: tile-timing-eco
-	$(STAGE) $(STAMPS)/htf_tile-timing-eco2 "$(TILE_RESULTS)/5_5_timing_eco.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE)" \
+# A second round of the repair, without the repair's own buffering. It
+# starts from the route repair (TILE_ECO2_FROM): the first round, with its
+# buffering, took the worst path from -0.487 to -0.610 ns in run R19, from
+# -0.597 to -0.805 ns in R20 and from -0.399 to -0.728 ns in R21, each on
+# its own extraction. TILE_ECO2_FROM=5_5_timing_eco takes the first round.
+TILE_ECO2_FROM ?= 5_4_eco
+TILE_ECO2_AFTER = $(if $(filter 5_5_timing_eco,$(TILE_ECO2_FROM)),tile-timing-eco,tile-eco)
+tile-timing-eco2: $(TILE_ECO2_AFTER)
+	$(STAGE) $(STAMPS)/htf_tile-timing-eco2 "$(TILE_RESULTS)/$(TILE_ECO2_FROM).odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE)" \
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO_PRE) \
-		ECO_MAX_WIRE_LENGTH=0 ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_6_timing_eco2 $(TILE_ECO_PLACE) ECO_SKIP_BUFFERING=1 \
+		ECO_MAX_WIRE_LENGTH=0 ECO_INPUT=$(TILE_ECO2_FROM).odb ECO_NAME=5_6_timing_eco2 $(TILE_ECO_PLACE) ECO_SKIP_BUFFERING=1 \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco2,$(TIMING_ECO_RUN))
 
 # A third round, with a margin on slew and capacitance for the reroute
