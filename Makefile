@@ -158,10 +158,14 @@ tile-timing-eco: tile-eco
 		ECO_MAX_WIRE_LENGTH=0 $(TILE_ECO_PLACE) $(TIMING_ECO_RUN)
 
 # A second round of the repair, without the repair's own buffering. It
-# starts from the route repair (TILE_ECO2_FROM): the first round, with its
-# buffering, took the worst path from -0.487 to -0.610 ns in run R19, from
-# -0.597 to -0.805 ns in R20 and from -0.399 to -0.728 ns in R21, each on
-# its own extraction. TILE_ECO2_FROM=5_5_timing_eco takes the first round.
+# starts from the route repair (TILE_ECO2_FROM): the first round took the
+# worst path from -0.487 to -0.610 ns in run R19, from -0.597 to -0.805 ns
+# in R20 and from -0.399 to -0.728 ns in R21, each on its own extraction.
+# In R21 the second round from the route repair did the same: the loss
+# comes from the 18 fanout buffers (sg13g2_buf_2) that repair_design puts
+# on nets whose antenna diodes took them over 8 loads, sized before their
+# nets are routed (one came to drive 421 fF), not from the repair's own
+# buffering. TILE_ECO2_FROM=5_5_timing_eco takes the first round.
 TILE_ECO2_FROM ?= 5_4_eco
 TILE_ECO2_AFTER = $(if $(filter 5_5_timing_eco,$(TILE_ECO2_FROM)),tile-timing-eco,tile-eco)
 tile-timing-eco2: $(TILE_ECO2_AFTER)
