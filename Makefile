@@ -217,9 +217,16 @@ tile-timing-eco5: tile-timing-eco4
 # the router's antenna round stops on DRT-0352 in the repair's session
 ANTENNA_ECO_RUN = RUN_SCRIPT=$(ROUTE_ECO_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run
 
-tile-antenna-eco: tile-timing-eco4
-	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/5_6_timing_eco4.odb $(ROUTE_ECO_TCL)" \
-		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_6_timing_eco4.odb \
+# The antenna repair takes the round that TILE_ANTENNA_FROM names: the
+# fourth, which in R21 took the third round's -0.188 ns (4 endpoints) to
+# -0.052 ns (3 endpoints) on its own extraction, where in R19 and R20 it
+# had lost 0.04 and 0.01 ns. TILE_ANTENNA_FROM=5_6_timing_eco3 takes the
+# third.
+TILE_ANTENNA_FROM ?= 5_6_timing_eco4
+TILE_ANTENNA_AFTER = $(if $(filter 5_6_timing_eco3,$(TILE_ANTENNA_FROM)),tile-timing-eco3,tile-timing-eco4)
+tile-antenna-eco: $(TILE_ANTENNA_AFTER)
+	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/$(TILE_ANTENNA_FROM).odb $(ROUTE_ECO_TCL)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=$(TILE_ANTENNA_FROM).odb \
 		ECO_NAME=5_7_antenna_eco RUN_LOG_NAME_STEM=5_7_antenna_eco $(ANTENNA_ECO_RUN)
 
 # The tile's finish starts from the antenna repair after the two rounds of

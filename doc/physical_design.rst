@@ -238,7 +238,22 @@ in the port skew: the token flops, 0.448 ns before the mean, broke the
 limit of 0.3 ns, and one token flop's clock slew read 158.7 ps against
 150 (run R15). It stays out of the chain.
 
-The tile's finish stage starts from the antenna repair after round 4.
+Since run R21 the tile's chain leaves the first round out: the second
+round starts from the route repair (``TILE_ECO2_FROM``). The first round
+lost in R19, R20 and R21 (-0.487 to -0.610, -0.597 to -0.805 and -0.399
+to -0.728 ns). In R21 the second round from the route repair lost the
+same, which places the cause in the slew and fanout repair that both run
+first: it buffers the nets that the route repair's antenna diodes took
+over the library's fanout limit of 8, with ``sg13g2_buf_2`` cells sized
+before their nets are routed. The third and fourth rounds then took R21
+to -0.188 and -0.052 ns. The tree's and global route's repairs aim 0.3 ns
+above the limit (``SETUP_SLACK_MARGIN``) and repair slew and capacitance
+against 40% and 50% of the library's limits (``SLEW_MARGIN``,
+``CAP_MARGIN``), since the route adds 0.4 to 0.6 ns to the global route's
+worst path (R19 to R21).
+
+The tile's finish stage starts from the antenna repair after round 4
+(``TILE_ANTENNA_FROM``).
 
 The top's rounds add two edits of their own. ``eco/timing_eco_early.tcl``
 removes the tree stage's chains of three or more ``sg13g2_buf_1`` rebuffer

@@ -89,6 +89,24 @@ R19  htf_tile    sign-off    12        -0.388    -3.892    0.114   0         0  
 R19  htf_tile    ECO rnd 4   12        -0.417    -0.9      0.060             0                r19_placement_padding
 R19  htf_tile    antenna     12                                              0                r19_placement_padding
 R19  htf_tile    sign-off    12        -0.425    -0.905    0.113   0         0    n/a         r19_placement_padding
+R20  htf_tile    global rte  12        -0.090              0.050   0                          r20_token_copies
+R20  htf_tile    det. route  12                                    0         0                r20_token_copies
+R20  htf_tile    route rep.  12        -0.597    -16.5     0.051             0                r20_token_copies
+R20  htf_tile    timing ECO  12        -0.805    -19.1     0.051             0                r20_token_copies
+R20  htf_tile    ECO rnd 2   12        -0.398    -3.8      0.051             0                r20_token_copies
+R20  htf_tile    ECO rnd 3   12        -0.407    -5.0      0.051             0                r20_token_copies
+R20  htf_tile    ECO rnd 4   12        -0.421    -8.4      0.052             0                r20_token_copies
+R20  htf_tile    antenna     12                                              0                r20_token_copies
+R20  htf_tile    sign-off    12        -0.421    -8.186    0.052   0         0    n/a         r20_token_copies
+R21  htf_tile    global rte  12        0.173               0.059   0                          r20_token_copies
+R21  htf_tile    det. route  12                                    0         5                r20_token_copies
+R21  htf_tile    route rep.  12        -0.399    -3.5      0.065             0                r20_token_copies
+R21  htf_tile    timing ECO  12        -0.728    -36.0     0.065             0                r20_token_copies
+R21  htf_tile    ECO rnd 2   12        -0.728    -36.0     0.065             0                r20_token_copies
+R21  htf_tile    ECO rnd 3   12        -0.188    -0.4      0.065             0                r20_token_copies
+R21  htf_tile    ECO rnd 4   12        -0.052    -0.1      0.065             0                r20_token_copies
+R21  htf_tile    antenna     12                                              0                r20_token_copies
+R21  htf_tile    sign-off    12        -0.052    -0.113    0.066   0         0    n/a         r20_token_copies
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -219,3 +237,16 @@ the antenna repair after the fourth (the router's count), the full sign-off
 on it (hold at the fast corner, DRC count the sign-off deck's), and the
 fourth round again with its hook for drivers over their capacitance limit,
 its antenna repair and the full sign-off on that.
+
+R20's rows are the tile alone with track-back's token copies, laid out from
+synthesis with R19's flow: the global route after its legalizer (estimate),
+the detailed route with the router's count after its antenna rounds, the
+route repair with the routed tile's timing before any repair round, four
+repair rounds on their own extraction with the router's count at their
+end, the antenna repair after the fourth, and the full sign-off on it (not
+recorded; hold at the fast corner, DRC count the sign-off deck's). R21's
+rows are the same tile with two cycles from the copies into the early
+offsets and repairs aimed 0.3 ns above the limit: the same steps, where
+the first round ran once in the chain of R19 and once more as the second
+round from the route repair, which gave the same figures.
+

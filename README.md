@@ -19,29 +19,34 @@ with the top's Metal2 and Metal3 routes. `scripts/layout_picture.py` makes
 the picture from the final DEF with KLayout.
 
 **The design is not signed off.** The tile's full `signoff run` on its
-present layout (run R14) ends in `SIGNOFF OPEN htf_tile`, with 26 checks
-passed and only slack open: setup misses by 0.250 ns at 53 of 9,964
-endpoints, inside the cluster unit. Routing, DRC, LVS, antennas, clocks,
-electrical limits, port buffers, equivalence, gate-level runs, coverage,
-mutants, power and IR drop pass. The top's full `signoff run` on its
-present layout (run R17, with the tile of R14) ends in
-`SIGNOFF OPEN nerite_htf` with 29 checks passed: setup, hold,
-clocks (port skew, clock slew), every electrical limit, routing, DRC (the
-kit's main rules), LVS, antennas, equivalence, gate-level runs, coverage,
-mutants and IR drop pass, and only its levels check is open, since it reads
-the tile's run as open. Flat timing of both netlists still misses setup by
-0.316 ns on one path from the top into tile 0, which the tile's views read
-0.41 ns more optimistically. Every miss stands in `signoff/pending`.
+present layout (run R21, RTL and flow of this repository) ends in
+`SIGNOFF FAIL htf_tile` (25 checks passed, clocks failed, slack open): setup misses by 0.052 ns at 3 of 10,267
+endpoints (TNS -0.11 ns), from one flop of batch 2's results into
+selection, and the tile's port skew misses by 2 ps (0.302 ns against
+0.3). Hold (+0.066 ns), every electrical limit, routing, LVS, antennas,
+equivalence, gate-level runs, coverage, mutants and power pass;
+DRC on the kit's main rules (1,488 s), IR drop and the grid pass too.
+The top's full `signoff run` on its last layout (run R17,
+with the tile of R14 and the RTL of R13) ends in `SIGNOFF OPEN nerite_htf`
+with 29 checks passed: setup, hold, clocks (port skew, clock slew), every
+electrical limit, routing, DRC (the kit's main rules), LVS, antennas,
+equivalence, gate-level runs, coverage, mutants and IR drop pass, and only
+its levels check is open, since it reads the tile's run as open. The top
+has not been laid out on the tile of R18 and later. Flat timing of both
+netlists (R17, R14) still misses setup by 0.316 ns on one path from the
+top into tile 0, which the tile's views read 0.41 ns more optimistically.
+Every open item stands in `signoff/pending`; the port skew miss has no
+row there, so the tile's run fails on it.
 
-Run R18 revised the tile's RTL and flow at the causes of its last misses,
-and run R19 laid the revised tile out with its cells spaced for the
-repairs. Its full `signoff run` (R19, commit `35243a7`) ends in
-`SIGNOFF OPEN htf_tile` with only slack open: setup misses by 0.425 ns at 7
-of 10,255 endpoints (TNS -0.91 ns), from the frame token into track-back
-and from batch 2's results into selection. Hold (+0.113 ns), every
-electrical limit, DRC, LVS, antennas, routing and clocks pass. The top's figures below still
-come from R17, built from commit `11ee0ab` on the tile of R14. The top will
-be laid out again on the new tile.
+Run R14's tile sign-off ended in `SIGNOFF OPEN htf_tile` with only slack
+open (-0.250 ns at 53 of 9,964 endpoints). Run R18 revised the tile's RTL
+and flow at the causes of its last misses, and run R19 laid the revised
+tile out with its cells spaced for the repairs. Its full `signoff run`
+(R19, commit `35243a7`) ended in `SIGNOFF OPEN htf_tile` with only slack
+open: setup missed by 0.425 ns at 7 of 10,255 endpoints (TNS -0.91 ns),
+from the frame token into track-back. The top's figures below still come
+from R17, built from commit `11ee0ab` on the tile of R14. The top will be
+laid out again on the new tile.
 
 Run R12 revised the design after the first full pass. The top's sorter is
 three register-bounded merges, each tile is clocked through a root gate
@@ -136,10 +141,34 @@ over its capacitance limit. The fourth round now buffers such drivers, and
 the sign-off on it reads -0.425 ns at 7 endpoints (TNS -0.91 ns) with every
 electrical limit met (`runs/r19_placement_padding.rst`).
 
+Runs R20 and R21 changed the tile at the causes of R19's last misses. Each
+of track-back's four trace units keeps its own copy of the token bit that
+picks its slot half (R20, commit `093d606`); the paths from these copies
+into the offset registers of slots 0 to 3 have two cycles, guarded by an
+assertion; and the tree's and global route's repairs aim 0.3 ns above the
+limit and repair slew and capacitance with margins (R21, commit
+`b949b39`). The global route went from -0.090 ns (R20) to +0.173 ns
+(R21), and the routed tile from -0.597 to -0.399 ns before its repair
+rounds. The repair's first round loses in each layout, through fanout
+buffers that it sizes before their nets are routed, on nets that antenna
+diodes took over 8 loads; the chain now starts with the second round. R21's
+fourth round read -0.052 ns at 3 endpoints on its own extraction.
+Its full `signoff run` (R21) reads setup at -0.052 ns on 3 of 10,267
+endpoints (TNS -0.11 ns), one flop's paths from batch 2's results into
+selection, with hold (+0.066 ns) and every electrical limit met, and fails
+the tile's port skew by 2 ps (0.302 ns against 0.3, at 2 of 3,394 port
+registers): `SIGNOFF FAIL htf_tile`, with 25 checks passed, clocks failed
+and slack open. The route still adds 0.4 to 0.6 ns to the global route's
+worst path: the tile's routed wires carry 1.2 to 1.75 times the
+capacitance that the platform's layer values estimate
+(`runs/r20_token_copies.rst`).
+
 The RTL was frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
 (`ea787df`, two assertion flags start cleared; `5e75881`, the top's
-revision; `3180a92` and `617c94a`, the tile's revision of R18). The freeze
+revision; `3180a92` and `617c94a`, the tile's revision of R18; `093d606`
+and `b949b39`, track-back's token copies and their assertions, R20 and
+R21). The freeze
 is declared again once the tile's revision is signed off.
 
 ## Targets and results
@@ -148,8 +177,8 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.250 ns at 53 endpoints (R14, sign-off, routed, extracted) and -0.425 ns at 7 endpoints (R19, sign-off of the revised RTL) (open); top +0.094 ns (R17, full sign-off on the antenna repair after five timing repair rounds, the tiles' R14 views, met) | R14, R17, R19 |
-| Hold at the fast corner | tile +0.052 ns (R14, met) and +0.113 ns (R19, met); top met at every corner, +0.024 ns (R17 sign-off) | R14, R17, R19 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.052 ns at 3 of 10,267 endpoints (R21, sign-off, routed, extracted; R19: -0.425 ns at 7; R14: -0.250 ns at 53) (open); top +0.094 ns (R17, full sign-off on the antenna repair after five timing repair rounds, the tiles' R14 views, met) | R14, R17, R19, R21 |
+| Hold at the fast corner | tile +0.066 ns (R21, met; R19: +0.113 ns; R14: +0.052 ns); top met at every corner, +0.024 ns (R17 sign-off) | R14, R17, R21 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
 | Tiles start at 52% utilization | 52.0% at the floorplan (679,683 of 1,307,337 um2) | R07 |
@@ -166,8 +195,8 @@ Figures that rest on placement parasitics are marked as estimates.
 | About 18,000 cells a tile | 54,662 at ROWS 12, 50% of the locked plan of 110,000 (open against the estimate) | R12 |
 | About 11,000 cells at the top | 24,370 cells, buffers and ties aside (R15 to R17 sign-off; R14: 24,109) (open against the estimate) | R17 |
 | Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.084% VSS, 0.107% VDD (sign-off, R17) | R09, R17 |
-| DRC and LVS | tile: clean (R14 sign-off); top: routing, DRC on the kit's main rules (3,681 s) and LVS clean (R17 full sign-off) | R14, R17 |
-| Gate-level runs from random starts | top 18 of 18 (R17), tile 18 of 18 (R14) | R14, R17 |
+| DRC and LVS | tile: clean (R21 sign-off, the kit's main rules in 1,488 s; R14); top: routing, DRC on the kit's main rules (3,681 s) and LVS clean (R17 full sign-off) | R14, R17, R21 |
+| Gate-level runs from random starts | top 18 of 18 (R17), tile 18 of 18 (R21; R14) | R14, R17, R21 |
 | Flat timing across the hierarchy | setup -0.316 ns on 1 of 416 paths from the top into the tiles (slow, func; R16: -0.248); tile outputs into the top +0.182 ns, tile to tile +0.779 ns; hold met on every path, the halo links by +0.147 ns (fast); the shift mode passes (open) | R17, `make flat-timing` on the top's sign-off netlist and R14's tile |
 
 The figures of R06 and R07 come from the tree of commit `676f131`, those of
@@ -194,7 +223,10 @@ R16's database up to its third repair round and the flow of commits
 `fe6f70b` and `472a1f3` for the fourth and fifth rounds and the finish,
 with R14's tile (`runs/r17_routed_clock_balance.rst`). The RTL of both is
 that of R13. R18's figures come from the tile RTL and flow of commits
-`3180a92` to `617c94a` (`runs/r18_cluster_locality.rst`).
+`3180a92` to `617c94a` (`runs/r18_cluster_locality.rst`). R20's figures
+come from the tile RTL and flow of commit `093d606`, and R21's from
+`b949b39` to the global route and the repair rounds and antenna repair of
+the commit that records them (`runs/r20_token_copies.rst`).
 
 ## What is closed and what is open
 
@@ -232,11 +264,20 @@ Open, each with its figure in `signoff/pending`:
   R18 took the fix into the RTL (select copies in each cluster unit,
   multicycle paths into selection, units on neighbouring columns), and R19
   gave the repairs room by spacing the cells in global placement. R19's
-  sign-off after four repair rounds reads -0.425 ns at 7 endpoints (TNS
-  -0.91 ns, against R14's -5.08 ns at 53), with hold at +0.113 ns. The
-  paths left are single-cycle paths from batch 2's column results across
-  the tile into selection, and from the frame token into track-back. They
-  need a register copy near selection and near track-back in the RTL.
+  sign-off after four repair rounds read -0.425 ns at 7 endpoints (TNS
+  -0.91 ns, against R14's -5.08 ns at 53), with hold at +0.113 ns. R20 gave
+  each of track-back's trace units its own token copy, and R21 gave the
+  copies' paths into the early offsets two cycles and aimed the tree's and
+  global route's repairs 0.3 ns above the limit. R21's sign-off reads
+  -0.052 ns at 3 endpoints (TNS -0.11 ns), all from one flop of batch 2's
+  results into selection's rank registers, a single-cycle path across the
+  tile, with hold at +0.066 ns and every electrical limit met.
+- The tile's port skew: R21's sign-off reads 0.302 ns against 0.3 ns, at 2
+  of 3,394 port registers (`beat_threshold[2]` 0.302 ns after the mean).
+  The input registers hang from the tile's ungated tree, which delay
+  buffers balance against the gated subtrees. No repair has been tried on
+  it yet; a clock edit on the routed database, as at the top, is the next
+  step.
 - The top's levels check, which reads the tile's run as open. The top
   itself meets setup (+0.094 ns), hold, port skew, clock slew and every
   electrical limit at sign-off (R17). Its clock insertion is about 5.2 ns
