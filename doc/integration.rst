@@ -165,8 +165,11 @@ Chains       Clock        Place
 36           cfg_clk      top
 ===========  ===========  =============================================
 
-The timed test mode is ``shift``, with ``scan_en`` and ``scan_mode`` high
-and both clocks at 25 MHz. The chain lengths are given in the table at the
+The timed test mode is ``shift``, with ``scan_mode`` high and both clocks
+at 25 MHz. The block's shift mode leaves ``scan_en`` free, so the change
+from shift to capture is timed into every scan flop and clock gate within
+the 40 ns period. The tile's own shift mode holds ``scan_en`` high, and its
+functional mode times it. The chain lengths are given in the table at the
 end.
 
 Hand-off views

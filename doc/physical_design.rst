@@ -533,12 +533,13 @@ use far less than their 5.0 ns.
 Tile timing exceptions
 ----------------------
 
-The tile's only exceptions are the multicycle paths from the cluster unit's
-first two batches into selection's rank registers: three and two cycles for
-setup, with hold kept on the launch edge (``htf_tile.func.sdc``). The
-specification's selection section gives the reason and the assertion that
-checks it. ``make flat-timing`` sets the same paths on every tile copy of
-the flat netlist.
+The tile has two sets of multicycle paths, each with hold kept on the
+launch edge (``htf_tile.func.sdc``). The cluster unit's first two batches
+have three and two cycles into selection's rank registers, and track-back's
+token copies have two cycles into its early offset registers. The
+specification's selection and track-back sections give the reasons, and an
+assertion in the RTL checks each. ``make flat-timing`` sets the same paths
+on every tile copy of the flat netlist.
 
 Top floorplan
 -------------

@@ -15,10 +15,10 @@ set_false_path -from [get_clocks trg_clk] -through $scan_enable -to [get_clocks 
 set_false_path -from [get_clocks cfg_clk] -through $scan_enable -to [get_clocks trg_clk]
 
 # Scan enable at the trg_clk flops
-# scan_en changes only in shift mode, whose clock period is 40 ns, and
-# sign-off's functional mode holds it low by case analysis, so sign-off times
-# these paths at 40 ns only. The flow gives them four trg_clk cycles, the most
-# within 40 ns, so that repair does not chase them at 8.333 ns (up to
-# -2.9 ns to the clock gates' test enables across the die, run R13).
+# scan_en changes only in shift mode, whose clock period is 40 ns. Sign-off's
+# functional mode holds it low by case analysis and its shift mode times it
+# at 40 ns. The flow gives these paths four trg_clk cycles, the most within
+# 40 ns, so that repair does not chase them at 8.333 ns (up to -2.9 ns to the
+# clock gates' test enables across the die, run R13).
 set_multicycle_path 4 -setup -from $scan_enable -to [get_clocks trg_clk]
 set_multicycle_path 3 -hold -from $scan_enable -to [get_clocks trg_clk]

@@ -58,9 +58,10 @@ set_output_delay {*}$cfg_outside -max 12.5 $register_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $register_outputs
 
 # Scan
-# Chains 0 to 35 shift on trg_clk and chain 36 on cfg_clk. The enable and
-# the test mode are timed against trg_clk alone, and reach the cfg_clk flops
-# under the crossing bound below.
+# Chains 0 to 35 shift on trg_clk and chain 36 on cfg_clk. The enable's
+# budget is given against trg_clk here. The functional mode holds the enable
+# low (nerite_htf.func_mode.sdc), and the flow also times it against cfg_clk
+# (nerite_htf.flow.sdc).
 set trg_scan_in {}
 set trg_scan_out {}
 for {set chain 0} {$chain < 36} {incr chain} {

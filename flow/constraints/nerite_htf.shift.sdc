@@ -15,8 +15,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold every flop on its scan input
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable
+# scan_en is left free, so that its change from shift to capture is timed
+# into every scan flop, clock gate test enable and tile pin within the
+# 40 ns tester period.
 # Bypass both reset synchronizers
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -44,9 +46,9 @@ set_output_delay {*}$cfg_outside -max [expr {0.3 * $cfg_period}] $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
 
 # Scan
-# Chains 0 to 35 shift on trg_clk and chain 36 on cfg_clk. The enable and
-# the test mode are timed against trg_clk alone, and reach the cfg_clk flops
-# under the crossing bound below.
+# Chains 0 to 35 shift on trg_clk and chain 36 on cfg_clk. The enable is
+# timed against trg_clk alone, and reaches the cfg_clk flops under the
+# crossing bound below.
 set trg_scan_in {}
 set trg_scan_out {}
 for {set chain 0} {$chain < 36} {incr chain} {

@@ -64,8 +64,10 @@ if {$::env(CLOCKS) eq "propagated"} {
 
 # Give each tile the multicycle paths of its own constraints
 # In the functional mode the tile's first two cluster batches have three and
-# two cycles into its rank registers (htf_tile.func.sdc). The tile's cell
-# names hold a slash, so its registers are matched by name here.
+# two cycles into its rank registers, and track-back's token copies two into
+# its early offset registers (htf_tile.func.sdc). The tile's cell names hold
+# a slash, so its registers are matched by name here. The token copies have
+# an asynchronous reset, so their names end in another flop type.
 proc tile_cells {tile pattern} {
   set found {}
   foreach cell [get_cells $tile/*] {
@@ -87,8 +89,12 @@ if {$mode eq "func"} {
     set_multicycle_path 2 -hold -from $first_batches -to $rank_registers
     set_multicycle_path 2 -setup -from $second_batches -to $rank_registers
     set_multicycle_path 1 -hold -from $second_batches -to $rank_registers
+    set token_copies [tile_cells $tile {u_trackback/g_unit?*?.late$_DFF_PN0_}]
+    set early_offsets [tile_cells $tile {u_trackback/early?*?$_DFF_P_}]
+    set_multicycle_path 2 -setup -from $token_copies -to $early_offsets
+    set_multicycle_path 1 -hold -from $token_copies -to $early_offsets
   }
-  progress "the tiles' multicycle paths into selection set"
+  progress "the tiles' multicycle paths into selection and track-back set"
 }
 progress "constraints of $mode read, clocks $::env(CLOCKS)"
 
