@@ -90,7 +90,8 @@ valid for a read (zero for a write). You then lower ``reg_req``, and
 ``reg_ack`` falls two cycles later. Each request performs exactly one access.
 ``reg_ack`` stays low while ``cfg_rst_n`` is asserted or its synchronizer has
 not released, and a request that is high when the reset releases is then
-served.
+served. This holds even for a request that was acknowledged before the
+reset, which is then served a second time.
 
 Registers
 ---------
@@ -114,8 +115,10 @@ Address  Name           Access  Contents
 =======  =============  ======  ==========================================
 
 Unused bits of a register read as zero. The status registers show the last
-status copy, which is renewed continuously and is at most a few
-microseconds old.
+status copy, which is renewed continuously and is at most nine ``cfg_clk``
+cycles (225 ns) old. After ``trg_rst_n`` they show the counts from before
+the reset until at most 19 ``trg_clk`` plus four ``cfg_clk`` cycles
+(258 ns) after the pin rises.
 
 Requests that meet
 ------------------
@@ -202,6 +205,8 @@ Port                Dir    Width     Function
 ``cand_data``       out    240       candidate *k* in bits 30k+29 to 30k
 ==================  =====  ========  =========================================
 
+The tile ignores its pins in the first cycle in which ``rst_n`` is high and
+takes them from the next cycle on.
 The feeder registers the pins in cycle *n* + 1 for a beat in cycle *n*, and
 drives ``win_*`` from that register and its slot state through a few gates.
 The tile registers them in cycle *n* + 2.

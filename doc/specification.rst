@@ -80,8 +80,10 @@ A slot opens in these two cases only:
 * A slot ended in cycle *E*, cycle *E* + 1 has no beat, and cycle *E* + 2
   has a beat without ``seg_first``. The slot then began in cycle *E* + 1
   with its first beat missing, and the beat in cycle *E* + 2 is its beat 1.
-  A lost first beat therefore never loses the frame or shifts the frame
-  count.
+  A lost first beat therefore never loses a frame that begins in the cycle
+  after the previous slot ends. After any longer gap, and after the
+  in-reset state, a frame without its first beat is not opened and its
+  other beats count as errors.
 
 A beat is received when it lies inside a slot, does not carry ``seg_first``
 (beat 0 aside) and has a superlayer tag of 0 to 4. Only received beats vote.
@@ -117,7 +119,8 @@ Bits       Field           Meaning
                            ``seg_first`` or its tag
 17         first_missing   slot cycle 0 had no received beat
 16         truncated       at least one beat was not received
-15:13      threshold       the threshold that the frame used
+15:13      threshold       the threshold setting that the frame used, 0
+                           included
 12:5       dropped         set only in readout, in an event's first header:
                            accepts dropped on a full queue since the accept
                            before this event's, saturated at 255
@@ -294,7 +297,8 @@ Track words
 -----------
 
 The sorter takes the four tiles' lists and keeps the eight largest by size,
-then lowest global column. Ties cannot go further, since each column has at
+then lowest global column. Word 0 holds the largest, and the words follow
+in that order. Ties cannot go further, since each column has at
 most one candidate. It works in three merges, each of two sorted lists of
 eight into the eight largest, with registers between them: tiles 0 and 1
 (``u_sorter/u_merge_01``) and tiles 2 and 3 (``u_sorter/u_merge_23``) in
@@ -379,12 +383,16 @@ frame whose slot ended in or before the accept's cycle, minus ``ro_offset``.
 The event covers the ``ro_length`` frames that end with *A*, oldest first.
 ``ro_offset`` (8 bits, reset 16) and ``ro_length`` (4 bits, reset 4, 0 acts
 as 1) are taken from the trigger domain's configuration in the accept's
-cycle. Every frame of the window has completed when the accept is taken,
+cycle. Before any frame has ended since the trigger domain left reset, the
+newest frame counts as frame −1 (0xFFFFFF), so every frame of the event is
+lost. Every frame of the window has completed when the accept is taken,
 and its track words are written within the fixed latency, so an event never
 waits for input.
 
 The accept queue holds four accepts, each with its own *A* and length. An
-accept that finds the queue full is dropped and counted, in the status
+accept holds its place in the queue until the last frame of its event has
+been copied into the FIFO or sent as lost. An accept that finds the queue
+full is dropped and counted, in the status
 counter and in a dropped count kept beside the queue (saturated at 255). The
 next accept that the queue takes stores the dropped count with its *A* and
 length and clears it, and its event's first header carries it in bits 12:5.
@@ -417,9 +425,13 @@ Output stream
 
 ``ro_valid``, ``ro_data`` and ``ro_last`` come from an output register. A word
 is transferred in a cycle in which ``ro_valid`` and ``ro_ready`` are both
-high. ``ro_ready`` drives the register's hold enable directly, so the stream
-runs at one word a cycle while ``ro_ready`` is high, and a word is neither
-repeated nor lost when ``ro_ready`` changes. ``ro_valid`` never falls without
+high. ``ro_ready`` drives the register's hold enable directly. The register
+passes one word in every cycle in which ``ro_ready`` is high and the FIFO
+holds a word, and a word is neither repeated nor lost when ``ro_ready``
+changes. A frame's copy starts only when the FIFO has room for its 15
+words, so with ``ro_ready`` held high the frames of one event follow each
+other six idle cycles apart, plus any bank waits while the rings are
+written. ``ro_valid`` never falls without
 a transfer. Back-pressure stalls the copy of the next frame, never the ring
 writers, the track bus or the input.
 
@@ -442,6 +454,8 @@ one has completed. The ``trg_clk`` side samples a ``cfg_clk`` hold register
 that has no asynchronous reset and loads only between copies, so neither a
 write nor a ``cfg_rst_n`` can land in a half-sampled copy. A new setting takes
 effect at the first frame that starts after the copy carrying it has landed.
+That copy lands at most five ``cfg_clk`` plus four ``trg_clk`` cycles
+(158 ns at the nominal clocks) after the rise of ``reg_ack`` on the write.
 A second toggle handshake copies the status counters back, and register
 reads return the ``cfg_clk`` copy.
 
@@ -483,13 +497,19 @@ registers take the reset asynchronously at the pin.
 * ``trg_rst_n`` alone clears the trigger domain: frames in flight, the accept
   queue, the FIFO, the frame count and the rings' written-frames count. The
   track and readout outputs go low. After the release the domain counts as in
-  reset until the first configuration copy after the release has landed. Until
-  then it drops beats and accepts, uncounted, and frame numbering restarts at
-  0 with the first slot opened after it.
+  reset until the first configuration copy after the release has landed, at
+  most ten ``trg_clk`` plus four ``cfg_clk`` cycles (183 ns at the nominal
+  clocks) after the pin rises. Until then it drops beats and accepts,
+  uncounted, and frame numbering restarts at 0 with the first slot opened
+  after it.
 * ``cfg_rst_n`` alone restores the register defaults and holds ``reg_ack``
   low. The trigger domain runs on with its last copy, and the defaults reach
-  it with the first copy after the release.
-* Both together give the state after power-up.
+  it with the first copy after the release. The status registers read zero
+  until the first status copy after the release has landed, at most eleven
+  ``cfg_clk`` cycles (275 ns) after the pin rises.
+* Both together give the state after power-up. Released together, they
+  end the in-reset state at most seven ``cfg_clk`` plus four ``trg_clk``
+  cycles (208 ns at the nominal clocks) after the pins rise.
 
 No port takes a transfer while the logic behind it is in reset: ``reg_ack``
 stays low, and beats and accepts are dropped.
