@@ -67,7 +67,10 @@
       "+test=trg_reset",
       "+test=cfg_reset",
       "+test=both_resets",
-      "+test=counters"
+      "+test=counters",
+      "+test=unwritten",
+      "+test=release",
+      "+test=landing"
     ]
   },
   "spec": "doc/specification.rst",

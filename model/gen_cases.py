@@ -53,6 +53,7 @@ OP_READ_LOST = 5
 OP_READ_QUEUE = 6
 OP_READ_RANGE = 7
 OP_READ_OR_ZERO = 8
+OP_READ_SUM = 9
 
 # Requirement checks of single frames
 CHECK_REGION = 1
@@ -75,6 +76,7 @@ class Scenario:
         self.ready_low_until = -1
         self.figures = 0
         self.checks = []
+        self.early_cycles = set()
         self.plane = hm.Plane(rows)
 
         # power-up: both resets at their minimum lengths, then wait for the first copy
@@ -154,6 +156,11 @@ class Scenario:
 
     def read_lost(self, at):
         self.ops.append((at, OP_READ_LOST, REG_LOST, 0, 0, 0))
+
+    def read_sum(self, at, address, low, high, added=0, total=0):
+        """Read within low to high; with added and total set, the value plus the last read of added
+        must equal the last read of total."""
+        self.ops.append((at, OP_READ_SUM, address, added | (total << 8), high, low))
 
     def cfg_reset(self, at, length=CFG_RESET_CYCLES, read_address=None, expect=0, phase_ns=0):
         """cfg_rst_n for length cfg_clk cycles, asserted phase_ns after a cfg_clk falling edge."""
@@ -259,7 +266,7 @@ class Scenario:
         table = self.versions()
         configs = [entry[0] for entry in table]
         dropped, doubtful = self.not_ready()
-        for n in sorted(doubtful):
+        for n in sorted(doubtful - self.early_cycles):
             c = self.cycles[n]
             if c.valid or c.accept:
                 raise ValueError(f"{self.name}: transfer in cycle {n}, while the trigger domain may still be in reset")
@@ -275,7 +282,7 @@ class Scenario:
                 raise ValueError(f"{self.name}: register operation at {following[0]} starts before the one at {at} ends")
         for at, op, *_ in self.ops:
             for start, end in self.cfg_resets:
-                if op in (OP_WRITE, OP_READ, OP_READ_LOST, OP_READ_OR_ZERO) and start - 12 <= at <= end + 12:
+                if op in (OP_WRITE, OP_READ, OP_READ_LOST, OP_READ_OR_ZERO, OP_READ_SUM) and start - 12 <= at <= end + 12:
                     raise ValueError(f"{self.name}: register access at {at} meets a cfg_rst_n")
 
         def ready(n):
@@ -295,15 +302,15 @@ class Scenario:
     def check_queue(self, domain):
         """Bound the end of every event, so that no accept can find the queue full."""
         self.deadlines = []
+        held = []
         end = 0
         ready = [c.ready for c in self.cycles]
-        for at, alternatives, optional, _ in domain.accepts:
-            busy = [d for d in self.deadlines if d > at]
-            if len(busy) >= hm.QUEUE_DEPTH and not optional:
-                raise ValueError(f"{self.name}: accept in cycle {at} may find the queue full")
+        for at, alternatives, optional, *_ in domain.accepts:
+            busy = [d for d in held if d > at]
             t = max(at + EVENT_START, end)
             newest = domain.newest[at] or 0
             window = max(alternatives, key=len)
+            reset = next((m for m in range(at + 1, len(self.cycles)) if not self.cycles[m].trg_reset_n), None)
             for number, gid in window:
                 stale = gid is None or (newest - number) % (hm.FRAME_MASK + 1) >= hm.RING_FRAMES
                 t += FRAME_GAP
@@ -314,8 +321,15 @@ class Scenario:
                         ready = [c.ready for c in self.cycles]
                     words += ready[t]
                     t += 1
+
+            # An event that a trg_rst_n cuts is never read, so its accept may also find the queue full, and
+            # its queue entry is free after the reset.
+            cut = reset is not None and reset < t
+            if len(busy) >= hm.QUEUE_DEPTH and not optional and not cut:
+                raise ValueError(f"{self.name}: accept in cycle {at} may find the queue full")
             end = t
             self.deadlines.append(t)
+            held.append(reset if cut else t)
         self.events_end = end
 
     def finish(self, reads=True):
@@ -420,13 +434,14 @@ class Scenario:
 
         # events
         lines = []
-        for (at, alternatives, optional, dropped), deadline in zip(domain.accepts, self.deadlines):
+        for (at, alternatives, optional, dropped, sources), deadline in zip(domain.accepts, self.deadlines):
             if len(alternatives) > 2:
                 raise ValueError(f"{self.name}: accept in cycle {at} has {len(alternatives)} possible windows")
             block = [at | (len(alternatives) << 32) | (int(optional) << 39) | (deadline << 40)]
             for a in range(2):
                 window = alternatives[a] if a < len(alternatives) else []
-                block.append(len(window) | (dropped << 16))
+                versions = sources[a] if a < len(alternatives) else [0]
+                block.append(len(window) | (dropped << 16) | (min(versions) << 32) | (max(versions) << 40))
                 for i in range(MAX_WINDOW):
                     if i < len(window):
                         number, gid = window[i]
@@ -1396,6 +1411,128 @@ def run_counters(rows, seed=81):
     return s
 
 
+def drain(s):
+    """Idle until every event so far must have ended."""
+    s.idle(hm.TRACK_LATENCY + 8)
+    s.build()
+    s.idle(max(s.events_end - s.now(), 0) + 10)
+
+
+def run_unwritten(rows, seed=101):
+    s = Scenario("unwritten", rows, seed, "frames not written since a trg_rst_n, checked as track words finish")
+
+    # window of frames -2 and -1, landed before the reset
+    s.write(s.now(), REG_WINDOW, 4 | (2 << 8))
+    s.idle(CFG_BOUND + 10)
+    traffic(s, 8, 0.2)
+    s.trg_reset(after=[(0, 0)])
+    s.idle(TRG_BOUND + 5)
+
+    # accept in slot cycle 3 of frame 4, for frames -2 and -1
+    traffic(s, 4, 0.2)
+    s.frame(occupancy=0.2, accept_at=3)
+    traffic(s, 20, 0.2)
+    drain(s)
+    s.read_lost(s.now())
+    s.idle(OP_CYCLES + 6)
+
+    # Reset window, an accept after frame 15 ends, when frame -1 is the last of the window, and one after
+    # frame 17 or 18 ends, when it is the second or the first, stepped through the five cycles of a frame.
+    # The first accept names frames -4 to -1 alone, so its event ends fast, and the second event still
+    # starts at a cycle that moves with the accepts rather than with the copy of a written frame.
+    s.write(s.now(), REG_WINDOW, 16 | (4 << 8))
+    s.idle(CFG_BOUND + 10)
+    for later in (89, 94):
+        for step in range(5):
+            s.trg_reset(after=[(0, 0)])
+            s.idle(TRG_BOUND + 5)
+            start = s.now()
+            traffic(s, 24, 0.2)
+            for offset in (79 + step, later + step):
+                s.cycles[start + offset].accept = 1
+            drain(s)
+    s.finish()
+    return s
+
+
+def run_release(rows, seed=111):
+    s = Scenario("release", rows, seed, "a beat and an accept in every cycle from a trg_rst_n release")
+    s.write(s.now(), REG_WINDOW, 255 | (1 << 8))
+    s.idle(CFG_BOUND + 10)
+    traffic(s, 8, 0.2)
+    s.idle(10)
+
+    # beats without seg_first and accepts in every cycle from the release, with ro_ready low
+    stretch = TRG_BOUND + 20
+    s.ready_low_until = float("inf")
+    for _ in range(TRG_RESET_CYCLES):
+        s.cycle(trg_reset_n=0)
+    release = s.now()
+    for k in range(stretch):
+        s.cycle(valid=1, layer=k % hm.LAYERS, hits=s.hits(0.2), accept=1)
+    s.early_cycles.update(range(release, release + TRG_BOUND))
+
+    # Every beat lies outside a slot and counts as an error, so the beats taken must equal the accepts
+    # taken or dropped.
+    least = stretch - TRG_BOUND
+    most = stretch - TRG_RELEASE_DROP
+    s.idle(STATUS_BOUND + 20)
+    at = s.now()
+    s.read(at, REG_FRAMES, 0)
+    s.read_sum(at + 30, REG_ERRORS, least, most)
+    s.read_sum(at + 60, REG_ACCEPTS, 0, most)
+    s.read_sum(at + 90, REG_DROPPED, 0, most, added=REG_ACCEPTS, total=REG_ERRORS)
+    s.idle(90 + OP_CYCLES + 10)
+
+    # cut the events that wait for ro_ready, then one more event
+    s.ready_low_until = s.now()
+    s.trg_reset(after=[(0, 0)])
+    s.idle(TRG_BOUND + 5)
+    traffic(s, 4, 0.2)
+    s.accept()
+    traffic(s, 4, 0.2)
+    s.finish()
+    return s
+
+
+# Landing rounds: cycles from one cfg_rst_n to the next, the cfg_rst_n after the round's start, the
+# frames' shifts, and the frames with an accept in their slot cycle 4, which four entries of the queue allow
+ROUND_CYCLES = 630
+LANDING_RESET = 180
+LANDING_PHASES = (0, 1, 2, 3, 4, 0)
+LANDING_FRAMES = 24
+LANDING_ACCEPTS = (6, 7, 8, 9)
+
+
+def run_landing(rows, seed=121):
+    s = Scenario("landing", rows, seed, "threshold and window in one copy, landing between an accept and a frame")
+
+    # Every round repeats one timeline from the cfg_rst_n before it, in whole cfg_clk cycles, so the
+    # defaults land in the same cycle of it, while the frames move by one cycle from round to round. The
+    # last round repeats the first shift, so that the sweep still meets the alignment if the landing moves
+    # one cycle later during the run, since three trg_clk periods fall 1 ps short of a cfg_clk period.
+    s.cfg_reset(s.now())
+    s.idle(ROUND_CYCLES - LANDING_RESET)
+    for phase in LANDING_PHASES:
+        round_start = s.now()
+        s.write(round_start, REG_CONFIG, 1)
+        s.write(round_start + OP_CYCLES, REG_WINDOW, 250 | (1 << 8))
+        s.idle(2 * OP_CYCLES)
+        s.trg_reset(after=[(0, 0)])
+        s.idle(TRG_BOUND + 5 + phase)
+
+        # frames back to back, an accept in the cycle before each slot cycle 0 near the landing
+        s.cfg_reset(round_start + LANDING_RESET)
+        for f in range(LANDING_FRAMES):
+            full_frame(s, distinct_hits(s, 0.3, (1, 4)), accept_at=4 if f in LANDING_ACCEPTS else None)
+        drain(s)
+        if s.now() > round_start + ROUND_CYCLES:
+            raise ValueError(f"{s.name}: round of phase {phase} runs past {ROUND_CYCLES} cycles")
+        s.idle(round_start + ROUND_CYCLES - s.now())
+    s.finish()
+    return s
+
+
 RUNS = {
     "random": lambda rows: run_random(rows),
     "workload_30": lambda rows: run_workload(rows, 30),
@@ -1409,6 +1546,9 @@ RUNS = {
     "cfg_reset": lambda rows: run_cfg_reset(rows),
     "both_resets": lambda rows: run_both_resets(rows),
     "counters": lambda rows: run_counters(rows),
+    "unwritten": lambda rows: run_unwritten(rows),
+    "release": lambda rows: run_release(rows),
+    "landing": lambda rows: run_landing(rows),
 }
 
 

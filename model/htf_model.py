@@ -404,12 +404,13 @@ class TriggerDomain:
         return None
 
     def _accept(self, n, epoch_base, optional=False):
+        # Before the epoch's first frame ends, the newest frame is number -1, since numbering
+        # restarts at 0 after a trg_rst_n and wraps modulo 2**24.
         completed = [f for f in self.frames[epoch_base:] if f.end <= n]
-        if not completed:
-            raise ValueError(f"accept in cycle {n} before any frame of the epoch completed")
-        newest = completed[-1].number
+        newest = completed[-1].number if completed else -1
         lo, hi = self.versions(n)
         alternatives = []
+        sources = []
         for v in range(lo, hi + 1):
             config = self.configs[v]
             length = max(config.length, 1)
@@ -421,8 +422,10 @@ class TriggerDomain:
                 window.append((number & FRAME_MASK, gid))
             if window not in alternatives:
                 alternatives.append(window)
+                sources.append([])
+            sources[alternatives.index(window)].append(v)
         self.accepts_taken += 1
-        self.accepts.append((n, alternatives, optional, self.pending_dropped))
+        self.accepts.append((n, alternatives, optional, self.pending_dropped, sources))
         self.pending_dropped = 0
 
     def track_schedule(self, cycles):

@@ -26,6 +26,7 @@ module nerite_htf_tb;
   localparam int OP_READ_QUEUE = 6;
   localparam int OP_READ_RANGE = 7;
   localparam int OP_READ_OR_ZERO = 8;
+  localparam int OP_READ_SUM = 9;
 
   localparam int CHECK_REGION = 1;
   localparam int CHECK_TRACKS = 2;
@@ -155,6 +156,18 @@ module nerite_htf_tb;
   logic held_last;
   string mismatch;
 
+  // order of accepts and frame starts
+  int cycle_epoch [0:MAX_CYCLES-1];
+  int next_frame [0:MAX_EVENTS-1];
+  int last_frame [0:MAX_EVENTS-1];
+  bit event_read [0:MAX_EVENTS-1];
+  int event_oldest [0:MAX_EVENTS-1];
+  int event_newest [0:MAX_EVENTS-1];
+  bit frame_read [0:MAX_FRAMES-1];
+
+  // register reads by address
+  logic [31:0] last_read [0:255];
+
   // Report only the first mismatch, since $finish lets the current time step run on.
   bit failed = 1'b0;
   task automatic fail(input string text);
@@ -197,6 +210,25 @@ module nerite_htf_tb;
     if (cycles == 0 || cycles > MAX_CYCLES || frames > MAX_FRAMES || events > MAX_EVENTS || ops > MAX_OPS
         || versions > MAX_VERSIONS || checks > MAX_CHECKS || ^params[7] === 1'bx)
       fail("case files missing or too large");
+
+    // number the trigger epochs and find the frames that start on either side of each accept
+    for (int n = 0; n < cycles; n++) begin
+      cycle_epoch[n] = (n > 0) ? cycle_epoch[n - 1] : 0;
+      if (!stim[n][135] && (n == 0 || stim[n - 1][135])) cycle_epoch[n]++;
+    end
+    for (int e = 0; e < events; e++) begin
+      int at;
+      at = int'(event_mem[e * EVENT_LINES][31:0]);
+      next_frame[e] = -1;
+      last_frame[e] = -1;
+      for (int g = 0; g < frames; g++) begin
+        logic [63:0] place;
+        place = frame_mem[frame_line(g, 44)];
+        if (int'(place[63:32]) != cycle_epoch[at]) continue;
+        if (int'(place[31:0]) <= at) last_frame[e] = g;
+        else if (next_frame[e] < 0) next_frame[e] = g;
+      end
+    end
     started = 1'b1;
   end
 
@@ -325,6 +357,46 @@ module nerite_htf_tb;
     if (!good) checks_failed++;
   endtask
 
+  function automatic int lowest_version(input logic [MAX_VERSIONS-1:0] mask);
+    for (int v = 0; v < MAX_VERSIONS; v++)
+      if (mask[v]) return v;
+    return -1;
+  endfunction
+
+  function automatic int highest_version(input logic [MAX_VERSIONS-1:0] mask);
+    for (int v = MAX_VERSIONS - 1; v >= 0; v--)
+      if (mask[v]) return v;
+    return -1;
+  endfunction
+
+  function automatic string version_text(input int v);
+    return $sformatf("configuration %0d (threshold %0d, ro_offset %0d, ro_length %0d)", v, version_mem[v][2:0],
+                     version_mem[v][15:8], version_mem[v][19:16]);
+  endfunction
+
+  // A copy lands at one moment, so an accept uses no newer configuration than a frame that starts after it,
+  // and no older one than a frame that started in its cycle or before.
+  task automatic check_order(input int e);
+    int at;
+    int gid;
+    int v;
+    at = int'(event_mem[e * EVENT_LINES][31:0]);
+    gid = next_frame[e];
+    if (gid >= 0 && frame_read[gid]) begin
+      v = highest_version(version_mask[gid]);
+      if (event_oldest[e] > v)
+        fail($sformatf("accept in cycle %0d used %s, newer than %s of the frame that starts after it in cycle %0d",
+                       at, version_text(event_oldest[e]), version_text(v), frame_mem[frame_line(gid, 44)][31:0]));
+    end
+    gid = last_frame[e];
+    if (gid >= 0 && frame_read[gid]) begin
+      v = lowest_version(version_mask[gid]);
+      if (v > event_newest[e])
+        fail($sformatf("accept in cycle %0d used %s, older than %s of the frame that started in cycle %0d",
+                       at, version_text(event_newest[e]), version_text(v), frame_mem[frame_line(gid, 44)][31:0]));
+    end
+  endtask
+
   // track bus check
   task automatic check_track(input logic [191:0] line);
     int gid;
@@ -403,6 +475,9 @@ module nerite_htf_tb;
         $display("bench: cycle %0d: frame %0d (number %0d) is the first on configuration %0d, threshold %0d",
                  cycle, gid, frame_mem[frame_line(gid, 0)][23:0], v, version_threshold(v));
       version_floor = v;
+      frame_read[gid] = 1'b1;
+      for (int e = 0; e < event_index; e++)
+        if (event_read[e] && (next_frame[e] == gid || last_frame[e] == gid)) check_order(e);
       last = int'(frame_mem[frame_line(gid, 0)][63:40]);
       if (frame_mem[frame_line(gid, 0)][63:40] != NONE && cycle - last > worst_latency)
         worst_latency = cycle - last;
@@ -563,6 +638,22 @@ module nerite_htf_tb;
       which = "";
       if (event_mem[event_index * EVENT_LINES][38:32] > 1) which = live[0] ? ", first window" : ", second window";
       $display("bench: cycle %0d: event %0d complete%s", cycle, event_index, which);
+
+      // keep the configurations of the windows that the event matched
+      event_oldest[event_index] = MAX_VERSIONS;
+      event_newest[event_index] = -1;
+      for (int a = 0; a < 2; a++) begin
+        if (live[a]) begin
+          logic [63:0] head;
+          head = event_mem[event_index * EVENT_LINES + 1 + 16 * a];
+          if (int'(head[39:32]) < event_oldest[event_index]) event_oldest[event_index] = int'(head[39:32]);
+          if (int'(head[47:40]) > event_newest[event_index]) event_newest[event_index] = int'(head[47:40]);
+        end
+      end
+      if (event_newest[event_index] >= 0) begin
+        event_read[event_index] = 1'b1;
+        check_order(event_index);
+      end
       in_event = 1'b0;
       event_index++;
     end
@@ -672,6 +763,7 @@ module nerite_htf_tb;
     if (strict && waited != 2)
       fail($sformatf("reg_ack for address %h rose %0d cycles after reg_req", address, waited));
     taken = reg_rdata;
+    if (!we) last_read[address] = taken;
     if (check && low == high && !zero && taken !== low)
       fail($sformatf("register %h: expected %h, got %h", address, low, taken));
     if (check && low != high && !zero && (^taken === 1'bx || taken < low || taken > high))
@@ -706,6 +798,14 @@ module nerite_htf_tb;
         OP_READ: handshake(1'b0, op[87:80], 32'd0, 1'b1, op[31:0], op[31:0], 1'b1);
         OP_READ_RANGE: handshake(1'b0, op[87:80], 32'd0, 1'b1, op[31:0], op[63:32], 1'b1);
         OP_READ_OR_ZERO: handshake(1'b0, op[87:80], 32'd0, 1'b1, op[31:0], op[63:32], 1'b1, 1'b1);
+        // read in a range, then check the value plus one earlier read against another
+        OP_READ_SUM: begin
+          handshake(1'b0, op[87:80], 32'd0, 1'b1, op[31:0], op[63:32], 1'b1);
+          if (op[71:64] != 0 && last_read[op[87:80]] + last_read[op[71:64]] != last_read[op[79:72]])
+            fail($sformatf("register %h reads %0d, and with %0d from register %h that makes %0d, not the %0d of register %h",
+                           op[87:80], last_read[op[87:80]], last_read[op[71:64]], op[71:64],
+                           last_read[op[87:80]] + last_read[op[71:64]], last_read[op[79:72]], op[79:72]));
+        end
         OP_READ_LOST: handshake(1'b0, op[87:80], 32'd0, 1'b1, 32'(lost_seen), 32'(lost_seen), 1'b1);
         OP_READ_QUEUE: begin
           logic [31:0] count;
