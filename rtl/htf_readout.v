@@ -140,6 +140,41 @@ module htf_readout (
     wire       window_clk;
     wire [3:0] length_used = (ro_length == 4'd0) ? 4'd1 : ro_length;
 
+    // Delay the domain state to meet each accept in its pipeline
+    // An accept is judged by the state and window of its own cycle, as a beat
+    // is in the feeder, so that a copy that lands meets both in one cycle.
+    reg        accept_ready;
+    reg  [7:0] offset_pin;
+    reg  [3:0] length_pin;
+    reg  [7:0] offset_stage;
+    reg  [3:0] length_stage;
+    wire       window_change = (ready != accept_ready) | ({ro_offset, length_used} != {offset_pin, length_pin})
+                             | ({offset_pin, length_pin} != {offset_stage, length_stage});
+    wire       state_clk;
+
+    htf_clock_gate u_state_gate (
+        .clk(trg_clk),
+        .enable(window_change),
+        .test_enable(scan_en),
+        .gated_clk(state_clk)
+    );
+
+    always @(posedge state_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accept_ready <= 1'b0;
+            offset_pin <= 8'd0;
+            length_pin <= 4'd0;
+            offset_stage <= 8'd0;
+            length_stage <= 4'd0;
+        end else begin
+            accept_ready <= ready;
+            offset_pin <= ro_offset;
+            length_pin <= length_used;
+            offset_stage <= offset_pin;
+            length_stage <= length_pin;
+        end
+    end
+
     always @(posedge trg_clk or negedge rst_n) begin
         if (!rst_n) begin
             accept_pin <= 1'b0;
@@ -147,7 +182,7 @@ module htf_readout (
             accept_push <= 1'b0;
         end else begin
             accept_pin <= l1a_valid;
-            accept_stage <= accept_pin & ready;
+            accept_stage <= accept_pin & accept_ready;
             accept_push <= accept_stage;
         end
     end
@@ -164,8 +199,8 @@ module htf_readout (
             accept_span <= 9'd0;
             accept_length <= 4'd0;
         end else begin
-            accept_span <= {1'b0, ro_offset} + {5'd0, length_used};
-            accept_length <= length_used;
+            accept_span <= {1'b0, offset_stage} + {5'd0, length_stage};
+            accept_length <= length_stage;
         end
     end
 
@@ -252,6 +287,7 @@ module htf_readout (
     reg  [9:0]  copy_base;
     reg         copy_fresh;
     reg  [23:0] written_age;
+    reg  [7:0]  written_since;
     reg  [23:0] started_age;
     reg  [3:0]  step;
     reg         seg_gap;
@@ -271,7 +307,7 @@ module htf_readout (
 
     // Decide on a frame once its ages are fresh, nothing is in flight and 15 words fit
     wire written = ~written_age[23] & (|written_age);
-    wire too_old = (|written_age[23:8]) | (written_age[7:0] > written_total)
+    wire too_old = (|written_age[23:8]) | (written_age[7:0] > written_since)
                  | (|started_age[23:8]) | (started_age[7:0] > 8'd200);
     wire settled = in_check & ~copy_fresh & (outstanding == 3'd0) & ~hi_pending & (reserved < 5'd2);
     wire start_lost = settled & written & too_old;
@@ -339,6 +375,8 @@ module htf_readout (
     end
 
     // Ages of the frame against the writers, one cycle behind copy_frame
+    // The count of frames written since reset is taken in the same cycle as
+    // the age, since a frame that completes between the two would pass as written.
     wire age_clk;
 
     htf_clock_gate u_age_gate (
@@ -351,9 +389,11 @@ module htf_readout (
     always @(posedge age_clk or negedge rst_n) begin
         if (!rst_n) begin
             written_age <= 24'd0;
+            written_since <= 8'd0;
             started_age <= 24'd0;
         end else begin
             written_age <= written_count - copy_frame;
+            written_since <= written_total;
             started_age <= started_count - copy_frame;
         end
     end
