@@ -28,7 +28,7 @@ TILE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
-	frame-spacing tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-timing-eco5 tile-skew-eco tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
+	frame-spacing tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-timing-eco5 tile-skew-eco tile-skew-eco2 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
 	top-grt top-route top-eco top-short-eco top-timing-eco top-timing-eco2 top-timing-eco3 top-timing-eco4 top-timing-eco5 top-antenna-eco top-antenna-eco2 top-antenna-eco3 top-antenna-eco4 top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
@@ -226,17 +226,31 @@ tile-skew-eco: tile-timing-eco4
 		PORT_SKEW_BOUND=0.12 ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_timing_eco4.odb ECO_NAME=5_6_skew_eco $(TILE_ECO_PLACE) \
 		$(subst ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=0.1,$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_skew_eco,$(TIMING_ECO_RUN)))
 
+# A seventh round gives each far-sink buffer behind a flop still 0.2 ns
+# late its own sg13g2_buf_16 higher up the tree to drive its long wire
+# (flow/htf_tile/eco/port_skew_far.tcl), then repairs as the sixth does at
+# no setup margin. R22's sign-off on the sixth round met setup but still
+# found beat_threshold[2] 0.306 ns late: the sixth round's lift had put the
+# 700 um wire to it on the upper driver, whose slower edge took back the
+# level it gained.
+TILE_SKEW_FAR_TCL = $(PROJECT_DIR)/flow/htf_tile/eco/port_skew_far.tcl
+tile-skew-eco2: tile-skew-eco
+	$(STAGE) $(STAMPS)/htf_tile-skew-eco2 "$(TILE_RESULTS)/5_6_skew_eco.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE) $(TILE_ECO4_PRE) $(PATH_BUFFER_TCL) $(TILE_SKEW_FAR_TCL)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO4_PRE) ECO_EDIT_TCL=$(TILE_SKEW_FAR_TCL) \
+		PORT_SKEW_FAR_BOUND=0.2 ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_skew_eco.odb ECO_NAME=5_6_skew_eco2 $(TILE_ECO_PLACE) \
+		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_skew_eco2,$(TIMING_ECO_RUN))
+
 # Antenna repair after the timing repair, in a session of its own, since
 # the router's antenna round stops on DRT-0352 in the repair's session
 ANTENNA_ECO_RUN = RUN_SCRIPT=$(ROUTE_ECO_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run
 
 # The antenna repair takes the round that TILE_ANTENNA_FROM names: the
-# sixth. The fourth (5_6_timing_eco4) took the third round's -0.188 ns
+# seventh. The fourth (5_6_timing_eco4) took the third round's -0.188 ns
 # (4 endpoints) to -0.052 ns (3 endpoints) on its own extraction in R21,
 # where in R19 and R20 it had lost 0.04 and 0.01 ns, and
 # TILE_ANTENNA_FROM=5_6_timing_eco3 takes the third.
-TILE_ANTENNA_FROM ?= 5_6_skew_eco
-TILE_ANTENNA_AFTER = $(if $(filter 5_6_timing_eco3,$(TILE_ANTENNA_FROM)),tile-timing-eco3,$(if $(filter 5_6_timing_eco4,$(TILE_ANTENNA_FROM)),tile-timing-eco4,tile-skew-eco))
+TILE_ANTENNA_FROM ?= 5_6_skew_eco2
+TILE_ANTENNA_AFTER = $(if $(filter 5_6_timing_eco3,$(TILE_ANTENNA_FROM)),tile-timing-eco3,$(if $(filter 5_6_timing_eco4,$(TILE_ANTENNA_FROM)),tile-timing-eco4,$(if $(filter 5_6_skew_eco,$(TILE_ANTENNA_FROM)),tile-skew-eco,tile-skew-eco2)))
 tile-antenna-eco: $(TILE_ANTENNA_AFTER)
 	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/$(TILE_ANTENNA_FROM).odb $(ROUTE_ECO_TCL)" \
 		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=$(TILE_ANTENNA_FROM).odb \

@@ -252,8 +252,20 @@ against 40% and 50% of the library's limits (``SLEW_MARGIN``,
 ``CAP_MARGIN``), since the route adds 0.4 to 0.6 ns to the global route's
 worst path (R19 to R21).
 
-The tile's finish stage starts from the antenna repair after round 4
-(``TILE_ANTENNA_FROM``).
+Two more rounds close the tile's port skew. In the functional mode
+``scan_en`` reaches every flop, so sign-off holds all 3,394 flops within
+0.3 ns of their mean clock arrival, and the flops beside the clock pin on
+the east edge hang about 700 um from the leaf that feeds them, on a buffer
+that the tree stage splits off for far sinks. The sixth round
+(``make tile-skew-eco``, ``eco/port_skew.tcl``) lifts the input of each
+buffer that drives a flop more than 0.12 ns after the mean one level up its
+tree, then repairs as round 4 does, aimed 0.1 ns above the limit. The
+seventh (``make tile-skew-eco2``, ``eco/port_skew_far.tcl``) gives each
+far-sink buffer behind a flop still 0.2 ns late a new ``sg13g2_buf_16``
+higher up the tree, which drives the long wire alone, since on the upper
+driver the wire slowed the edge by as much as the lift gained (run R22).
+The tile's finish stage starts from the antenna repair after the seventh
+round (``TILE_ANTENNA_FROM``).
 
 The top's rounds add two edits of their own. ``eco/timing_eco_early.tcl``
 removes the tree stage's chains of three or more ``sg13g2_buf_1`` rebuffer

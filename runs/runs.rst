@@ -107,6 +107,18 @@ R21  htf_tile    ECO rnd 3   12        -0.188    -0.4      0.065             0  
 R21  htf_tile    ECO rnd 4   12        -0.052    -0.1      0.065             0                r20_token_copies
 R21  htf_tile    antenna     12                                              0                r20_token_copies
 R21  htf_tile    sign-off    12        -0.052    -0.113    0.066   0         0    n/a         r20_token_copies
+R22  htf_tile    global rte  12        0.173               0.059   0                          r22_port_skew
+R22  htf_tile    det. route  12                                    0         5                r22_port_skew
+R22  htf_tile    route rep.  12        -0.399    -3.5      0.065             0                r22_port_skew
+R22  htf_tile    ECO rnd 2   12        -0.728    -36.0     0.065             0                r22_port_skew
+R22  htf_tile    ECO rnd 3   12        -0.188    -0.4      0.065             0                r22_port_skew
+R22  htf_tile    ECO rnd 4   12        -0.052    -0.1      0.065             0                r22_port_skew
+R22  htf_tile    ECO rnd 6   12        0.090     0.000     0.055             0                r22_port_skew
+R22  htf_tile    antenna     12                                              0                r22_port_skew
+R22  htf_tile    sign-off    12        0.091     0.000     0.050   0         0    832,463     r22_port_skew
+R22  htf_tile    ECO rnd 7   12        0.078     0.000     0.065             0                r22_port_skew
+R22  htf_tile    antenna     12                                              0                r22_port_skew
+R22  htf_tile    sign-off    12        0.079     0.000     0.066   0         0    832,463     r22_port_skew
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -249,4 +261,12 @@ rows are the same tile with two cycles from the copies into the early
 offsets and repairs aimed 0.3 ns above the limit: the same steps, where
 the first round ran once in the chain of R19 and once more as the second
 round from the route repair, which gave the same figures.
+
+R22's rows are the tile built again from synthesis with the committed flow,
+the same steps as R21's without the first round, then the sixth round (the
+clock drivers of late flops lifted, repairs aimed 0.1 ns above the limit),
+its antenna repair and its full sign-off (recorded), and the seventh round
+(a buffer of its own for the far wire), its antenna repair and its full
+sign-off (recorded, ``SIGNOFF PASS``). Both sign-offs give hold at the fast
+corner, the sign-off deck's DRC count and the placed standard-cell area.
 

@@ -18,25 +18,21 @@ the L outline with its northeast notch, the four tiles in one column, tile
 with the top's Metal2 and Metal3 routes. `scripts/layout_picture.py` makes
 the picture from the final DEF with KLayout.
 
-**The design is not signed off.** The tile's full `signoff run` on its
-present layout (run R21, RTL and flow of this repository) ends in
-`SIGNOFF FAIL htf_tile` (25 checks passed, clocks failed, slack open): setup misses by 0.052 ns at 3 of 10,267
-endpoints (TNS -0.11 ns), from one flop of batch 2's results into
-selection, and the tile's port skew misses by 2 ps (0.302 ns against
-0.3). Hold (+0.066 ns), every electrical limit, routing, LVS, antennas,
-equivalence, gate-level runs, coverage, mutants and power pass;
-DRC on the kit's main rules (1,488 s), IR drop and the grid pass too.
-The top's full `signoff run` on its last layout (run R17,
-with the tile of R14 and the RTL of R13) ends in `SIGNOFF OPEN nerite_htf`
-with 29 checks passed: setup, hold, clocks (port skew, clock slew), every
-electrical limit, routing, DRC (the kit's main rules), LVS, antennas,
-equivalence, gate-level runs, coverage, mutants and IR drop pass, and only
-its levels check is open, since it reads the tile's run as open. The top
-has not been laid out on the tile of R18 and later. Flat timing of both
-netlists (R17, R14) still misses setup by 0.316 ns on one path from the
-top into tile 0, which the tile's views read 0.41 ns more optimistically.
-Every open item stands in `signoff/pending`; the port skew miss has no
-row there, so the tile's run fails on it.
+**The design is not signed off: the tile is, the top is not.** The
+tile's full `signoff run` on its present layout (run R22, RTL and flow of this repository) ends in
+`SIGNOFF PASS htf_tile`, with setup met by +0.079 ns at the slow corner,
+hold by +0.066 ns at the fast corner, port skew at 0.185 ns against 0.3,
+and every electrical limit, routing, DRC on the kit's main rules
+(1,249 s), LVS, antennas, equivalence, gate-level runs, coverage,
+mutants, power, IR drop and the grid passing. The top's last
+layout (run R17, with the tile of R14 and the RTL of R13) ended in
+`SIGNOFF OPEN nerite_htf` with 29 checks passed and only its levels check
+open, but the top's RTL has changed since (the readout's revision, commit
+`9412797`), and so have its shift-mode constraints, which now time
+`scan_en` at the 40 ns tester period. The top must be laid out on the
+present RTL and the tile of R22 and signed off again, and flat timing run
+again; until then every top figure below is R17's. Every open item stands
+in `signoff/pending`.
 
 Run R14's tile sign-off ended in `SIGNOFF OPEN htf_tile` with only slack
 open (-0.250 ns at 53 of 9,964 endpoints). Run R18 revised the tile's RTL
@@ -163,13 +159,29 @@ worst path: the tile's routed wires carry 1.2 to 1.75 times the
 capacitance that the platform's layer values estimate
 (`runs/r20_token_copies.rst`).
 
+Run R22 built the tile again from synthesis on a new machine, from the
+committed RTL and flow, and every stage up to the fourth repair round gave
+R21's figures exactly. In the tile's functional mode `scan_en` reaches
+every flop, so sign-off holds all 3,394 flops within 0.3 ns of their mean
+clock arrival, and `beat_threshold[2]` and `rst_retimed`, beside the clock
+pin on the east edge, hang about 700 um from the leaf that feeds them. A
+sixth repair round lifts the clock drivers of late flops a level up the
+tree and repairs aimed 0.1 ns above the limit: its sign-off met setup
+(+0.091 ns) but still read the port skew at 0.306 ns, since the long wire
+then slowed the upper driver's edge. A seventh round gives that far wire a
+buffer of its own higher up the tree, and its sign-off ends in
+`SIGNOFF PASS htf_tile` (`runs/r22_port_skew.rst`,
+`doc/images/htf_tile_routed.png`).
+
 The RTL was frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
 (`ea787df`, two assertion flags start cleared; `5e75881`, the top's
 revision; `3180a92` and `617c94a`, the tile's revision of R18; `093d606`
 and `b949b39`, track-back's token copies and their assertions, R20 and
-R21). The freeze
-is declared again once the tile's revision is signed off.
+R21; `9412797`, the readout's frame -1 after a trigger reset and the
+alignment of accepts with their own cycle, with the bench runs
+`unwritten`, `release` and `landing` that fail without it). The freeze is
+declared again once both levels are signed off on the present RTL.
 
 ## Targets and results
 
@@ -177,8 +189,8 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile WNS -0.052 ns at 3 of 10,267 endpoints (R21, sign-off, routed, extracted; R19: -0.425 ns at 7; R14: -0.250 ns at 53) (open); top +0.094 ns (R17, full sign-off on the antenna repair after five timing repair rounds, the tiles' R14 views, met) | R14, R17, R19, R21 |
-| Hold at the fast corner | tile +0.066 ns (R21, met; R19: +0.113 ns; R14: +0.052 ns); top met at every corner, +0.024 ns (R17 sign-off) | R14, R17, R21 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile +0.079 ns (R22, full sign-off, routed, extracted, met; R21: -0.052 ns at 3 endpoints); top +0.094 ns (R17, full sign-off on the antenna repair after five timing repair rounds, the tiles' R14 views and the RTL of R13, met) | R17, R22 |
+| Hold at the fast corner | tile +0.066 ns (R22, met); top met at every corner, +0.024 ns (R17 sign-off) | R17, R22 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
 | Tiles start at 52% utilization | 52.0% at the floorplan (679,683 of 1,307,337 um2) | R07 |
@@ -190,13 +202,13 @@ Figures that rest on placement parasitics are marked as estimates.
 | At least 90% of flops behind clock gates | 97.6% over the chip (tile 98.6%, top 94.2%) | R09, `make gate-share` on the final databases |
 | Power with empty frames at most 15% of full load | 0.098 of full load: 16.6 of 168.5 mW (met) | R17, `make power` on the top that R17's sign-off judged and the tile of R14, extracted parasitics |
 | Power at 8% occupancy at most 45% of full load | 0.439 of full load (met) | R17, as above |
-| Line and branch coverage 90% | top 100% / 97.9%, tile 100% / 98.5% | `make ci` |
-| Mutants caught (26 of 30, 14 of 20 in control) | top 30 / 15, tile 29 / 14 | `make ci`, R14 |
+| Line and branch coverage 90% | top 100% / 98.0% on the present RTL and bench, tile 100% / 98.7% (R22 sign-off) | `make ci`, R22 |
+| Mutants caught (26 of 30, 14 of 20 in control) | top 30 / 15 on the present RTL and bench, tile 29 / 14 | `make ci`, R22 |
 | About 18,000 cells a tile | 54,662 at ROWS 12, 50% of the locked plan of 110,000 (open against the estimate) | R12 |
 | About 11,000 cells at the top | 24,370 cells, buffers and ties aside (R15 to R17 sign-off; R14: 24,109) (open against the estimate) | R17 |
 | Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.084% VSS, 0.107% VDD (sign-off, R17) | R09, R17 |
-| DRC and LVS | tile: clean (R21 sign-off, the kit's main rules in 1,488 s; R14); top: routing, DRC on the kit's main rules (3,681 s) and LVS clean (R17 full sign-off) | R14, R17, R21 |
-| Gate-level runs from random starts | top 18 of 18 (R17), tile 18 of 18 (R21; R14) | R14, R17, R21 |
+| DRC and LVS | tile: clean (R22 sign-off, the kit's main rules in 1,249 s); top: routing, DRC on the kit's main rules (3,681 s) and LVS clean (R17 full sign-off) | R17, R22 |
+| Gate-level runs from random starts | top 18 of 18 (R17), tile 18 of 18 (R22) | R17, R22 |
 | Flat timing across the hierarchy | setup -0.316 ns on 1 of 416 paths from the top into the tiles (slow, func; R16: -0.248); tile outputs into the top +0.182 ns, tile to tile +0.779 ns; hold met on every path, the halo links by +0.147 ns (fast); the shift mode passes (open) | R17, `make flat-timing` on the top's sign-off netlist and R14's tile |
 
 The figures of R06 and R07 come from the tree of commit `676f131`, those of
@@ -226,17 +238,20 @@ that of R13. R18's figures come from the tile RTL and flow of commits
 `3180a92` to `617c94a` (`runs/r18_cluster_locality.rst`). R20's figures
 come from the tile RTL and flow of commit `093d606`, and R21's from
 `b949b39` to the global route and the repair rounds and antenna repair of
-the commit that records them (`runs/r20_token_copies.rst`).
+the commit that records them (`runs/r20_token_copies.rst`). R22's come
+from the tile RTL and flow of commit `98e62f1` through the sixth round and
+of the commit that records them for the seventh round, the antenna
+repair, the finish and the sign-off (`runs/r22_port_skew.rst`).
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`,
 DR-1 to DR-28); the RTL of both levels, with the top's revision of R12; the
-reference model and a self-checking testbench of nine runs, with directed
-cases for the root clock gates, that passes on the RTL at both levels, with
+reference model and a self-checking testbench of twelve runs, with directed
+cases for the root clock gates and for the readout after resets, that passes on the RTL at both levels, with
 coverage and mutants in CI; constraints for the `func` and `shift` modes;
-the tile's floorplan, pins, clock tree and routes; the project's own checks
+the tile, signed off (R22); the project's own checks
 (scan shift, four-state reset, clock-gate share, power at three loads, flat
 timing, clock insertion and skew at the level boundary, the hand-off
 views' manifest and read-back, the remaining targets), each seen to fail
@@ -253,36 +268,18 @@ Open, each with its figure in `signoff/pending`:
   track-back, on the tile's present clusters, met setup at synthesis
   (14,050 cells, +0.89 ns without wires, R13) and passed a unit test against
   a reference of the rule, but is not in the tile yet.
-- The tile's setup: -0.250 ns at 53 endpoints after four rounds of timing
-  repair on the routed database (R14), on paths of 33 gates and 9 buffers
-  from the frame tokens into the cluster unit's column results. The
-  fourth round buffers weak drivers, since the repair's own buffering
-  fails on a routed database and the gates there come in one size only. A
-  fifth round that takes the token flops' clock earlier read -0.125 ns at
-  sign-off, but the command counts every register of the tile's clock port
-  in the port skew (limit 0.3 ns), which the token flops then broke (R15).
-  R18 took the fix into the RTL (select copies in each cluster unit,
-  multicycle paths into selection, units on neighbouring columns), and R19
-  gave the repairs room by spacing the cells in global placement. R19's
-  sign-off after four repair rounds read -0.425 ns at 7 endpoints (TNS
-  -0.91 ns, against R14's -5.08 ns at 53), with hold at +0.113 ns. R20 gave
-  each of track-back's trace units its own token copy, and R21 gave the
-  copies' paths into the early offsets two cycles and aimed the tree's and
-  global route's repairs 0.3 ns above the limit. R21's sign-off reads
-  -0.052 ns at 3 endpoints (TNS -0.11 ns), all from one flop of batch 2's
-  results into selection's rank registers, a single-cycle path across the
-  tile, with hold at +0.066 ns and every electrical limit met.
-- The tile's port skew: R21's sign-off reads 0.302 ns against 0.3 ns, at 2
-  of 3,394 port registers (`beat_threshold[2]` 0.302 ns after the mean).
-  The input registers hang from the tile's ungated tree, which delay
-  buffers balance against the gated subtrees. No repair has been tried on
-  it yet; a clock edit on the routed database, as at the top, is the next
-  step.
-- The top's levels check, which reads the tile's run as open. The top
-  itself meets setup (+0.094 ns), hold, port skew, clock slew and every
-  electrical limit at sign-off (R17). Its clock insertion is about 5.2 ns
-  against a quarter of the period (`top_clock`), since every register that
-  faces a tile shares the tiles' latency.
+- The top on the present RTL. Its last layout (R17) met setup
+  (+0.094 ns), hold, port skew, clock slew and every electrical limit at
+  sign-off, with only its levels check open while the tile was open. The
+  readout's revision (commit `9412797`) and the shift mode's timing of
+  `scan_en` came after it, so the top is laid out again on the tile of R22
+  (run R23, started, not finished), and its sign-off, flat timing (with the
+  token-copy paths of every tile now set) and power are to be run on that
+  layout (`top_signoff`). In the shift mode every top flop now lies on a
+  port path from `scan_en`, so the port skew of that mode counts them all,
+  against 0.8 ns; no run has judged it yet. The top's clock insertion is
+  about 5.2 ns against a quarter of the period (`top_clock`), since every
+  register that faces a tile shares the tiles' latency.
 - Flat timing across the hierarchy: one path from the feeder's
   `input_layer[1]` into tile 0's `beat_end` misses setup by 0.316 ns
   (R16: 0.248), through the 1.31 ns hold buffer on that tile input. The
@@ -300,24 +297,28 @@ Open, each with its figure in `signoff/pending`:
 
 ## Hand-off views
 
-No release is made: neither level is signed off. The views of the present
-layouts (the top of R17, the tile of R14) are built by `make views` and not
-committed; `runs/r17_views.sha256` records their SHA-256, and
-`make views VIEWS_RECORD=runs/r17_views.sha256` compares a new set (the LEF,
-netlists and SDC must repeat exactly; GDS, Liberty and SPEF differences are
-listed). `doc/integration.rst` lists them with their corners.
-`make views-readback` on them fails with 2 findings: the tile's views read
-the paths from the top into a tile 0.41 ns, and those between tiles
-0.21 ns, more optimistically than flat timing (R17).
+No release is made: the top is not signed off. The views are built by
+`make views` and not committed. The tile's views of R22, which its
+sign-off judged, are built by `make tile-views`;
+`runs/r22_tile_views.sha256` records their SHA-256, and
+`make views VIEWS_RECORD=FILE` compares a new set (the LEF, netlists and
+SDC must repeat exactly; GDS, Liberty and SPEF differences are listed). The
+top's views of R17 (commit `11ee0ab`, with the tile of R14), recorded in
+`runs/r17_views.sha256` and listed below, come from RTL that this
+repository no longer holds. `doc/integration.rst` lists the views with
+their corners. `make views-readback` on R17's views failed with 2
+findings: the tile's views read the paths from the top into a tile
+0.41 ns, and those between tiles 0.21 ns, more optimistically than flat
+timing.
 
-| View | `htf_tile` (R14) | `nerite_htf` (R17) |
+| View | `htf_tile` (R22) | `htf_tile` (R14) | `nerite_htf` (R17) |
 |---|---|---|
-| GDS `6_final.gds` | `643dce1d98a6a9ab` | `fd15fa10f41f5888` |
-| LEF | `f4b90de069d25350` | `9bbed383b078c46c` |
-| Liberty slow / fast / typical | `263583dd4fd2b769` / `cc917aea48ce0f99` / `613675bd49f404f4` | `110dab3fa7a47828` / `8d75d8664b5b1ee7` / `2da46be986145d1e` |
-| Netlist `6_final.v` | `ea385404277d2758` | `a138e2bc2e1b058b` |
-| SPEF slow / fast | `5086f7bad81241ac` / `7becdbe63e57c6b2` | `916b6512dd5f00c8` / `2a02bfebc0e2a137` |
-| SDC func / shift | `f70586f6222ca64f` / `0afb56c4ab4928f4` | `22aeebcffee79f0b` / `fc244cbbc4ae6c98` (func_mode `b94bfc0f8076741e`) |
+| GDS `6_final.gds` | `35787e0893497ce8` | `643dce1d98a6a9ab` | `fd15fa10f41f5888` |
+| LEF | `0477c50fdd091391` | `f4b90de069d25350` | `9bbed383b078c46c` |
+| Liberty slow / fast / typical | `80dbd8792e40c418` / `5dc4e0872aaf9363` / `ec742b00bd59eb58` | `263583dd4fd2b769` / `cc917aea48ce0f99` / `613675bd49f404f4` | `110dab3fa7a47828` / `8d75d8664b5b1ee7` / `2da46be986145d1e` |
+| Netlist `6_final.v` | `40dbd77d1f7e7a76` | `ea385404277d2758` | `a138e2bc2e1b058b` |
+| SPEF slow / fast | `4815c8f3d173564f` / `0f51c50a8b3875ff` | `5086f7bad81241ac` / `7becdbe63e57c6b2` | `916b6512dd5f00c8` / `2a02bfebc0e2a137` |
+| SDC func / shift | `38f843aa312836a1` / `0afb56c4ab4928f4` | `f70586f6222ca64f` / `0afb56c4ab4928f4` | `22aeebcffee79f0b` / `fc244cbbc4ae6c98` (func_mode `b94bfc0f8076741e`) |
 
 (first 16 hex digits of each SHA-256)
 
@@ -336,7 +337,8 @@ global placement with its constraint and floorplan checks, and
 |---|---|
 | `make tile-gds`, `make top-gds` | each level to GDS; stages rerun only when their inputs change |
 | `make tile-eco`, `make top-eco` | route repair: the detailed router again on the routed database |
-| `make tile-timing-eco` to `make tile-timing-eco4` | the tile's timing repair on the extracted routes in four rounds, failing paths only, the fourth buffering their weak drivers; the tile's finish takes the antenna repair after them |
+| `make tile-timing-eco` to `make tile-timing-eco4` | the tile's timing repair on the extracted routes in four rounds, failing paths only, the fourth buffering their weak drivers; the chain starts with the second round (`TILE_ECO2_FROM`) |
+| `make tile-skew-eco` | a sixth round: the clock drivers of flops late against the mean lifted a level up the tree (`flow/htf_tile/eco/port_skew.tcl`), then the fourth round's repairs aimed 0.1 ns above the limit; the tile's finish takes the antenna repair after it (`TILE_ANTENNA_FROM`) |
 | `make tile-timing-eco5` | a fifth tile round that takes the token flops' and batch gates' clocks earlier (useful skew); not in the chain, since it breaks the tile's port skew (R15) |
 | `make top-short-eco` | routes again only the nets of the route repair's last shorts, with new guides and no repair; the finish takes it with `TOP_FINISH_FROM=5_5_short_eco` |
 | `make top-timing-eco`, `make top-timing-eco2` | the top's timing repair in two rounds on the routed database: the buf_1 chains removed, the last route's shorts rerouted, weak drivers buffered; then an antenna repair (`make top-antenna-eco`, `TOP_FINISH_FROM=5_7_antenna_eco` finishes there, as R16 did) |
