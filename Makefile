@@ -43,9 +43,12 @@ STAMPS = $(BUILD_DIR)/stamps
 FLOW_SCRIPTS = $(filter-out %/abstract.tcl,$(sort $(wildcard $(PROJECT_DIR)/flow/common/*.tcl)))
 ABSTRACT_TCL = $(PROJECT_DIR)/flow/common/abstract.tcl
 # The constraints are inputs of every layout stage, which read them from
-# synthesis's copy: a new multicycle path leaves the netlist as it was.
+# synthesis's copy: a new multicycle path leaves the netlist as it was. So
+# are the tile's views at the top, which every stage times the tiles by: a
+# new tile view leaves the top's netlist as it was.
 TILE_FLOW = $(TILE_CONFIG) $(TILE_SDC) $(FLOW_SCRIPTS) $(sort $(wildcard $(PROJECT_DIR)/flow/htf_tile/*.tcl))
-TOP_FLOW = $(TOP_CONFIG) $(TOP_SDC) $(FLOW_SCRIPTS) $(sort $(wildcard $(PROJECT_DIR)/flow/nerite_htf/*.tcl))
+TOP_FLOW = $(TOP_CONFIG) $(TOP_SDC) $(FLOW_SCRIPTS) $(sort $(wildcard $(PROJECT_DIR)/flow/nerite_htf/*.tcl)) \
+	$(TILE_OUTPUTS) $(TILE_ROUTE_LEF)
 TILE_RTL = $(addprefix $(RTL_DIR)/,htf_clock_gate.v htf_vote.v htf_threshold.v htf_cluster.v \
 	htf_select.v htf_trackback.v htf_tile.v)
 TOP_RTL = $(sort $(wildcard $(RTL_DIR)/*.v))
