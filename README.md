@@ -249,8 +249,8 @@ Closed: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`,
 DR-1 to DR-28); the RTL of both levels, with the top's revision of R12; the
 reference model and a self-checking testbench of twelve runs, with directed
-cases for the root clock gates and for the readout after resets, that passes on the RTL at both levels, with
-coverage and mutants in CI; constraints for the `func` and `shift` modes;
+cases for the root clock gates and for the readout after resets, that
+passes on the RTL at both levels, with coverage and mutants in CI; constraints for the `func` and `shift` modes;
 the tile, signed off (R22); the project's own checks
 (scan shift, four-state reset, clock-gate share, power at three loads, flat
 timing, clock insertion and skew at the level boundary, the hand-off
@@ -275,9 +275,9 @@ Open, each with its figure in `signoff/pending`:
   `scan_en` came after it, so the top is laid out again on the tile of R22
   (run R23, started, not finished), and its sign-off, flat timing (with the
   token-copy paths of every tile now set) and power are to be run on that
-  layout (`top_signoff`). In the shift mode every top flop now lies on a
-  port path from `scan_en`, so the port skew of that mode counts them all,
-  against 0.8 ns; no run has judged it yet. The top's clock insertion is
+  layout (`top_signoff`). With `scan_en` free in the shift mode, that
+  mode's port skew is expected to count every top flop, as the tile's
+  functional mode counts all of the tile's; no run has judged it yet. The top's clock insertion is
   about 5.2 ns against a quarter of the period (`top_clock`), since every
   register that faces a tile shares the tiles' latency.
 - Flat timing across the hierarchy: one path from the feeder's
@@ -288,6 +288,11 @@ Open, each with its figure in `signoff/pending`:
   later in R17 to meet port skew, and the top's repair cannot shorten its
   wires, which cross tiles 1 and 2 on Metal5; the fix lies in the tile's
   input path or in a tile view with its own derates.
+- Gaps of the readout runs: `landing` covers a copy that lands 25 to 44
+  cycles after the scheduled `cfg_rst_n` (the design lands at 33),
+  `unwritten` does not place frame -1 third in the window, `release` does
+  not read its events out or check `LOST`, and the bench accepts either
+  outcome for the fifth accept of a stalled burst.
 - The cell counts are about three times the specification's estimates.
   `ROWS` is 12, the nearest value.
 - Mutant survivors that no test catches (R13): clock-gate enables and
@@ -338,7 +343,8 @@ global placement with its constraint and floorplan checks, and
 | `make tile-gds`, `make top-gds` | each level to GDS; stages rerun only when their inputs change |
 | `make tile-eco`, `make top-eco` | route repair: the detailed router again on the routed database |
 | `make tile-timing-eco` to `make tile-timing-eco4` | the tile's timing repair on the extracted routes in four rounds, failing paths only, the fourth buffering their weak drivers; the chain starts with the second round (`TILE_ECO2_FROM`) |
-| `make tile-skew-eco` | a sixth round: the clock drivers of flops late against the mean lifted a level up the tree (`flow/htf_tile/eco/port_skew.tcl`), then the fourth round's repairs aimed 0.1 ns above the limit; the tile's finish takes the antenna repair after it (`TILE_ANTENNA_FROM`) |
+| `make tile-skew-eco` | a sixth round: the clock drivers of flops late against the mean lifted a level up the tree (`flow/htf_tile/eco/port_skew.tcl`), then the fourth round's repairs aimed 0.1 ns above the limit; its antenna repair and sign-off were R22's first |
+| `make tile-skew-eco2` | a seventh round: a new `sg13g2_buf_16` higher up the tree for each far-sink clock buffer behind a flop still 0.2 ns late (`flow/htf_tile/eco/port_skew_far.tcl`), then the same repairs at no setup margin; the tile's finish takes the antenna repair after it (`TILE_ANTENNA_FROM`) |
 | `make tile-timing-eco5` | a fifth tile round that takes the token flops' and batch gates' clocks earlier (useful skew); not in the chain, since it breaks the tile's port skew (R15) |
 | `make top-short-eco` | routes again only the nets of the route repair's last shorts, with new guides and no repair; the finish takes it with `TOP_FINISH_FROM=5_5_short_eco` |
 | `make top-timing-eco`, `make top-timing-eco2` | the top's timing repair in two rounds on the routed database: the buf_1 chains removed, the last route's shorts rerouted, weak drivers buffered; then an antenna repair (`make top-antenna-eco`, `TOP_FINISH_FROM=5_7_antenna_eco` finishes there, as R16 did) |
