@@ -119,6 +119,8 @@ R22  htf_tile    sign-off    12        0.091     0.000     0.050   0         0  
 R22  htf_tile    ECO rnd 7   12        0.078     0.000     0.065             0                r22_port_skew
 R22  htf_tile    antenna     12                                              0                r22_port_skew
 R22  htf_tile    sign-off    12        0.079     0.000     0.066   0         0    832,463     r22_port_skew
+R23  nerite_htf  clock tree  12        -0.13     -0.13                                        r23_top_present_rtl
+R23  nerite_htf  global rte  12        -0.598    -0.6              0                          r23_top_present_rtl
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -269,4 +271,8 @@ its antenna repair and its full sign-off (recorded), and the seventh round
 (a buffer of its own for the far wire), its antenna repair and its full
 sign-off (recorded, ``SIGNOFF PASS``). Both sign-offs give hold at the fast
 corner, the sign-off deck's DRC count and the placed standard-cell area.
+
+R23's rows are the top on the present RTL and R22's tile, from synthesis:
+the tree and the global route after their repairs, on placement and
+global-route parasitics (estimates).
 

@@ -273,7 +273,9 @@ Open, each with its figure in `signoff/pending`:
   sign-off, with only its levels check open while the tile was open. The
   readout's revision (commit `9412797`) and the shift mode's timing of
   `scan_en` came after it, so the top is laid out again on the tile of R22
-  (run R23, started, not finished), and its sign-off, flat timing (with the
+  (run R23: global route -0.598 ns at 3 endpoints into tile 3's root gate
+  enable, an estimate, with no overflow; its detailed route had not ended
+  at this commit, `runs/r23_top_present_rtl.rst`), and its sign-off, flat timing (with the
   token-copy paths of every tile now set) and power are to be run on that
   layout (`top_signoff`). With `scan_en` free in the shift mode, that
   mode's port skew is expected to count every top flop, as the tile's
