@@ -421,11 +421,17 @@ top-antenna-eco2: top-timing-eco3
 
 # A fourth round on the third round's antenna repair, with the mode's SDC
 # read again on the routed clock (ECO_ROUTED_SDC=1, eco/reference_sdc.tcl)
-# and the clock and drive edits of eco/clock_eco.tcl: the port registers
-# toward the mean arrival, copies of the clock drivers over the fanout
-# limit, buffers up the tiles' scan_mode pins and after the flops on long
-# wires. Then its own antenna repair. The finish takes them with
-# TOP_FINISH_FROM=5_11_antenna_eco3.
+# and the clock and drive edits of eco/clock_eco_r23.tcl, which name the
+# cells of run R23's layout: the port registers toward the mean arrival,
+# copies of the clock drivers over the fanout limit, buffers up the tiles'
+# scan_mode pins and larger drivers at three SRAM pins. The round routes
+# the edits and repairs nothing (ECO_REPAIR=0): the fifth round repairs on
+# their extracted routes. In R23 a round that repaired in the same session
+# as the edits, on nets that had lost or gained sinks and still carried
+# their old parasitics or none, inserted 421 hold buffers, one of them of
+# 1.18 ns on ro_ready, and ended at -0.947 ns into the readout's reserved[]
+# on its own extraction. Then its own antenna repair. The finish takes
+# them with TOP_FINISH_FROM=5_11_antenna_eco3.
 # The round also gives the paths into the tiles the setup margin by which
 # the tiles' views read them optimistically (eco/tile_view_margin.tcl).
 # With ECO_REPEAT=1 (TOP_ECO4_REPEAT=1 here) it also puts repeaters halfway
@@ -435,13 +441,13 @@ top-antenna-eco2: top-timing-eco3
 # cross tiles 1 and 2 on Metal5, and the repeaters can only stand at the
 # tiles' edges. It is left out.
 TOP_ECO4_REPEAT ?=
-TOP_CLOCK_ECO = $(PROJECT_DIR)/flow/nerite_htf/eco/clock_eco.tcl
+TOP_CLOCK_ECO = $(PROJECT_DIR)/flow/nerite_htf/eco/clock_eco_r23.tcl $(PROJECT_DIR)/flow/nerite_htf/eco/clock_edit.tcl
 TOP_VIEW_MARGIN = $(PROJECT_DIR)/flow/nerite_htf/eco/tile_view_margin.tcl
 TOP_ECO4_MARGIN ?= 0.05
 top-timing-eco4: top-antenna-eco2
 	$(STAGE) $(STAMPS)/nerite_htf-timing-eco4 "$(TOP_RESULTS)/5_9_antenna_eco2.odb $(TOP_TIMING_ECO_INPUTS) $(TOP_CLOCK_ECO) $(TOP_VIEW_MARGIN)" \
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
-		$(TOP_TIMING_ECO_SETTINGS) ECO_ROUTED_SDC=1 ECO_EDIT_TCL=$(TOP_CLOCK_ECO) ECO_SDC_TCL=$(TOP_VIEW_MARGIN) \
+		$(TOP_TIMING_ECO_SETTINGS) ECO_ROUTED_SDC=1 ECO_EDIT_TCL=$(firstword $(TOP_CLOCK_ECO)) ECO_SDC_TCL=$(TOP_VIEW_MARGIN) ECO_REPAIR=0 \
 		$(if $(TOP_ECO4_REPEAT),ECO_REPEAT=1) ECO_INPUT=5_9_antenna_eco2.odb ECO_NAME=5_10_timing_eco4 \
 		$(subst ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(TOP_ECO4_MARGIN),$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_10_timing_eco4,$(TIMING_ECO_RUN)))
 
