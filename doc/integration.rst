@@ -210,22 +210,22 @@ tools, so a difference in them is listed but does not fail.
 Liberty, compares the worst boundary slack with flat timing of both
 netlists, and draws the top's LEF. The two must agree within 0.05 ns. On
 the present views they do not (table below): the tile's views read the
-paths from the top into a tile 0.41 ns, and the paths between tiles
-0.21 ns, more optimistically than flat timing, since the tile's Liberty
-view carries no derate on the tile's own clock tree and input paths
-(run R17). The tile's outputs into the top and every hold check agree
-within 0.05 ns. You judge the paths into the tile by flat timing, or give
-them that margin: the top's repair rounds do (``flow/nerite_htf/eco/tile_view_margin.tcl``).
+paths from the top into a tile 0.46 ns, and the paths between tiles
+0.17 ns, more optimistically than flat timing, and hold into a tile
+0.06 ns, since the tile's Liberty view carries no derate on the tile's
+own clock tree and input paths (run R23). The tile's outputs into the top
+agree within 0.05 ns. You judge the paths into the tile by flat timing, or
+give them that margin: the top's repair rounds do
+(``flow/nerite_htf/eco/tile_view_margin.tcl``).
 
 Figures of the present layout
 -----------------------------
 
-The outline comes from the revised top's floorplan (R13, unchanged in
-R14 to R17), the port registers' clock from the full sign-off run on the
-top of R17, the tile's figures from its views and netlist
-of R13 and R14, and power and the boundary slack from R17. They are
-replaced when both levels are signed off. Figures on placement estimates are marked
-as estimates.
+The outline comes from the revised top's floorplan (R13, unchanged up to
+R23), the port registers' clock from the full sign-off run on the top of
+R23, the tile's figures from its views and netlist of R13, and power and
+the boundary slack from R23 (the top of R23 and the tile of R22). Figures
+on placement estimates are marked as estimates.
 
 ==========================================  ==================  ===========
 Figure                                      Value               Run
@@ -236,9 +236,9 @@ Notch                                       1168.32 x           R13
                                             1965.60 um
 Inner corner of the notch                   x 1752.48 um,       R13
                                             y 2952.18 um
-``trg_clk`` insertion delay at the port     mean 5.23 ns,       R17
-registers (slow corner, sign-off)           earliest 4.78 ns,
-                                            skew 0.45 ns
+``trg_clk`` insertion delay at the port     mean 4.99 ns,       R23
+registers (slow corner, sign-off)           latest 5.41 ns,
+                                            skew 0.42 ns
 Tiles' ``trg_clk`` pins (slow corner,       2.76 to 2.96 ns     R16
 extracted, ``clock_boundary.tcl``)
 Tile ``trg_clk`` insertion delay            1.78 to 2.19 ns     R13
@@ -246,41 +246,43 @@ Tile ``trg_clk`` insertion delay            1.78 to 2.19 ns     R13
 Flops per chain, tile chains                411 to 412          R13
 Flops per chain, top ``trg_clk`` chains     974                 R09
 Flops in the ``cfg_clk`` chain              230                 R09
-Boundary slack, views less flat, slow       up to +0.41 ns      R17
+Boundary slack, views less flat, slow       up to +0.46 ns      R23
 corner setup                                (top into a tile)
-Boundary slack, views less flat, fast       +0.05 to -0.01 ns   R17
-corner hold
-Standard-cell power at full load (typical)  168.5 mW            R17
-SRAM power at full load (typical)           19.0 mW             R17
+Boundary slack, views less flat, fast       up to +0.06 ns      R23
+corner hold                                 (top into a tile)
+Standard-cell power at full load (typical)  175.4 mW            R23
+SRAM power at full load (typical)           19.0 mW             R23
 ==========================================  ==================  ===========
 
-The checksums of the views below were written by ``make views`` on the
-databases of run R17 (top, from the antenna repair after its fifth timing
-repair round) and R14 (tile). ``runs/r17_views.sha256`` holds them in full,
-and ``make views VIEWS_RECORD=runs/r17_views.sha256`` compares a new set.
+The checksums of the views below were written by ``make tile-views`` and
+``make top-views`` on the databases of runs R22 (tile, from the antenna
+repair after its seventh repair round) and R23 (top, from the antenna
+repair after its fifth). ``runs/r22_tile_views.sha256`` and
+``runs/r23_top_views.sha256`` hold them in full, and
+``make views VIEWS_RECORD=FILE`` compares a new set.
 
 =======================================  ==================
 View                                     SHA-256, first 16
 =======================================  ==================
-``htf_tile/6_final.gds``                 643dce1d98a6a9ab
-``htf_tile/6_final.v``                   ea385404277d2758
-``htf_tile/6_final_fast.spef``           7becdbe63e57c6b2
-``htf_tile/6_final_slow.spef``           5086f7bad81241ac
-``htf_tile/htf_tile.func.sdc``           f70586f6222ca64f
-``htf_tile/htf_tile.lef``                f4b90de069d25350
+``htf_tile/6_final.gds``                 35787e0893497ce8
+``htf_tile/6_final.v``                   40dbd77d1f7e7a76
+``htf_tile/6_final_fast.spef``           0f51c50a8b3875ff
+``htf_tile/6_final_slow.spef``           4815c8f3d173564f
+``htf_tile/htf_tile.func.sdc``           38f843aa312836a1
+``htf_tile/htf_tile.lef``                0477c50fdd091391
 ``htf_tile/htf_tile.shift.sdc``          0afb56c4ab4928f4
-``htf_tile/htf_tile_fast.lib``           cc917aea48ce0f99
-``htf_tile/htf_tile_slow.lib``           263583dd4fd2b769
-``htf_tile/htf_tile_typ.lib``            613675bd49f404f4
-``nerite_htf/6_final.gds``               fd15fa10f41f5888
-``nerite_htf/6_final.v``                 a138e2bc2e1b058b
-``nerite_htf/6_final_fast.spef``         2a02bfebc0e2a137
-``nerite_htf/6_final_slow.spef``         916b6512dd5f00c8
-``nerite_htf/nerite_htf.func.sdc``       22aeebcffee79f0b
-``nerite_htf/nerite_htf.func_mode.sdc``  b94bfc0f8076741e
-``nerite_htf/nerite_htf.lef``            9bbed383b078c46c
-``nerite_htf/nerite_htf.shift.sdc``      fc244cbbc4ae6c98
-``nerite_htf/nerite_htf_fast.lib``       8d75d8664b5b1ee7
-``nerite_htf/nerite_htf_slow.lib``       110dab3fa7a47828
-``nerite_htf/nerite_htf_typ.lib``        2da46be986145d1e
+``htf_tile/htf_tile_fast.lib``           5dc4e0872aaf9363
+``htf_tile/htf_tile_slow.lib``           80dbd8792e40c418
+``htf_tile/htf_tile_typ.lib``            ec742b00bd59eb58
+``nerite_htf/6_final.gds``               97285ae62a5e9f1b
+``nerite_htf/6_final.v``                 4795d133017baffd
+``nerite_htf/6_final_fast.spef``         64a96d25005800dd
+``nerite_htf/6_final_slow.spef``         7b201d3b3c65b8da
+``nerite_htf/nerite_htf.func.sdc``       6a082782a2430d6f
+``nerite_htf/nerite_htf.func_mode.sdc``  121761096b737d96
+``nerite_htf/nerite_htf.lef``            83179c1081711704
+``nerite_htf/nerite_htf.shift.sdc``      0fdcad589afbdc73
+``nerite_htf/nerite_htf_fast.lib``       cd9b309ef8409ba1
+``nerite_htf/nerite_htf_slow.lib``       ef6b26fbda99c08c
+``nerite_htf/nerite_htf_typ.lib``        8cc4ca84fd31cb9b
 =======================================  ==================

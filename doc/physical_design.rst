@@ -274,7 +274,11 @@ merge of their nets stopped it, GRT-0703) and takes the wires off the nets
 that remain. ``eco/timing_eco_pre.tcl`` reads the router's report of the
 database it starts from, takes the wires off the nets of its shorts and
 marks them for the incremental global route, and then buffers weak
-drivers as on the tile. The top's rounds leave detours alone too: the
+drivers as on the tile, on recovery paths too, which the repair itself
+leaves alone: in R23 the first round's slew and fanout repair hung two
+levels of ``sg13g2_buf_2`` on the trigger reset's tree (recovery -1.470 ns
+into a tile control), and the second round's path buffering made 19 of
+the tree's buffers larger (no endpoint below zero). The top's rounds leave detours alone too: the
 detour bound strung ``sg13g2_buf_2`` chains on the reset tree and took
 setup from -4.06 to -6.33 ns on R13's floorplan (run R14). On the
 floorplan with clear channels, one round took setup from -1.948 to
@@ -303,54 +307,65 @@ antenna repair after the second, third and fourth rounds.
 
 A fourth round (``make top-timing-eco4``, ``make top-antenna-eco3``,
 ``TOP_FINISH_FROM=5_11_antenna_eco3``) starts from the third round's antenna
-repair and answers three causes that the rounds before it could not see
-(run R17):
+repair and makes the edits that no repair can (run R23):
 
 - **The constraints' reference register.** The functional SDC refers its
   port delays to the register at the mean clock arrival, picked when the
-  SDC is read (``at_mean_arrival``). The earlier rounds read the SDC
-  written at the global route, whose register stood 0.19 ns before the
-  one that sign-off picks once the clock is routed. With
-  ``ECO_ROUTED_SDC=1`` the round extracts first, reads the flow's SDC in a
-  session of its own on the routed database with the slow corner alone
-  (``flow/common/eco/reference_sdc.tcl``), and loads the SDC that this
-  session writes, with the register that it picked. OpenSTA cannot replace
-  an input delay that has a reference pin, so the repair's own session
-  does not read the SDC twice.
+  SDC is read (``at_mean_arrival``). A round that read the SDC written at
+  the global route would refer them to a register that stood 0.19 ns
+  before the one that sign-off picks once the clock is routed (run R16).
+  With ``ECO_ROUTED_SDC=1`` the round extracts first, reads the flow's SDC
+  in a session of its own on the routed database with the slow corner
+  alone (``flow/common/eco/reference_sdc.tcl``), and loads the SDC that
+  this session writes, with the register that it picked. OpenSTA cannot
+  replace an input delay that has a reference pin, so the repair's own
+  session does not read the SDC twice.
 - **The clock at the ports.** Sign-off holds each register on a path from
   or to a port, the scan chains' ends among them, within 0.5 ns of the mean
-  arrival of all the clock's registers. ``eco/clock_eco.tcl`` puts
-  ``sg13g2_buf_2`` cells ahead of the subtrees of the early port
-  registers (the feeder's input registers, the readout's reserved[],
-  fifo_count and fifo_read_ptr, the sorter's track outputs, the request
-  register that ends a chain), as many as leave the paths that they launch
-  most of their slack, and gives the drivers over the fanout limit a copy
-  beside them that takes half their sinks. The copy of ``clock_retap_3``
-  brings the readout's output registers forward. It also chains
-  ``sg13g2_buf_8`` cells up the tiles' ``scan_mode`` pins and buffers the
-  flops that drive long wires.
-- **The tiles' views.** They read the paths from the top into a tile up to
-  0.41 ns more optimistically than flat timing does (``make
-  views-readback``), since the tile's Liberty view carries no derate on
-  the tile's own tree and input paths. ``eco/tile_view_margin.tcl`` gives
-  the repair, and only the repair, a setup uncertainty of 0.70 ns at the
-  tiles' clock pins, the clock's 0.25 ns and 0.45 ns more.
+  arrival of all the clock's registers. ``eco/clock_eco_r23.tcl``, with the
+  procedures of ``eco/clock_edit.tcl``, names the cells of R23's layout:
+  ``sg13g2_buf_2`` chains ahead of the subtrees of the early port registers
+  (the feeder's input registers, the sorter's track outputs, the readout's
+  reserved[], fifo_count and fifo_read_ptr) and at the clock pins of two
+  early scan chain ends, and two late chain ends one level up their tree.
+  It gives the three clock drivers over the fanout limit a copy beside
+  them that takes half their sinks, chains ``sg13g2_buf_8`` cells up the
+  tiles' ``scan_mode`` pins and makes three SRAM input drivers stronger.
+- **The tiles' views.** They read the paths from the top into a tile more
+  optimistically than flat timing does (up to 0.41 ns on R17's views,
+  ``make views-readback``), since the tile's Liberty view carries no
+  derate on the tile's own tree and input paths.
+  ``eco/tile_view_margin.tcl`` gives the repair, and only the repair, a
+  setup uncertainty of 0.70 ns at the tiles' clock pins, the clock's
+  0.25 ns and 0.45 ns more.
 
-The repair's buffering fails on routed nets (RSZ-0075), and the worst path
-into tile 0 keeps three wires of 0.35 to 0.76 ns. ``TOP_ECO4_REPEAT=1``
-(``flow/common/eco/path_repeater.tcl``) puts a repeater halfway along each
-such wire; the wires cross tiles 1 and 2, so the repeaters stood at the
+The fourth round only routes its edits (``ECO_REPAIR=0``). The edited nets
+keep the parasitics of their old sinks, and new nets have none, until they
+are routed and extracted: a version that repaired in the same session
+inserted 421 hold buffers, one of 1.18 ns on ``ro_ready``, and ended at
+-0.947 ns (run R23). The delayed feeder registers launch the paths into the
+tiles' root gate enables, which the round's path buffering and the fifth
+round's repair take up.
+
+The repair's buffering fails on routed nets (RSZ-0075).
+``TOP_ECO4_REPEAT=1`` (``flow/common/eco/path_repeater.tcl``) puts a
+repeater halfway along each long wire of a missing path; on R17's layout
+the wires into tile 0 crossed tiles 1 and 2, so the repeaters stood at the
 tiles' edges and the path lost 0.09 ns. It is left out.
 
-A fifth round (``make top-timing-eco5``, ``make top-antenna-eco4``) is the
-fourth without its clock edits and with one edit of its own
-(``flow/common/eco/hold_cells.tcl``): each delay cell on a path below
-0.15 ns becomes an ``sg13g2_buf_4`` in place, and goes back if hold
-through it then falls below 0.15 ns at either corner. The fourth round's
-sign-off had read setup -0.058 ns from ``ro_ready`` through two delay cells
-that an earlier hold repair had put there (0.36 and 0.57 ns), with 0.48 and
-0.52 ns of hold to spare; the fifth round made 22 such cells buffers, and
-its sign-off read setup +0.094 ns and hold +0.024 ns (run R17).
+A fifth round (``make top-timing-eco5``, ``make top-antenna-eco4``) repairs
+on the fourth round's extracted routes, with the routed SDC and the view
+margin, and one edit of its own (``flow/common/eco/hold_cells.tcl``): each
+delay cell on a path below 0.15 ns becomes an ``sg13g2_buf_4`` in place,
+and goes back if hold through it then falls below 0.15 ns at either
+corner, since an earlier hold repair may have put it on a path whose
+clocks have moved since. In R23 it made 3 of 4 such cells buffers, added
+101 hold buffers and ended at setup +0.083 ns and hold +0.050 ns on its
+own extraction.
+
+The edits of R17's fourth round, for R16's layout, stay in
+``eco/clock_eco.tcl`` outside the chain; they run at commit ``0e7071d``
+(``make top-timing-eco4``).
 
 The flow's SPEF reader drops the parasitics of the 100 nets of the tree's
 delay chains, whose names are also instance names (STA-1652 on their

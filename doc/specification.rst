@@ -569,16 +569,15 @@ SRAMs are reported apart (``scripts/power/README.rst``).
 =====  =============  =========  =====  ==========  ======  =====  =====  =====
 Load   Clock network  Registers  Logic  Macro pins  Cells   Ratio  Limit  SRAMs
 =====  =============  =========  =====  ==========  ======  =====  =====  =====
-0%     10.30          3.19       3.04   0.03        16.55   0.098  0.15   16.36
-8%     40.98          18.23      14.57  0.15        73.94   0.439  0.45   17.11
-30%    59.16          43.03      66.08  0.22        168.49  1.000         19.00
+0%     9.96           3.21       2.88   0.03        16.07   0.092  0.15   16.36
+8%     42.66          21.92      15.91  0.14        80.62   0.460  0.45   17.11
+30%    61.60          46.50      67.13  0.20        175.43  1.000         19.00
 =====  =============  =========  =====  ==========  ======  =====  =====  =====
 
-mW, run R17: the top of R17, as signed off, and the tile's layout of R14
-(its fourth repair round). R16 read 0.098 and 0.438 on its own top, R15
-0.098 and 0.438 on its route repair,
-and R14 0.096 and 0.440 on the route repair of R13's floorplan and R13's
-tile. With empty frames the root
+mW, run R23: the top of R23 and the tile of R22, as their sign-offs judged
+them. The 8% load misses its limit: each tile's clock runs in 0.997 of the
+cycles at that load, and the four tiles give 54.3 of the 80.62 mW. R17
+read 0.098 and 0.439 with the tile of R14. With empty frames the root
 gates never open, and
 the top's own clock network is most of what remains.
 

@@ -121,6 +121,18 @@ R22  htf_tile    antenna     12                                              0  
 R22  htf_tile    sign-off    12        0.079     0.000     0.066   0         0    832,463     r22_port_skew
 R23  nerite_htf  clock tree  12        -0.13     -0.13                                        r23_top_present_rtl
 R23  nerite_htf  global rte  12        -0.598    -0.6              0                          r23_top_present_rtl
+R23  nerite_htf  det. route  12                                    0         0                r23_top_present_rtl
+R23  nerite_htf  route rep.  12        -1.091    -17.9     -0.062            0                r23_top_present_rtl
+R23  nerite_htf  timing ECO  12        -1.470    -12.4     0.048             0                r23_top_present_rtl
+R23  nerite_htf  ECO rnd 2   12        0.102     0.000     0.051             0                r23_top_present_rtl
+R23  nerite_htf  antenna     12                                              0                r23_top_present_rtl
+R23  nerite_htf  ECO rnd 3   12        0.216     0.000     0.051             0                r23_top_present_rtl
+R23  nerite_htf  antenna     12                                              0                r23_top_present_rtl
+R23  nerite_htf  ECO rnd 4   12        -0.088    -0.2      -0.083            0                r23_top_present_rtl
+R23  nerite_htf  antenna     12                                              0                r23_top_present_rtl
+R23  nerite_htf  ECO rnd 5   12        0.083     0.000     0.050             0                r23_top_present_rtl
+R23  nerite_htf  antenna     12                                              0                r23_top_present_rtl
+R23  nerite_htf  sign-off    12        0.077     0.000     0.030   0         0    721,534     r23_top_present_rtl
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -274,5 +286,10 @@ corner, the sign-off deck's DRC count and the placed standard-cell area.
 
 R23's rows are the top on the present RTL and R22's tile, from synthesis:
 the tree and the global route after their repairs, on placement and
-global-route parasitics (estimates).
+global-route parasitics (estimates); the detailed route; the route repair
+and the five repair rounds, each on its own extraction after its reroute
+(the first variant of round 4, not kept, is left out); the antenna repair
+after rounds 2 to 5; and the full sign-off on the last (recorded,
+``SIGNOFF FAIL`` on the gate-level runs alone; hold at the fast corner,
+the sign-off deck's DRC count and the placed standard-cell area).
 

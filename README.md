@@ -11,8 +11,8 @@ level `nerite_htf` holds four copies of one hardened tile `htf_tile`.
 
 ![Routed top level](doc/images/nerite_htf_routed.png)
 
-The routed top level (run R17, after the antenna repair of its fifth timing
-repair round, as signed off):
+The routed top level (run R23, after the antenna repair of its fifth timing
+repair round, as its sign-off judged it):
 the L outline with its northeast notch, the four tiles in one column, tile
 0 to the north, and the six SRAMs in three facing pairs under the notch,
 with the top's Metal2 and Metal3 routes. `scripts/layout_picture.py` makes
@@ -24,15 +24,24 @@ tile's full `signoff run` on its present layout (run R22, RTL and flow of this r
 hold by +0.066 ns at the fast corner, port skew at 0.185 ns against 0.3,
 and every electrical limit, routing, DRC on the kit's main rules
 (1,249 s), LVS, antennas, equivalence, gate-level runs, coverage,
-mutants, power, IR drop and the grid passing. The top's last
-layout (run R17, with the tile of R14 and the RTL of R13) ended in
-`SIGNOFF OPEN nerite_htf` with 29 checks passed and only its levels check
-open, but the top's RTL has changed since (the readout's revision, commit
-`9412797`), and so have its shift-mode constraints, which now time
-`scan_en` at the 40 ns tester period. The top must be laid out on the
-present RTL and the tile of R22 and signed off again, and flat timing run
-again; until then every top figure below is R17's. Every open item stands
-in `signoff/pending`.
+mutants, power, IR drop and the grid passing. The top, laid out on the
+present RTL and the tile of R22 (run R23), ends its full `signoff run` in
+`SIGNOFF FAIL nerite_htf` with 29 checks passed and one failed: setup met
+by +0.077 ns, hold by +0.030 ns, port skew at 0.422 ns against 0.5 (0.659
+against 1.2 in the shift mode, which now times `scan_en`), every
+electrical limit, routing, DRC on the kit's main rules (3,124 s), LVS,
+antennas, IR drop, bench, coverage, mutants and levels pass, and every
+gate-level run from a random start fails. Those runs simulate the tiles as
+their RTL, and the tile's token-copy assertion (`htf_trackback.v:147`)
+fires in the power-up cycles before the bench's first reset, where the
+tile's registers start from random values; it and the tile's two
+frame-spacing assertions hold only once their registers have been reset.
+A check flag that waits for the first reset passed those runs, but only
+in a form that the command's design check refuses (inside
+`ifndef SYNTHESIS`); in plain RTL it changes the tile's synthesized
+netlist, so it comes with a new tile layout (`top_signoff`). Flat timing
+of both netlists passes (run R23).
+Every open item stands in `signoff/pending`.
 
 Run R14's tile sign-off ended in `SIGNOFF OPEN htf_tile` with only slack
 open (-0.250 ns at 53 of 9,964 endpoints). Run R18 revised the tile's RTL
@@ -40,9 +49,7 @@ and flow at the causes of its last misses, and run R19 laid the revised
 tile out with its cells spaced for the repairs. Its full `signoff run`
 (R19, commit `35243a7`) ended in `SIGNOFF OPEN htf_tile` with only slack
 open: setup missed by 0.425 ns at 7 of 10,255 endpoints (TNS -0.91 ns),
-from the frame token into track-back. The top's figures below still come
-from R17, built from commit `11ee0ab` on the tile of R14. The top will be
-laid out again on the new tile.
+from the frame token into track-back.
 
 Run R12 revised the design after the first full pass. The top's sorter is
 three register-bounded merges, each tile is clocked through a root gate
@@ -173,6 +180,23 @@ buffer of its own higher up the tree, and its sign-off ends in
 `SIGNOFF PASS htf_tile` (`runs/r22_port_skew.rst`,
 `doc/images/htf_tile_routed.png`).
 
+Run R23 laid the top out again from synthesis on the present RTL and the
+tile of R22. Its detailed route ended clean in 42 minutes. Of the five
+repair rounds on the routed database, the second made the trigger reset's
+tree stronger, where the first round's fanout repair had hung small
+buffers (recovery -1.470 to +0.102 ns). A run of the command on the second
+round read the port registers of the feeder, the sorter and the readout
+up to 0.76 ns before the mean arrival, three clock drivers over the fanout
+limit and slew over the limit at the tiles' `scan_mode` pins and three
+SRAM pins. The fourth round's edits, written for this layout
+(`flow/nerite_htf/eco/clock_eco_r23.tcl`), delay those registers' clock
+subtrees, split the drivers and buffer the pins, and the round routes them
+without repairing, since a repair in the same session, on nets that still
+carried their old parasitics, had inserted 421 hold buffers; the fifth
+round then repairs on their extracted routes. The sign-off on it fails
+only the gate-level runs, on the tile's assertions before the first reset
+(`runs/r23_top_present_rtl.rst`).
+
 The RTL was frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
 (`ea787df`, two assertion flags start cleared; `5e75881`, the top's
@@ -189,27 +213,27 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile +0.079 ns (R22, full sign-off, routed, extracted, met; R21: -0.052 ns at 3 endpoints); top +0.094 ns (R17, full sign-off on the antenna repair after five timing repair rounds, the tiles' R14 views and the RTL of R13, met) | R17, R22 |
-| Hold at the fast corner | tile +0.066 ns (R22, met); top met at every corner, +0.024 ns (R17 sign-off) | R17, R22 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile +0.079 ns (R22, full sign-off, routed, extracted, met); top +0.077 ns (R23, full sign-off on the antenna repair after five timing repair rounds, the tile of R22 and the present RTL, met) | R22, R23 |
+| Hold at the fast corner | tile +0.066 ns (R22, met); top +0.030 ns (R23 sign-off, met) | R22, R23 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
 | Tiles start at 52% utilization | 52.0% at the floorplan (679,683 of 1,307,337 um2) | R07 |
 | Channels at most 40 um | 37.8 um between tiles | R06, `check_floorplan` |
 | L outline, notch about 40% | 40.0% of the width, 40.0% of the height; die 2920.80 x 4917.78 um | R13 |
 | Pin edges | every pin on its edge, `seg_hits` and `win_hits` in phi order | R06, `check_floorplan` |
-| Scan chains of at most about 1,200 flops | tile 8 of 411 to 412 (R13), top 4 of 974 and 1 of 230 (R09); every flop on a chain | R09, R13, `scan_shift.py` on the final netlists |
-| No control output unknown after reset | none on the RTL and on the final netlists | R09, `make xcheck` |
-| At least 90% of flops behind clock gates | 97.6% over the chip (tile 98.6%, top 94.2%) | R09, `make gate-share` on the final databases |
-| Power with empty frames at most 15% of full load | 0.098 of full load: 16.6 of 168.5 mW (met) | R17, `make power` on the top that R17's sign-off judged and the tile of R14, extracted parasitics |
-| Power at 8% occupancy at most 45% of full load | 0.439 of full load (met) | R17, as above |
-| Line and branch coverage 90% | top 100% / 98.0% on the present RTL and bench, tile 100% / 98.7% (R22 sign-off) | `make ci`, R22 |
-| Mutants caught (26 of 30, 14 of 20 in control) | top 30 / 15 on the present RTL and bench, tile 29 / 14 | `make ci`, R22 |
+| Scan chains of at most about 1,200 flops | tile 8 of 424 to 425, top 4 of 997 to 998 and 1 of 230; every flop on a chain, every chain shifts | R22, R23, `make scan-shift` on the final netlists |
+| No control output unknown after reset | none on the RTL and on the final netlists | R22, R23, `make xcheck` and `make xcheck-rtl` |
+| At least 90% of flops behind clock gates | 95.5% over the chip (tile 95.7%, top 94.7%) | R22, R23, `make gate-share` on the final databases |
+| Power with empty frames at most 15% of full load | 0.092 of full load: 16.07 of 175.43 mW (met) | R23, `make power` on the top and tile that R23's and R22's sign-offs judged, extracted parasitics |
+| Power at 8% occupancy at most 45% of full load | 0.460 of full load: 80.62 mW (missed; R17: 0.439 on the tile of R14; `power_8pct`) | R23, as above |
+| Line and branch coverage 90% | top 100% / 97.95% (R23 sign-off), tile 100% / 98.7% (R22 sign-off) | R22, R23 |
+| Mutants caught (26 of 30, 14 of 20 in control) | top 30 / 15 (R23 sign-off), tile 29 / 14 (R22) | R22, R23 |
 | About 18,000 cells a tile | 54,662 at ROWS 12, 50% of the locked plan of 110,000 (open against the estimate) | R12 |
-| About 11,000 cells at the top | 24,370 cells, buffers and ties aside (R15 to R17 sign-off; R14: 24,109) (open against the estimate) | R17 |
-| Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.084% VSS, 0.107% VDD (sign-off, R17) | R09, R17 |
-| DRC and LVS | tile: clean (R22 sign-off, the kit's main rules in 1,249 s); top: routing, DRC on the kit's main rules (3,681 s) and LVS clean (R17 full sign-off) | R17, R22 |
-| Gate-level runs from random starts | top 18 of 18 (R17), tile 18 of 18 (R22) | R17, R22 |
-| Flat timing across the hierarchy | setup -0.316 ns on 1 of 416 paths from the top into the tiles (slow, func; R16: -0.248); tile outputs into the top +0.182 ns, tile to tile +0.779 ns; hold met on every path, the halo links by +0.147 ns (fast); the shift mode passes (open) | R17, `make flat-timing` on the top's sign-off netlist and R14's tile |
+| About 11,000 cells at the top | 24,406 cells, buffers and ties aside (R23 sign-off; R15 to R17: 24,370) (open against the estimate) | R23 |
+| Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.075% VSS, 0.076% VDD (sign-off, R23) | R09, R23 |
+| DRC and LVS | tile: clean (R22 sign-off, the kit's main rules in 1,249 s); top: routing, DRC on the kit's main rules (3,124 s) and LVS clean (R23 full sign-off) | R22, R23 |
+| Gate-level runs from random starts | top 0 of 24 (R23: the tile's assertions fire before the first reset, `top_signoff`; R17: 18 of 18), tile 18 of 18 (R22) | R22, R23 |
+| Flat timing across the hierarchy | setup +0.077 ns at the slow corner (top into tiles +0.128, tiles into the top +0.433, tile to tile +0.940, inside a tile +0.104); hold +0.030 ns at the fast corner; the shift mode passes (met) | R23, `make flat-timing` on both levels' sign-off netlists and parasitics |
 
 The figures of R06 and R07 come from the tree of commit `676f131`, those of
 R08 from commit `ddd7008`, those of R09 from the flow of `ddd7008` to
@@ -241,7 +265,11 @@ come from the tile RTL and flow of commit `093d606`, and R21's from
 the commit that records them (`runs/r20_token_copies.rst`). R22's come
 from the tile RTL and flow of commit `98e62f1` through the sixth round and
 of the commit that records them for the seventh round, the antenna
-repair, the finish and the sign-off (`runs/r22_port_skew.rst`).
+repair, the finish and the sign-off (`runs/r22_port_skew.rst`). R23's come
+from the top RTL of commit `9412797`, the flow of commit `8367107` up to
+the third repair round and that of `80baab3` for the fourth and fifth
+rounds, the antenna repairs, the finish, the views and the sign-off, with
+R22's tile (`runs/r23_top_present_rtl.rst`).
 
 ## What is closed and what is open
 
@@ -251,7 +279,9 @@ DR-1 to DR-28); the RTL of both levels, with the top's revision of R12; the
 reference model and a self-checking testbench of twelve runs, with directed
 cases for the root clock gates and for the readout after resets, that
 passes on the RTL at both levels, with coverage and mutants in CI; constraints for the `func` and `shift` modes;
-the tile, signed off (R22); the project's own checks
+the tile, signed off (R22); the top's layout on the present RTL (R23),
+which passes every check of its sign-off but the gate-level runs, and
+flat timing of both levels; the project's own checks
 (scan shift, four-state reset, clock-gate share, power at three loads, flat
 timing, clock insertion and skew at the level boundary, the hand-off
 views' manifest and read-back, the remaining targets), each seen to fail
@@ -268,28 +298,27 @@ Open, each with its figure in `signoff/pending`:
   track-back, on the tile's present clusters, met setup at synthesis
   (14,050 cells, +0.89 ns without wires, R13) and passed a unit test against
   a reference of the rule, but is not in the tile yet.
-- The top on the present RTL. Its last layout (R17) met setup
-  (+0.094 ns), hold, port skew, clock slew and every electrical limit at
-  sign-off, with only its levels check open while the tile was open. The
-  readout's revision (commit `9412797`) and the shift mode's timing of
-  `scan_en` came after it, so the top is laid out again on the tile of R22
-  (run R23: global route -0.598 ns at 3 endpoints into tile 3's root gate
-  enable, an estimate, with no overflow; its detailed route had not ended
-  at this commit, `runs/r23_top_present_rtl.rst`), and its sign-off, flat timing (with the
-  token-copy paths of every tile now set) and power are to be run on that
-  layout (`top_signoff`). With `scan_en` free in the shift mode, that
-  mode's port skew is expected to count every top flop, as the tile's
-  functional mode counts all of the tile's; no run has judged it yet. The top's clock insertion is
-  about 5.2 ns against a quarter of the period (`top_clock`), since every
-  register that faces a tile shares the tiles' latency.
-- Flat timing across the hierarchy: one path from the feeder's
-  `input_layer[1]` into tile 0's `beat_end` misses setup by 0.316 ns
-  (R16: 0.248), through the 1.31 ns hold buffer on that tile input. The
-  tile's views read it 0.41 ns better, so the top's sign-off, which times
-  the tiles by their views, passes it. Its launch register moved 0.24 ns
-  later in R17 to meet port skew, and the top's repair cannot shorten its
-  wires, which cross tiles 1 and 2 on Metal5; the fix lies in the tile's
-  input path or in a tile view with its own derates.
+- The top's gate-level runs from random starts (`top_signoff`). The top
+  of R23 met every other check of its sign-off. Those runs simulate the
+  tiles as their RTL, and the tile's token-copy check
+  (`htf_trackback.v:147`) fires in the power-up cycles before the bench's
+  first reset, and its two frame-spacing checks rest on the same reset.
+  Each needs a check flag that waits for the first reset. Inside
+  `ifndef SYNTHESIS` the flag passed the runs on R23's layout but fails the
+  command's design check; in plain RTL it changes the tile's synthesized
+  netlist, so it waits for the tile's next layout. The top's clock insertion is about 5.0 ns against a quarter of
+  the period (`top_clock`), since every register that faces a tile shares
+  the tiles' latency.
+- Power at 8% occupancy: 0.460 of full load against 0.45 (`power_8pct`,
+  R23; R17 met it at 0.439 with the tile of R14). Each tile's clock runs
+  in nearly every cycle at that load, and the tiles give two thirds of the
+  power.
+- The tiles' views read the paths from the top into a tile 0.46 ns, and
+  those between tiles 0.17 ns, more optimistically than flat timing
+  (`make views-readback` on R23's views fails with 3 findings), since the
+  tile's Liberty view carries no derate on the tile's own tree and input
+  path. Flat timing passes; the top's repair rounds give the paths into a
+  tile that margin.
 - Gaps of the readout runs: `landing` covers a copy that lands 25 to 44
   cycles after the scheduled `cfg_rst_n` (the design lands at 33),
   `unwritten` does not place frame -1 third in the window, `release` does
@@ -310,22 +339,22 @@ sign-off judged, are built by `make tile-views`;
 `runs/r22_tile_views.sha256` records their SHA-256, and
 `make views VIEWS_RECORD=FILE` compares a new set (the LEF, netlists and
 SDC must repeat exactly; GDS, Liberty and SPEF differences are listed). The
-top's views of R17 (commit `11ee0ab`, with the tile of R14), recorded in
-`runs/r17_views.sha256` and listed below, come from RTL that this
-repository no longer holds. `doc/integration.rst` lists the views with
-their corners. `make views-readback` on R17's views failed with 2
-findings: the tile's views read the paths from the top into a tile
-0.41 ns, and those between tiles 0.21 ns, more optimistically than flat
-timing.
+top's views of R23, which its sign-off judged, are built by
+`make top-views` and recorded in `runs/r23_top_views.sha256`.
+`doc/integration.rst` lists the views with their corners.
+`make views-readback` on R23's views fails with 3 findings: the tile's
+views read the paths from the top into a tile 0.46 ns (views 0.587 ns,
+flat 0.127 ns), and those between tiles 0.17 ns, more optimistically than
+flat timing, and hold into a tile 0.06 ns.
 
-| View | `htf_tile` (R22) | `htf_tile` (R14) | `nerite_htf` (R17) |
+| View | `htf_tile` (R22) | `nerite_htf` (R23) |
 |---|---|---|
-| GDS `6_final.gds` | `35787e0893497ce8` | `643dce1d98a6a9ab` | `fd15fa10f41f5888` |
-| LEF | `0477c50fdd091391` | `f4b90de069d25350` | `9bbed383b078c46c` |
-| Liberty slow / fast / typical | `80dbd8792e40c418` / `5dc4e0872aaf9363` / `ec742b00bd59eb58` | `263583dd4fd2b769` / `cc917aea48ce0f99` / `613675bd49f404f4` | `110dab3fa7a47828` / `8d75d8664b5b1ee7` / `2da46be986145d1e` |
-| Netlist `6_final.v` | `40dbd77d1f7e7a76` | `ea385404277d2758` | `a138e2bc2e1b058b` |
-| SPEF slow / fast | `4815c8f3d173564f` / `0f51c50a8b3875ff` | `5086f7bad81241ac` / `7becdbe63e57c6b2` | `916b6512dd5f00c8` / `2a02bfebc0e2a137` |
-| SDC func / shift | `38f843aa312836a1` / `0afb56c4ab4928f4` | `f70586f6222ca64f` / `0afb56c4ab4928f4` | `22aeebcffee79f0b` / `fc244cbbc4ae6c98` (func_mode `b94bfc0f8076741e`) |
+| GDS `6_final.gds` | `35787e0893497ce8` | `97285ae62a5e9f1b` |
+| LEF | `0477c50fdd091391` | `83179c1081711704` |
+| Liberty slow / fast / typical | `80dbd8792e40c418` / `5dc4e0872aaf9363` / `ec742b00bd59eb58` | `ef6b26fbda99c08c` / `cd9b309ef8409ba1` / `8cc4ca84fd31cb9b` |
+| Netlist `6_final.v` | `40dbd77d1f7e7a76` | `4795d133017baffd` |
+| SPEF slow / fast | `4815c8f3d173564f` / `0f51c50a8b3875ff` | `7b201d3b3c65b8da` / `64a96d25005800dd` |
+| SDC func / shift | `38f843aa312836a1` / `0afb56c4ab4928f4` | `6a082782a2430d6f` / `0fdcad589afbdc73` (func_mode `121761096b737d96`) |
 
 (first 16 hex digits of each SHA-256)
 
@@ -351,13 +380,19 @@ global placement with its constraint and floorplan checks, and
 | `make top-short-eco` | routes again only the nets of the route repair's last shorts, with new guides and no repair; the finish takes it with `TOP_FINISH_FROM=5_5_short_eco` |
 | `make top-timing-eco`, `make top-timing-eco2` | the top's timing repair in two rounds on the routed database: the buf_1 chains removed, the last route's shorts rerouted, weak drivers buffered; then an antenna repair (`make top-antenna-eco`, `TOP_FINISH_FROM=5_7_antenna_eco` finishes there, as R16 did) |
 | `make top-timing-eco3`, `make top-antenna-eco2` | a third round with a 0.2 ns setup margin and its own antenna repair |
-| `make top-timing-eco4`, `make top-antenna-eco3` | a fourth round: the SDC read again on the routed clock, the clock and drive edits of `flow/nerite_htf/eco/clock_eco.tcl` (port registers toward the mean arrival, copies of the clock drivers over the fanout limit), and 0.45 ns of setup margin at the tiles' clock pins for the repair alone |
-| `make top-timing-eco5`, `make top-antenna-eco4` | a fifth round that makes the hold buffers on the missing paths plain buffers where hold allows; the finish takes its antenna repair (`TOP_FINISH_FROM=5_13_antenna_eco4`, the default since R17) |
+| `make top-timing-eco4`, `make top-antenna-eco3` | a fourth round that routes the clock and drive edits of `flow/nerite_htf/eco/clock_eco_r23.tcl` for R23's layout (port registers toward the mean arrival, copies of the clock drivers over the fanout limit, the tiles' `scan_mode` chain, three SRAM drivers) and repairs nothing |
+| `make top-timing-eco5`, `make top-antenna-eco4` | a fifth round that repairs on the fourth's extracted routes, with the SDC read again on the routed clock and 0.45 ns of setup margin at the tiles' clock pins for the repair alone, and first makes the hold buffers on the missing paths plain buffers where hold allows; the finish takes its antenna repair (`TOP_FINISH_FROM=5_13_antenna_eco4`) |
 | `make tile-antenna-eco`, `make top-antenna-eco` | antenna repair after the timing repair, in a session of its own |
 | `make views` | GDS, LEF with antenna areas, Liberty (slow, typical, fast, one session a corner, without driving cells), netlist, SPEF for the slow and fast corners and SDC of both levels in `build/handoff`, with a SHA-256 manifest (`VIEWS_RECORD=FILE` compares) |
 | `make views-readback` | the tile's views placed and timed in the top against flat timing, and a picture of the top's LEF |
 | `make signoff` | `signoff run` at both levels, then the own checks |
 | `make own-checks` | scan shift, four-state reset, clock-gate share, the cluster rule's own bench, power at 0%, 8% and 30%, flat timing and the remaining targets |
+
+Edits written for an earlier layout stay in the tree outside the chain and
+CI: the fourth round's clock and drive edits for R16's layout
+(`flow/nerite_htf/eco/clock_eco.tcl`) run at commit `0e7071d` with
+`make top-timing-eco4`, and `make top-short-eco` routes again by default a
+net of R15's layout (`TOP_SHORT_NETS`).
 
 The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with the IHP SG13G2 kit, Yosys, Verilator, Icarus
