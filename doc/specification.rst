@@ -409,9 +409,11 @@ Frames are copied into a 16-word output FIFO, one frame at a time. A frame's
 copy starts only when its track words have been written and the FIFO has
 room for 15 words, so a copy that has started never stalls. When the copy
 starts, the frame is lost if it was not written since the trigger domain
-left reset, or if the newest frame that has started writing the segment ring
-is more than 199 frames younger than it. These 4 frames of margin cover the
-copy before frame *f* + 204 overwrites the segment entries.
+left reset, or if more than 199 frames younger than it have their slot cycle
+0 at least six cycles before the copy starts. With the queue empty and the
+FIFO free, an event's first copy starts six cycles after its accept. These 4
+frames of margin cover the copy before frame *f* + 204 overwrites the segment
+entries.
 
 A frame that is sent gives 15 words: the header from the track ring, track
 beats 0 to 3, and then for beats 0 to 4 the segment entry's bits 63:0 and
