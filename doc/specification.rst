@@ -259,7 +259,8 @@ hold until the next frame's, at least five cycles later. The tile's
 constraints therefore give the paths from them into the rank registers three
 and two cycles. Like the map's lifetime, this rests on frame ends at least
 five cycles apart, which the five-cycle slot guarantees. An assertion in
-``htf_tile`` stops any simulation in which two frame ends come closer, and
+``htf_tile`` stops any simulation in which two frame ends come closer after
+the tile's first reset, and
 ``make frame-spacing`` shows it stopping a bench that sends frames two or
 four cycles apart.
 
@@ -278,12 +279,13 @@ Four trace units share the work: they take slots 0 to 3 in cycle *E* + 11
 and slots 4 to 7 in cycle *E* + 12. Each unit keeps its own copy of the token
 bit that picks the second half, loaded a cycle ahead, so that no select net
 spans all four units. An assertion in ``htf_trackback`` stops any
-simulation in which a copy differs from the token. The offsets of slots 0
+simulation in which a copy differs from the token after the tile's first
+reset. The offsets of slots 0
 to 3 are registered at the end of *E* + 11, while the copies are low from
 *E* + 10 on, so the tile's constraints give the paths from the copies into
 those registers two cycles. An assertion in ``htf_tile`` stops any
 simulation in which the token's bit for *E* + 12 is high in *E* + 10 or
-*E* + 11, and ``make frame-spacing`` shows it stopping a bench that sends
+*E* + 11 after the tile's first reset, and ``make frame-spacing`` shows it stopping a bench that sends
 frames two cycles apart.
 
 Candidate format

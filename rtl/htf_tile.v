@@ -84,21 +84,21 @@ module htf_tile (
             live <= {live[11:4], token[3] & active_any};
         end
 
-    // Check the frame spacing that the pipeline relies on
-    // The cluster unit reads each frame's map until E+8, and the rank registers
-    // take the first two batches' results three and two cycles after those load
-    // (flow constraints). Both hold while frame ends stay at least five cycles
-    // apart, as the feeder keeps them.
-    always @(posedge trg_clk)
-        if (token[9])
-            assert (token[8:5] == 4'd0);
-
-    // Track-back's token copies follow token[12], and its offset registers for
-    // slots 0 to 3 load at the end of E+11, so the flow constraints give the
-    // paths between them two cycles: token[12] is low in E+10 and E+11.
-    always @(posedge trg_clk)
-        if (token[10] | token[11])
-            assert (!token[12]);
+    // Check the frame spacing that the pipeline relies on. The cluster unit reads
+    // each frame's map until E+8, and the rank registers take the first two
+    // batches' results three and two cycles after those load (flow constraints):
+    // both hold while frame ends stay at least five cycles apart, as the feeder
+    // keeps them. Track-back's token copies follow token[12], and its offset
+    // registers for slots 0 to 3 load at the end of E+11, so the flow constraints
+    // give the paths between them two cycles: token[12] is low in E+10 and E+11.
+    // The checks start at the tile's first reset, which the flag marks for them.
+    reg reset_seen = 1'b0;
+    always @(posedge trg_clk or negedge rst_tile_n)
+        if (!rst_tile_n) reset_seen <= 1'b1;
+    always @(posedge trg_clk) begin
+        if (reset_seen && token[9]) assert (token[8:5] == 4'd0);
+        if (reset_seen && (token[10] | token[11])) assert (!token[12]);
+    end
 
     // Vote into the superlayer windows
     wire [429:0]        windows;

@@ -131,20 +131,20 @@ module htf_trackback #(
             // One copy per unit drives the select of that unit's ten slot bits, so
             // that the token's own flop does not fan out over all four units. The
             // copy takes the token one stage earlier, and both reset to zero, so it
-            // equals last_load on every cycle. Keep stops synthesis from merging
-            // the copies.
+            // equals last_load from the first reset on, which the flag marks for the
+            // check alone. Keep stops synthesis from merging the copies.
             reg late;
-
+            reg seen = 1'b0;
             (* keep *)
             always @(posedge clk or negedge rst_n)
                 if (!rst_n)
                     late <= 1'b0;
                 else
                     late <= last_next;
-
+            always @(posedge clk or negedge rst_n)
+                if (!rst_n) seen <= 1'b1;
             always @(posedge clk)
-                if (rst_n)
-                    assert (late == last_load);
+                if (rst_n && seen) assert (late == last_load);
 
             wire [9:0] slot = late ? slots[15*(unit + 4) + 4 +: 10] : slots[15*unit + 4 +: 10];
             wire [4:0] column = slot[9:5];
