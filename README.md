@@ -227,7 +227,7 @@ Figures that rest on placement parasitics are marked as estimates.
 | Power with empty frames at most 15% of full load | 0.092 of full load: 16.07 of 175.43 mW (met) | R23, `make power` on the top and tile that R23's and R22's sign-offs judged, extracted parasitics |
 | Power at 8% occupancy at most 45% of full load | 0.460 of full load: 80.62 mW (missed; R17: 0.439 on the tile of R14; `power_8pct`) | R23, as above |
 | Line and branch coverage 90% | top 100% / 97.95% (R23 sign-off), tile 100% / 98.7% (R22 sign-off) | R22, R23 |
-| Mutants caught (26 of 30, 14 of 20 in control) | top 30 / 15 (R23 sign-off), tile 29 / 14 (R22) | R22, R23 |
+| Mutants caught (26 of 30, 14 of 20 in control) | top 30 / 15 (R23 sign-off; the present RTL's draw: both groups met), tile 29 / 14 (R22); the present RTL's tile draw catches 13 of 20 in control (missed, `htf_tile:mutants:control`) | R22, R23, `make ci-function` |
 | About 18,000 cells a tile | 54,662 at ROWS 12, 50% of the locked plan of 110,000 (open against the estimate) | R12 |
 | About 11,000 cells at the top | 24,406 cells, buffers and ties aside (R23 sign-off; R15 to R17: 24,370) (open against the estimate) | R23 |
 | Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.075% VSS, 0.076% VDD (sign-off, R23) | R09, R23 |
