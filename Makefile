@@ -248,11 +248,15 @@ tile-skew-eco2: tile-skew-eco
 ANTENNA_ECO_RUN = RUN_SCRIPT=$(ROUTE_ECO_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run
 
 # The antenna repair takes the round that TILE_ANTENNA_FROM names: the
-# seventh. The fourth (5_6_timing_eco4) took the third round's -0.188 ns
-# (4 endpoints) to -0.052 ns (3 endpoints) on its own extraction in R21,
-# where in R19 and R20 it had lost 0.04 and 0.01 ns, and
-# TILE_ANTENNA_FROM=5_6_timing_eco3 takes the third.
-TILE_ANTENNA_FROM ?= 5_6_skew_eco2
+# fourth, which read +0.010 ns setup and +0.051 ns hold on its own
+# extraction in run R24 (the present RTL). The sixth and seventh rounds
+# were written for R22's layout, whose sign-off passed on the seventh: on
+# R24's they lifted 39 clock drivers over 184 flops and ended at -0.342 ns,
+# then -0.940 ns at 76 endpoints, and R24 leaves them out
+# (TILE_ANTENNA_FROM=5_6_skew_eco2 takes the seventh). In R21 the fourth
+# took the third round's -0.188 ns to -0.052 ns; TILE_ANTENNA_FROM=
+# 5_6_timing_eco3 takes the third.
+TILE_ANTENNA_FROM ?= 5_6_timing_eco4
 TILE_ANTENNA_AFTER = $(if $(filter 5_6_timing_eco3,$(TILE_ANTENNA_FROM)),tile-timing-eco3,$(if $(filter 5_6_timing_eco4,$(TILE_ANTENNA_FROM)),tile-timing-eco4,$(if $(filter 5_6_skew_eco,$(TILE_ANTENNA_FROM)),tile-skew-eco,tile-skew-eco2)))
 tile-antenna-eco: $(TILE_ANTENNA_AFTER)
 	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/$(TILE_ANTENNA_FROM).odb $(ROUTE_ECO_TCL)" \

@@ -133,6 +133,15 @@ R23  nerite_htf  antenna     12                                              0  
 R23  nerite_htf  ECO rnd 5   12        0.083     0.000     0.050             0                r23_top_present_rtl
 R23  nerite_htf  antenna     12                                              0                r23_top_present_rtl
 R23  nerite_htf  sign-off    12        0.077     0.000     0.030   0         0    721,534     r23_top_present_rtl
+R24  htf_tile    global rte  12        0.125                         0                          r24_tile_check_flags
+R24  htf_tile    det. route  12                                    0         12               r24_tile_check_flags
+R24  htf_tile    route rep.  12        -0.215    -1.8      0.013             3                r24_tile_check_flags
+R24  htf_tile    ECO rnd 2   12        -0.613    -2.7      0.052             3                r24_tile_check_flags
+R24  htf_tile    ECO rnd 3   12        -0.172    -0.2      0.052             3                r24_tile_check_flags
+R24  htf_tile    ECO rnd 4   12        0.010     0.000     0.051             3                r24_tile_check_flags
+R24  htf_tile    ECO rnd 6   12        -0.342    -0.4      -0.004            0                r24_tile_check_flags
+R24  htf_tile    ECO rnd 7   12        -0.940    -22.2     0.046             0                r24_tile_check_flags
+R24  htf_tile    antenna     12                                              7                r24_tile_check_flags
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -283,6 +292,13 @@ its antenna repair and its full sign-off (recorded), and the seventh round
 (a buffer of its own for the far wire), its antenna repair and its full
 sign-off (recorded, ``SIGNOFF PASS``). Both sign-offs give hold at the fast
 corner, the sign-off deck's DRC count and the placed standard-cell area.
+
+R24's rows are the tile on the RTL with the checks' reset flags, from
+synthesis with the committed flow: the global route (the repair's
+estimate), the detailed route (the router's count), the route repair and
+rounds 2, 3, 4, 6 and 7 on their own extraction with the router's count
+at their end (rounds 6 and 7 not taken), and the antenna repair after
+round 4 (the router's count).
 
 R23's rows are the top on the present RTL and R22's tile, from synthesis:
 the tree and the global route after their repairs, on placement and

@@ -18,29 +18,35 @@ the L outline with its northeast notch, the four tiles in one column, tile
 with the top's Metal2 and Metal3 routes. `scripts/layout_picture.py` makes
 the picture from the final DEF with KLayout.
 
-**The design is not signed off: the tile is, the top is not.** The
-tile's full `signoff run` on its present layout (run R22, RTL and flow of this repository) ends in
-`SIGNOFF PASS htf_tile`, with setup met by +0.079 ns at the slow corner,
-hold by +0.066 ns at the fast corner, port skew at 0.185 ns against 0.3,
-and every electrical limit, routing, DRC on the kit's main rules
-(1,249 s), LVS, antennas, equivalence, gate-level runs, coverage,
-mutants, power, IR drop and the grid passing. The top, laid out on the
-present RTL and the tile of R22 (run R23), ends its full `signoff run` in
-`SIGNOFF FAIL nerite_htf` with 29 checks passed and one failed: setup met
-by +0.077 ns, hold by +0.030 ns, port skew at 0.422 ns against 0.5 (0.659
-against 1.2 in the shift mode, which now times `scan_en`), every
+**The design is not signed off on the present RTL.** The tile's checks
+of its token copies and frame spacing now wait for the tile's first reset
+(commit `a9d0b2a`): before it, in the top's gate-level runs from random
+starts, they fired on the tiles' random power-up values and failed all 24
+runs of R23's sign-off. The flag leaves no cell but renumbers the tile's
+synthesized netlist, so both levels' layouts come again. The top's RTL
+bench from three random starts and all ones passes 48 of 48 runs with the
+flags (48 of 48 failed without), and the gate-level runs on a top netlist
+synthesized with the tile as a black box pass 12 of 12 from every start.
+The tile, laid out again (run R24), met setup by +0.010 ns and hold by
++0.051 ns on the fourth repair round's own extraction, and its router
+leaves seven violations between two nets, which no round routes again yet;
+the sixth and seventh rounds, written for R22's layout, lost setup on it
+and are left out (`runs/r24_tile_check_flags.rst`). The top has not been
+laid out on R24's tile: its fourth round's edits
+(`flow/nerite_htf/eco/clock_eco_r23.tcl`) name the cells of R23's layout.
+
+On the RTL before the flags, the tile's full `signoff run` (run R22) ended
+in `SIGNOFF PASS htf_tile`, with setup met by +0.079 ns, hold by
++0.066 ns, port skew at 0.185 ns against 0.3, and every electrical limit,
+routing, DRC on the kit's main rules (1,249 s), LVS, antennas,
+equivalence, gate-level runs, coverage, mutants, power, IR drop and the
+grid passing; the top on that tile (run R23) ended in
+`SIGNOFF FAIL nerite_htf` with 29 checks passed and only the gate-level
+runs failed: setup met by +0.077 ns, hold by +0.030 ns, port skew at
+0.422 ns against 0.5 (0.659 against 1.2 in the shift mode), every
 electrical limit, routing, DRC on the kit's main rules (3,124 s), LVS,
-antennas, IR drop, bench, coverage, mutants and levels pass, and every
-gate-level run from a random start fails. Those runs simulate the tiles as
-their RTL, and the tile's token-copy assertion (`htf_trackback.v:147`)
-fires in the power-up cycles before the bench's first reset, where the
-tile's registers start from random values; it and the tile's two
-frame-spacing assertions hold only once their registers have been reset.
-A check flag that waits for the first reset passed those runs, but only
-in a form that the command's design check refuses (inside
-`ifndef SYNTHESIS`); in plain RTL it changes the tile's synthesized
-netlist, so it comes with a new tile layout (`top_signoff`). Flat timing
-of both netlists passes (run R23).
+antennas, IR drop, bench, coverage, mutants and levels passed. Flat timing
+of both netlists passed (run R23).
 Every open item stands in `signoff/pending`.
 
 Run R14's tile sign-off ended in `SIGNOFF OPEN htf_tile` with only slack
@@ -199,7 +205,8 @@ only the gate-level runs, on the tile's assertions before the first reset
 
 The RTL was frozen at commit `1d5ab44`. A later change to `rtl/` gives its
 reason in its commit: a report, a design review finding or a failing test
-(`ea787df`, two assertion flags start cleared; `5e75881`, the top's
+(`ea787df`, two assertion flags start cleared; `a9d0b2a`, the tile's
+checks wait for its first reset; `5e75881`, the top's
 revision; `3180a92` and `617c94a`, the tile's revision of R18; `093d606`
 and `b949b39`, track-back's token copies and their assertions, R20 and
 R21; `9412797`, the readout's frame -1 after a trigger reset and the
@@ -232,7 +239,7 @@ Figures that rest on placement parasitics are marked as estimates.
 | About 11,000 cells at the top | 24,406 cells, buffers and ties aside (R23 sign-off; R15 to R17: 24,370) (open against the estimate) | R23 |
 | Static IR drop 2.0% tile, 1.0% top | tile 0.083% (sign-off, ideal supplies on its Metal5 pins, R09); top 0.075% VSS, 0.076% VDD (sign-off, R23) | R09, R23 |
 | DRC and LVS | tile: clean (R22 sign-off, the kit's main rules in 1,249 s); top: routing, DRC on the kit's main rules (3,124 s) and LVS clean (R23 full sign-off) | R22, R23 |
-| Gate-level runs from random starts | top 0 of 24 (R23: the tile's assertions fire before the first reset, `top_signoff`; R17: 18 of 18), tile 18 of 18 (R22) | R22, R23 |
+| Gate-level runs from random starts | top 0 of 24 on R23's netlists with the old RTL (the tile's checks fired before the first reset); with the checks' reset flags, 12 of 12 on a top netlist synthesized with the tile as a black box, the final netlist not yet laid out (`top_signoff`); tile 18 of 18 (R22) | R22, R23, R24 |
 | Flat timing across the hierarchy | setup +0.077 ns at the slow corner (top into tiles +0.128, tiles into the top +0.433, tile to tile +0.940, inside a tile +0.104); hold +0.030 ns at the fast corner; the shift mode passes (met) | R23, `make flat-timing` on both levels' sign-off netlists and parasitics |
 
 The figures of R06 and R07 come from the tree of commit `676f131`, those of
@@ -279,9 +286,10 @@ DR-1 to DR-28); the RTL of both levels, with the top's revision of R12; the
 reference model and a self-checking testbench of twelve runs, with directed
 cases for the root clock gates and for the readout after resets, that
 passes on the RTL at both levels, with coverage and mutants in CI; constraints for the `func` and `shift` modes;
-the tile, signed off (R22); the top's layout on the present RTL (R23),
-which passes every check of its sign-off but the gate-level runs, and
-flat timing of both levels; the project's own checks
+the tile's and the top's layouts on the RTL before the checks' reset
+flags, the tile signed off (R22) and the top passing every check of its
+sign-off but the gate-level runs (R23), with flat timing of both levels;
+the project's own checks
 (scan shift, four-state reset, clock-gate share, power at three loads, flat
 timing, clock insertion and skew at the level boundary, the hand-off
 views' manifest and read-back, the remaining targets), each seen to fail
@@ -298,15 +306,17 @@ Open, each with its figure in `signoff/pending`:
   track-back, on the tile's present clusters, met setup at synthesis
   (14,050 cells, +0.89 ns without wires, R13) and passed a unit test against
   a reference of the rule, but is not in the tile yet.
-- The top's gate-level runs from random starts (`top_signoff`). The top
-  of R23 met every other check of its sign-off. Those runs simulate the
-  tiles as their RTL, and the tile's token-copy check
-  (`htf_trackback.v:147`) fires in the power-up cycles before the bench's
-  first reset, and its two frame-spacing checks rest on the same reset.
-  Each needs a check flag that waits for the first reset. Inside
-  `ifndef SYNTHESIS` the flag passed the runs on R23's layout but fails the
-  command's design check; in plain RTL it changes the tile's synthesized
-  netlist, so it waits for the tile's next layout. The top's clock insertion is about 5.0 ns against a quarter of
+- Sign-off of both levels on the present RTL (`top_signoff`). The tile's
+  checks wait for its first reset, and the top's gate-level runs pass on
+  a synthesized top netlist (12 of 12; the final netlist waits for the
+  top's layout). The tile is laid out again
+  (R24): setup and hold met on its fourth repair round's own extraction,
+  but seven router violations between `u_select/_12754_` and a batch
+  clock net remain, and its sixth and seventh rounds do not fit the new
+  layout. The top is still to be laid out on R24's tile, with new
+  fourth-round edits. The tile's control mutants now catch 13 of 20
+  (`htf_tile:mutants:control`), all seven survivors in the clear logic of
+  the power-saving clock gates. The top's clock insertion is about 5.0 ns against a quarter of
   the period (`top_clock`), since every register that faces a tile shares
   the tiles' latency.
 - Power at 8% occupancy: 0.460 of full load against 0.45 (`power_8pct`,
