@@ -75,5 +75,24 @@ tile; the top has such a round (``eco/reroute_shorts.tcl``).
 Sign-off
 --------
 
-See the section below, written from the full ``signoff run`` on this
-layout (recorded).
+The full ``signoff run`` on the finish of round 4's antenna repair
+(recorded, on 10 cores; its LVS ended after 9 minutes and its DRC after 21) ended in
+``SIGNOFF FAIL htf_tile`` with 23 checks passed. Setup was met by
++0.031 ns at the slow corner and hold by +0.057 ns at the fast corner; port
+skew read 0.194 ns against 0.3 (slow corner; 0.131 typical, 0.105 fast),
+clock slew 54.4 ps against 150; DRC on the kit's main rules (1,281 s),
+antennas, equivalence, gate-level runs (18 of 18), coverage, power, IR drop
+and the grid passed. Three checks failed::
+
+    fail shorts: 1 shorts: u_select/_12745_ [u_select/_22328_/Y (974.16, 410.13)]
+        with clknet_1_0_1_u_cluster/g_batch[0].batch_clk (routing and LVS)
+    fail rules/Short/Metal2: 2 (routing)
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst
+        clkbuf_1_0_0_u_select/rank_clk/X 16 (at most 8),
+        clkbuf_1_1_0_u_select/rank_clk/X 16 (at most 8)  (every mode and corner)
+
+The control mutants stayed open at 13 of 20. The short is the router's
+(the antenna repair's report names the select net ``u_select/_12754_``
+there); the fanout is the tree stage's, on selection's rank gate, which
+R22's layout did not have. Neither is mended yet: the next rounds are a
+reroute of the select net alone and a split of the two rank-clock drivers.

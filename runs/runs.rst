@@ -142,6 +142,7 @@ R24  htf_tile    ECO rnd 4   12        0.010     0.000     0.051             3  
 R24  htf_tile    ECO rnd 6   12        -0.342    -0.4      -0.004            0                r24_tile_check_flags
 R24  htf_tile    ECO rnd 7   12        -0.940    -22.2     0.046             0                r24_tile_check_flags
 R24  htf_tile    antenna     12                                              7                r24_tile_check_flags
+R24  htf_tile    sign-off    12        0.031     0.000     0.057   0         2    829,740     r24_tile_check_flags
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -298,7 +299,9 @@ synthesis with the committed flow: the global route (the repair's
 estimate), the detailed route (the router's count), the route repair and
 rounds 2, 3, 4, 6 and 7 on their own extraction with the router's count
 at their end (rounds 6 and 7 not taken), and the antenna repair after
-round 4 (the router's count).
+round 4 (the router's count), and its full sign-off (recorded; hold at
+the fast corner, the sign-off's count of Metal2 shorts, the placed
+standard-cell area).
 
 R23's rows are the top on the present RTL and R22's tile, from synthesis:
 the tree and the global route after their repairs, on placement and

@@ -27,11 +27,14 @@ synthesized netlist, so both levels' layouts come again. The top's RTL
 bench from three random starts and all ones passes 48 of 48 runs with the
 flags (48 of 48 failed without), and the gate-level runs on a top netlist
 synthesized with the tile as a black box pass 12 of 12 from every start.
-The tile, laid out again (run R24), met setup by +0.010 ns and hold by
-+0.051 ns on the fourth repair round's own extraction, and its router
-leaves seven violations between two nets, which no round routes again yet;
-the sixth and seventh rounds, written for R22's layout, lost setup on it
-and are left out (`runs/r24_tile_check_flags.rst`). The top has not been
+The tile, laid out again (run R24), ends its full `signoff run` in
+`SIGNOFF FAIL htf_tile` with 23 checks passed: setup met by +0.031 ns,
+hold by +0.057 ns, port skew at 0.194 ns against 0.3, DRC on the kit's
+main rules (1,281 s), equivalence and gate-level runs passed; one Metal2
+short between a select net and a batch clock net fails routing and LVS,
+and two clock buffers of selection's rank gate drive 16 sinks against 8;
+the sixth and seventh repair rounds, written for R22's layout, lost setup
+on it and are left out (`runs/r24_tile_check_flags.rst`). The top has not been
 laid out on R24's tile: its fourth round's edits
 (`flow/nerite_htf/eco/clock_eco_r23.tcl`) name the cells of R23's layout.
 
@@ -220,7 +223,7 @@ Figures that rest on placement parasitics are marked as estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile +0.079 ns (R22, full sign-off, routed, extracted, met); top +0.077 ns (R23, full sign-off on the antenna repair after five timing repair rounds, the tile of R22 and the present RTL, met) | R22, R23 |
+| Trigger clock 120 MHz, slow corner, OCV 5%, 0.25 ns | tile +0.031 ns on the present RTL (R24 full sign-off, which fails on a short and two clock fanouts); tile +0.079 ns (R22, full sign-off, routed, extracted, met); top +0.077 ns (R23, full sign-off on the antenna repair after five timing repair rounds, the tile of R22 and the present RTL, met) | R22, R23 |
 | Hold at the fast corner | tile +0.066 ns (R22, met); top +0.030 ns (R23 sign-off, met) | R22, R23 |
 | One frame every 5 cycles | 5.00 cycles | bench `test=workload` |
 | Latency at most 24 cycles | 24 cycles | bench `test=workload` |
@@ -310,10 +313,11 @@ Open, each with its figure in `signoff/pending`:
   checks wait for its first reset, and the top's gate-level runs pass on
   a synthesized top netlist (12 of 12; the final netlist waits for the
   top's layout). The tile is laid out again
-  (R24): setup and hold met on its fourth repair round's own extraction,
-  but seven router violations between `u_select/_12754_` and a batch
-  clock net remain, and its sixth and seventh rounds do not fit the new
-  layout. The top is still to be laid out on R24's tile, with new
+  (R24): its sign-off meets setup (+0.031 ns), hold (+0.057 ns), port
+  skew, DRC, equivalence and gate-level runs, but fails on one Metal2
+  short between a select net and a batch clock net (routing, LVS) and on
+  two rank-clock buffers over the fanout limit (16 against 8), and its
+  sixth and seventh rounds do not fit the new layout. The top is still to be laid out on R24's tile, with new
   fourth-round edits. The tile's control mutants now catch 13 of 20
   (`htf_tile:mutants:control`), all seven survivors in the clear logic of
   the power-saving clock gates. The top's clock insertion is about 5.0 ns against a quarter of
