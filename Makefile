@@ -28,7 +28,7 @@ TILE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
-	frame-spacing tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-timing-eco5 tile-skew-eco tile-skew-eco2 tile-antenna-eco tile-finish tile-gds tile-abstract top top-synth top-floorplan top-place top-cts \
+	frame-spacing tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-antenna-eco tile-clock-eco tile-antenna-eco2 tile-finish tile-gds tile-abstract tile-plan-views top top-synth top-floorplan top-place top-cts \
 	top-grt top-route top-eco top-short-eco top-timing-eco top-timing-eco2 top-timing-eco3 top-timing-eco4 top-timing-eco5 top-antenna-eco top-antenna-eco2 top-antenna-eco3 top-antenna-eco4 top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
@@ -48,28 +48,42 @@ ABSTRACT_TCL = $(PROJECT_DIR)/flow/common/abstract.tcl
 # new tile view leaves the top's netlist as it was.
 TILE_FLOW = $(TILE_CONFIG) $(TILE_SDC) $(FLOW_SCRIPTS) $(sort $(wildcard $(PROJECT_DIR)/flow/htf_tile/*.tcl))
 TOP_FLOW = $(TOP_CONFIG) $(TOP_SDC) $(FLOW_SCRIPTS) $(sort $(wildcard $(PROJECT_DIR)/flow/nerite_htf/*.tcl)) \
-	$(TILE_OUTPUTS) $(TILE_ROUTE_LEF)
+	$(TOP_TILE_OUTPUTS) $(TILE_ROUTE_LEF)
 TILE_RTL = $(addprefix $(RTL_DIR)/,htf_clock_gate.v htf_vote.v htf_threshold.v htf_cluster.v \
 	htf_select.v htf_trackback.v htf_tile.v)
 TOP_RTL = $(sort $(wildcard $(RTL_DIR)/*.v))
 TILE_SDC = $(PROJECT_DIR)/flow/constraints/htf_tile.func.sdc
 TOP_SDC = $(PROJECT_DIR)/flow/constraints/nerite_htf.flow.sdc $(PROJECT_DIR)/flow/constraints/nerite_htf.func.sdc
 TILE_ORFS = $(call ORFS_WITH,$(TILE_CORES)) DESIGN_CONFIG=$(TILE_CONFIG)
-TOP_ORFS = $(call ORFS_WITH,$(TOP_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS)
+TOP_ORFS = $(call ORFS_WITH,$(TOP_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS)
 TILE_OUTPUTS = $(TILE_RESULTS)/htf_tile.lef $(TILE_RESULTS)/htf_tile_slow.lib \
 	$(TILE_RESULTS)/htf_tile_typ.lib $(TILE_RESULTS)/htf_tile_fast.lib
+TOP_TILE_OUTPUTS = $(TOP_TILE_RESULTS)/htf_tile.lef $(TOP_TILE_RESULTS)/htf_tile_slow.lib \
+	$(TOP_TILE_RESULTS)/htf_tile_typ.lib $(TOP_TILE_RESULTS)/htf_tile_fast.lib
 
 # The top's routers read the tile's LEF without its Metal4 obstruction, and
 # the top puts its own Metal4 obstruction over each tile (macro_halo.tcl),
 # because the global router copies a macro's Metal4 obstruction onto Metal5.
 TILE_ROUTE_LEF = $(KIT_DIR)/htf_tile_route.lef
 
-# The top reads the tile's views from its final database. With
-# TILE_ABSTRACT_SOURCE=4_cts it can start once the tile's tree is built,
-# while the tile routes; its tree then allows for the tile's insertion
-# delay before routing.
+# The tile's hand-off views come from its final database. With
+# TILE_ABSTRACT_SOURCE=4_cts they can be written once the tile's tree is
+# built, while the tile routes.
 TILE_ABSTRACT_SOURCE ?= 6_final
 TILE_ABSTRACT_AFTER = $(if $(filter 4_cts,$(TILE_ABSTRACT_SOURCE)),tile-cts,tile-gds)
+
+# The top is laid out against the views of the tile's antenna repair after
+# its fourth round (TILE_PLAN_FROM), finished and written in a folder of
+# their own (tile-plan-views), and merges the final tile's GDS. Its
+# sign-off, flat timing, power and hand-off views read the final tile's
+# views. The clock round that follows changes the tile's own clock and one
+# trunk net only: in run R25 the views moved by up to 0.043 ns on the
+# tile's clock-to-output arcs, and the top, laid out against the earlier
+# views, is timed with the final ones. TILE_PLAN_FROM=5_9_antenna_eco2
+# lays the top out against the final tile.
+TILE_PLAN_FROM ?= 5_7_antenna_eco
+TILE_PLAN_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/plan
+TOP_TILE_RESULTS = $(if $(filter 5_9_antenna_eco2,$(TILE_PLAN_FROM)),$(TILE_RESULTS),$(TILE_PLAN_RESULTS))
 
 # Tile
 tile: tile-abstract
@@ -196,80 +210,53 @@ tile-timing-eco4: tile-timing-eco3
 		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_timing_eco3.odb ECO_NAME=5_6_timing_eco4 $(TILE_ECO_PLACE) \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco4,$(TIMING_ECO_RUN))
 
-# A fifth round takes the last two stages' clocks apart. It is not in the
-# chain: its sign-off read setup -0.125 ns but failed the tile's port skew
-# (token[7] at 1.749 ns against a mean of 2.197 ns, limit 0.3 ns) and clock
-# slew at token[12] (158.7 ps typical, limit 150 ps), since the token
-# flops are port registers (run R15). The antenna repair takes round 4.
-# (flow/htf_tile/eco/useful_skew.tcl): the token flops' clock comes from
-# higher up the tree, and the three batch gates' a little less. After four
-# rounds the paths from token to the cluster's column results (-0.31 ns)
-# and from there into selection (-0.18 ns) had nothing left to resize or
-# buffer, while the token flops had 5.19 ns of setup to spare on their
-# inputs (run R14).
-TILE_ECO5_PRE = $(PROJECT_DIR)/flow/htf_tile/eco/timing_eco5_pre.tcl
-TILE_SKEW_TCL = $(PROJECT_DIR)/flow/htf_tile/eco/useful_skew.tcl
-tile-timing-eco5: tile-timing-eco4
-	$(STAGE) $(STAMPS)/htf_tile-timing-eco5 "$(TILE_RESULTS)/5_6_timing_eco4.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE) $(TILE_ECO5_PRE) $(TILE_SKEW_TCL) $(PATH_BUFFER_TCL)" \
-		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO5_PRE) \
-		SKEW_TOKEN=0.65 SKEW_BATCH=0.30 \
-		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_timing_eco4.odb ECO_NAME=5_6_timing_eco5 $(TILE_ECO_PLACE) \
-		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco5,$(TIMING_ECO_RUN))
-
-# A sixth round lifts the clock drivers of the flops that arrive late
-# against the mean of all flops (flow/htf_tile/eco/port_skew.tcl), then
-# repairs as the fourth does, aimed 0.1 ns above the limit. R21's sign-off
-# failed the port skew limit by 2 ps at beat_threshold[2], behind a buffer
-# that the tree stage split off a leaf for far sinks, and missed setup by
-# 0.052 ns after round 4.
-TILE_SKEW_ECO_TCL = $(PROJECT_DIR)/flow/htf_tile/eco/port_skew.tcl
-tile-skew-eco: tile-timing-eco4
-	$(STAGE) $(STAMPS)/htf_tile-skew-eco "$(TILE_RESULTS)/5_6_timing_eco4.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE) $(TILE_ECO4_PRE) $(PATH_BUFFER_TCL) $(TILE_SKEW_ECO_TCL)" \
-		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO4_PRE) ECO_EDIT_TCL=$(TILE_SKEW_ECO_TCL) \
-		PORT_SKEW_BOUND=0.12 ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_timing_eco4.odb ECO_NAME=5_6_skew_eco $(TILE_ECO_PLACE) \
-		$(subst ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=0.1,$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_skew_eco,$(TIMING_ECO_RUN)))
-
-# A seventh round gives each far-sink buffer behind a flop still 0.2 ns
-# late its own sg13g2_buf_16 higher up the tree to drive its long wire
-# (flow/htf_tile/eco/port_skew_far.tcl), then repairs as the sixth does at
-# no setup margin. R22's sign-off on the sixth round met setup but still
-# found beat_threshold[2] 0.306 ns late: the sixth round's lift had put the
-# 700 um wire to it on the upper driver, whose slower edge took back the
-# level it gained.
-TILE_SKEW_FAR_TCL = $(PROJECT_DIR)/flow/htf_tile/eco/port_skew_far.tcl
-tile-skew-eco2: tile-skew-eco
-	$(STAGE) $(STAMPS)/htf_tile-skew-eco2 "$(TILE_RESULTS)/5_6_skew_eco.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE) $(TILE_ECO4_PRE) $(PATH_BUFFER_TCL) $(TILE_SKEW_FAR_TCL)" \
-		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO4_PRE) ECO_EDIT_TCL=$(TILE_SKEW_FAR_TCL) \
-		PORT_SKEW_FAR_BOUND=0.2 ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_6_skew_eco.odb ECO_NAME=5_6_skew_eco2 $(TILE_ECO_PLACE) \
-		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_skew_eco2,$(TIMING_ECO_RUN))
-
 # Antenna repair after the timing repair, in a session of its own, since
 # the router's antenna round stops on DRT-0352 in the repair's session
 ANTENNA_ECO_RUN = RUN_SCRIPT=$(ROUTE_ECO_TCL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run
 
 # The antenna repair takes the round that TILE_ANTENNA_FROM names: the
 # fourth, which read +0.010 ns setup and +0.051 ns hold on its own
-# extraction in run R24 (the present RTL). The sixth and seventh rounds
-# were written for R22's layout, whose sign-off passed on the seventh: on
-# R24's they lifted 39 clock drivers over 184 flops and ended at -0.342 ns,
-# then -0.940 ns at 76 endpoints, and R24 leaves them out
-# (TILE_ANTENNA_FROM=5_6_skew_eco2 takes the seventh). In R21 the fourth
-# took the third round's -0.188 ns to -0.052 ns; TILE_ANTENNA_FROM=
-# 5_6_timing_eco3 takes the third.
+# extraction in run R24. In R21 the fourth took the third round's
+# -0.188 ns to -0.052 ns; TILE_ANTENNA_FROM=5_6_timing_eco3 takes the
+# third.
 TILE_ANTENNA_FROM ?= 5_6_timing_eco4
-TILE_ANTENNA_AFTER = $(if $(filter 5_6_timing_eco3,$(TILE_ANTENNA_FROM)),tile-timing-eco3,$(if $(filter 5_6_timing_eco4,$(TILE_ANTENNA_FROM)),tile-timing-eco4,$(if $(filter 5_6_skew_eco,$(TILE_ANTENNA_FROM)),tile-skew-eco,tile-skew-eco2)))
+TILE_ANTENNA_AFTER = $(if $(filter 5_6_timing_eco3,$(TILE_ANTENNA_FROM)),tile-timing-eco3,tile-timing-eco4)
 tile-antenna-eco: $(TILE_ANTENNA_AFTER)
 	$(STAGE) $(STAMPS)/htf_tile-antenna-eco "$(TILE_RESULTS)/$(TILE_ANTENNA_FROM).odb $(ROUTE_ECO_TCL)" \
 		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=$(TILE_ANTENNA_FROM).odb \
 		ECO_NAME=5_7_antenna_eco RUN_LOG_NAME_STEM=5_7_antenna_eco $(ANTENNA_ECO_RUN)
 
-# The tile's finish starts from the antenna repair after the two rounds of
-# timing repair, which took setup from -0.94 to -0.44 ns (run R13). The
+# A clock round on the antenna repair gives each clock buffer over the
+# fanout limit copies beside it (flow/htf_tile/eco/clock_fanout.tcl) and
+# routes again, with new guides, both nets of each short or spacing
+# violation that the antenna repair's router left
+# (flow/htf_tile/eco/reroute_shorts.tcl), a clock net among them without
+# the tree's non-default rule. It repairs nothing
+# (ECO_REPAIR=0). R24's sign-off failed on two leaf buffers of selection's
+# rank gate, which drove 16 registers each from the tree stage on, and on
+# one Metal2 short between a selection net and a batch clock net that the
+# router had left since the route repair. Then its own antenna repair.
+TILE_CLOCK_ECO = $(PROJECT_DIR)/flow/htf_tile/eco/clock_fanout.tcl $(PROJECT_DIR)/flow/nerite_htf/eco/clock_edit.tcl
+TILE_SHORT_ECO = $(PROJECT_DIR)/flow/htf_tile/eco/reroute_shorts.tcl $(PROJECT_DIR)/flow/nerite_htf/eco/reroute_shorts.tcl
+TILE_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
+tile-clock-eco: tile-antenna-eco
+	$(STAGE) $(STAMPS)/htf_tile-clock-eco "$(TILE_RESULTS)/5_7_antenna_eco.odb $(TILE_REPORTS)/5_7_antenna_eco_drc.rpt $(TIMING_ECO_TCL) $(TILE_CLOCK_ECO) $(TILE_SHORT_ECO)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_EDIT_TCL=$(firstword $(TILE_CLOCK_ECO)) \
+		ECO_PRE_TCL=$(firstword $(TILE_SHORT_ECO)) ECO_REPAIR=0 CLOCK_MAX_FANOUT=8 ECO_MAX_WIRE_LENGTH=0 \
+		ECO_INPUT=5_7_antenna_eco.odb ECO_NAME=5_8_clock_eco $(TILE_ECO_PLACE) \
+		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_8_clock_eco,$(TIMING_ECO_RUN))
+
+tile-antenna-eco2: tile-clock-eco
+	$(STAGE) $(STAMPS)/htf_tile-antenna-eco2 "$(TILE_RESULTS)/5_8_clock_eco.odb $(ROUTE_ECO_TCL)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_8_clock_eco.odb \
+		ECO_NAME=5_9_antenna_eco2 RUN_LOG_NAME_STEM=5_9_antenna_eco2 $(ANTENNA_ECO_RUN)
+
+# The tile's finish starts from the clock round's antenna repair. The
 # first version of the repair rerouted 1,522 nets, whose new routes
 # detoured, and took setup from -1.34 to -2.29 ns (run R10).
-tile-finish: tile-antenna-eco
-	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_7_antenna_eco.odb $(TILE_FLOW)" \
-		$(TAKE_ECO) $(TILE_RESULTS)/5_7_antenna_eco.odb $(TILE_ORFS) do-finish
+tile-finish: tile-antenna-eco2
+	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_9_antenna_eco2.odb $(TILE_FLOW)" \
+		$(TAKE_ECO) $(TILE_RESULTS)/5_9_antenna_eco2.odb $(TILE_ORFS) do-finish
 
 tile-gds: tile-finish
 	$(STAGE) $(STAMPS)/htf_tile-gds "$(TILE_RESULTS)/6_final.def $(TILE_FLOW)" \
@@ -283,6 +270,18 @@ tile-abstract: $(TILE_ABSTRACT_AFTER)
 	$(STAGE) $(STAMPS)/htf_tile-abstract "$(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_SDC) $(ABSTRACT_TCL) $(TILE_FLOW)" \
 		$(MAKE) --no-print-directory abstract-views LEVEL_ORFS="$(TILE_ORFS) ABSTRACT_OPEN_LAYER=Metal5" \
 		ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) ABSTRACT_SDC="$(TILE_SDC)"
+
+# The tile's planning views for the top: the finish and views of the
+# stage that TILE_PLAN_FROM names, in a folder of their own
+PLAN_ORFS = $(TILE_ORFS) FLOW_VARIANT=plan
+tile-plan-views: tile-antenna-eco
+	$(if $(filter 5_9_antenna_eco2,$(TILE_PLAN_FROM)),@echo "tile-plan-views: the top takes the final views",\
+	$(STAGE) $(STAMPS)/htf_tile-plan-views "$(TILE_RESULTS)/$(TILE_PLAN_FROM).odb $(TILE_RESULTS)/5_route.sdc $(TILE_SDC) $(ABSTRACT_TCL) $(TILE_FLOW)" \
+		sh -c 'mkdir -p $(TILE_PLAN_RESULTS) && cp $(TILE_RESULTS)/5_route.sdc $(TILE_PLAN_RESULTS)/5_route.sdc && \
+		cp $(TILE_RESULTS)/$(TILE_PLAN_FROM).odb $(TILE_PLAN_RESULTS)/5_route.odb && \
+		$(PLAN_ORFS) do-finish && \
+		$(MAKE) --no-print-directory abstract-views LEVEL_ORFS="$(PLAN_ORFS) ABSTRACT_OPEN_LAYER=Metal5" \
+		ABSTRACT_SOURCE=6_final ABSTRACT_SDC="$(TILE_SDC)"')
 
 .PHONY: abstract-views
 abstract-views:
@@ -308,8 +307,8 @@ $(TILE_ROUTE_LEF): $(TILE_RESULTS)/htf_tile.lef $(PROJECT_DIR)/flow/nerite_htf/t
 	mkdir -p $(KIT_DIR)
 	tclsh $(PROJECT_DIR)/flow/nerite_htf/tile_route_lef.tcl $< $@
 
-top-synth: tile-abstract $(SRAM_LIBS) $(TILE_ROUTE_LEF)
-	$(STAGE) $(STAMPS)/nerite_htf-synth "$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TILE_OUTPUTS) $(TILE_ROUTE_LEF)" \
+top-synth: tile-plan-views $(SRAM_LIBS) $(TILE_ROUTE_LEF)
+	$(STAGE) $(STAMPS)/nerite_htf-synth "$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE_OUTPUTS) $(TILE_ROUTE_LEF)" \
 		$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 top-floorplan: top-synth
@@ -350,7 +349,7 @@ top-grt: top-cts
 # that does not converge ends with its violations written down instead of
 # running on for hours. It runs at its own thread count.
 TOP_ROUTE_CORES ?= 12
-TOP_DRT_ORFS = $(call ORFS_WITH,$(TOP_ROUTE_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS)
+TOP_DRT_ORFS = $(call ORFS_WITH,$(TOP_ROUTE_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS)
 TOP_ROUTE_SETTINGS = $(ROUTE_SETTINGS) DETAILED_ROUTE_END_ITERATION=40
 
 top-route: top-grt
@@ -363,7 +362,7 @@ TOP_FINISH_TCL = $(PROJECT_DIR)/flow/nerite_htf/finish/final_report.tcl
 
 top-eco: top-route
 	$(STAGE) $(STAMPS)/nerite_htf-eco "$(TOP_RESULTS)/5_2_route.odb $(ROUTE_ECO_TCL)" \
-		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) $(ECO_RUN)
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) $(ECO_RUN)
 
 # Each round first removes the tree stage's chains of small buffers
 # (eco/timing_eco_early.tcl), routes again the nets of the last route's
@@ -378,7 +377,7 @@ TOP_TIMING_ECO_INPUTS = $(TIMING_ECO_TCL) $(TOP_ECO_EARLY) $(TOP_ECO_PRE) $(PATH
 
 top-timing-eco: top-eco
 	$(STAGE) $(STAMPS)/nerite_htf-timing-eco "$(TOP_RESULTS)/5_4_eco.odb $(TOP_TIMING_ECO_INPUTS)" \
-		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
 		$(TOP_TIMING_ECO_SETTINGS) $(TIMING_ECO_RUN)
 
 # A second round at the top: the first one repairs on the routed nets'
@@ -386,7 +385,7 @@ top-timing-eco: top-eco
 # and the sorter's detours came back (run R10).
 top-timing-eco2: top-timing-eco
 	$(STAGE) $(STAMPS)/nerite_htf-timing-eco2 "$(TOP_RESULTS)/5_5_timing_eco.odb $(TOP_TIMING_ECO_INPUTS)" \
-		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
 		$(TOP_TIMING_ECO_SETTINGS) \
 		ECO_INPUT=5_5_timing_eco.odb ECO_NAME=5_6_timing_eco2 \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_6_timing_eco2,$(TIMING_ECO_RUN))
@@ -400,7 +399,7 @@ TOP_ANTENNA_FROM ?= 5_6_timing_eco2
 TOP_ANTENNA_AFTER = $(if $(filter 5_5_timing_eco,$(TOP_ANTENNA_FROM)),top-timing-eco,top-timing-eco2)
 top-antenna-eco: $(TOP_ANTENNA_AFTER)
 	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco "$(TOP_RESULTS)/$(TOP_ANTENNA_FROM).odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
-		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
 		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=$(TOP_ANTENNA_FROM).odb ECO_NAME=5_7_antenna_eco \
 		RUN_LOG_NAME_STEM=5_7_antenna_eco $(ANTENNA_ECO_RUN)
 
@@ -412,14 +411,14 @@ top-antenna-eco: $(TOP_ANTENNA_AFTER)
 TOP_ECO3_MARGIN ?= 0.2
 top-timing-eco3: top-antenna-eco
 	$(STAGE) $(STAMPS)/nerite_htf-timing-eco3 "$(TOP_RESULTS)/5_7_antenna_eco.odb $(TOP_TIMING_ECO_INPUTS)" \
-		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
 		$(TOP_TIMING_ECO_SETTINGS) \
 		ECO_INPUT=5_7_antenna_eco.odb ECO_NAME=5_8_timing_eco3 \
 		$(subst ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(TOP_ECO3_MARGIN),$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_8_timing_eco3,$(TIMING_ECO_RUN)))
 
 top-antenna-eco2: top-timing-eco3
 	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco2 "$(TOP_RESULTS)/5_8_timing_eco3.odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
-		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
 		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_8_timing_eco3.odb ECO_NAME=5_9_antenna_eco2 \
 		RUN_LOG_NAME_STEM=5_9_antenna_eco2 $(ANTENNA_ECO_RUN)
 
@@ -450,14 +449,14 @@ TOP_VIEW_MARGIN = $(PROJECT_DIR)/flow/nerite_htf/eco/tile_view_margin.tcl
 TOP_ECO4_MARGIN ?= 0.05
 top-timing-eco4: top-antenna-eco2
 	$(STAGE) $(STAMPS)/nerite_htf-timing-eco4 "$(TOP_RESULTS)/5_9_antenna_eco2.odb $(TOP_TIMING_ECO_INPUTS) $(TOP_CLOCK_ECO) $(TOP_VIEW_MARGIN)" \
-		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
 		$(TOP_TIMING_ECO_SETTINGS) ECO_ROUTED_SDC=1 ECO_EDIT_TCL=$(firstword $(TOP_CLOCK_ECO)) ECO_SDC_TCL=$(TOP_VIEW_MARGIN) ECO_REPAIR=0 \
 		$(if $(TOP_ECO4_REPEAT),ECO_REPEAT=1) ECO_INPUT=5_9_antenna_eco2.odb ECO_NAME=5_10_timing_eco4 \
 		$(subst ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(TOP_ECO4_MARGIN),$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_10_timing_eco4,$(TIMING_ECO_RUN)))
 
 top-antenna-eco3: top-timing-eco4
 	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco3 "$(TOP_RESULTS)/5_10_timing_eco4.odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
-		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
 		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_10_timing_eco4.odb ECO_NAME=5_11_antenna_eco3 \
 		RUN_LOG_NAME_STEM=5_11_antenna_eco3 $(ANTENNA_ECO_RUN)
 
@@ -473,14 +472,14 @@ TOP_HOLD_CELLS = $(PROJECT_DIR)/flow/common/eco/hold_cells.tcl
 TOP_ECO5_MARGIN ?= 0.05
 top-timing-eco5: top-antenna-eco3
 	$(STAGE) $(STAMPS)/nerite_htf-timing-eco5 "$(TOP_RESULTS)/5_11_antenna_eco3.odb $(TOP_TIMING_ECO_INPUTS) $(TOP_HOLD_CELLS) $(TOP_VIEW_MARGIN)" \
-		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
 		$(TOP_TIMING_ECO_SETTINGS) ECO_ROUTED_SDC=1 ECO_EDIT_TCL=$(TOP_HOLD_CELLS) ECO_SDC_TCL=$(TOP_VIEW_MARGIN) \
 		ECO_HOLD_CELL_SLACK=0.15 ECO_INPUT=5_11_antenna_eco3.odb ECO_NAME=5_12_timing_eco5 \
 		$(subst ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(TOP_ECO5_MARGIN),$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_12_timing_eco5,$(TIMING_ECO_RUN)))
 
 top-antenna-eco4: top-timing-eco5
 	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco4 "$(TOP_RESULTS)/5_12_timing_eco5.odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
-		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
 		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_12_timing_eco5.odb ECO_NAME=5_13_antenna_eco4 \
 		RUN_LOG_NAME_STEM=5_13_antenna_eco4 $(ANTENNA_ECO_RUN)
 
@@ -496,7 +495,7 @@ TOP_SHORT_NETS ?= u_seg_ring/net17781
 TOP_SHORT_ECO = $(PROJECT_DIR)/flow/nerite_htf/eco/reroute_shorts.tcl
 top-short-eco: top-eco
 	$(STAGE) $(STAMPS)/nerite_htf-short-eco "$(TOP_RESULTS)/5_4_eco.odb $(TIMING_ECO_TCL) $(TOP_SHORT_ECO) $(TOP_ECO_LOAD)" \
-		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TILE_RESULTS) \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
 		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_PRE_TCL=$(TOP_SHORT_ECO) ECO_REPAIR=0 ECO_MAX_WIRE_LENGTH=0 \
 		$(if $(TOP_SHORT_NETS),ECO_REROUTE_NETS="$(TOP_SHORT_NETS)") \
 		ECO_INPUT=5_4_eco.odb ECO_NAME=5_5_short_eco \
@@ -519,7 +518,7 @@ top-finish: $(TOP_FINISH_AFTER)
 
 top-gds: top-finish tile-gds
 	$(STAGE) $(STAMPS)/nerite_htf-gds "$(TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TOP_FLOW)" \
-		$(TOP_ORFS) do-gds
+		$(TOP_ORFS) TILE_RESULTS=$(TILE_RESULTS) do-gds
 
 # The top's views come from its functional constraints with scan held off,
 # and its abstract leaves TopMetal2 to the chip.
@@ -527,7 +526,7 @@ TOP_VIEW_SDC = $(PROJECT_DIR)/flow/constraints/nerite_htf.func.sdc $(PROJECT_DIR
 
 top-abstract: top-gds
 	$(STAGE) $(STAMPS)/nerite_htf-abstract "$(TOP_RESULTS)/6_final.odb $(TOP_VIEW_SDC) $(ABSTRACT_TCL) $(TOP_FLOW)" \
-		$(MAKE) --no-print-directory abstract-views LEVEL_ORFS="$(TOP_ORFS) ABSTRACT_OPEN_LAYER=TopMetal2" \
+		$(MAKE) --no-print-directory abstract-views LEVEL_ORFS="$(TOP_ORFS) TILE_RESULTS=$(TILE_RESULTS) ABSTRACT_OPEN_LAYER=TopMetal2" \
 		ABSTRACT_SOURCE=6_final ABSTRACT_SDC="$(TOP_VIEW_SDC)"
 
 # Hand-off views
