@@ -12,6 +12,15 @@ synth = "build/htf_tile/1_synth.v"
 odb = "build/htf_tile/6_final.odb"
 gds = "build/htf_tile/6_final.gds"
 
+# The tile alone on its own ports
+# The top sends win_end only for frames with the tile's data, so a frame
+# without hits reaches the tile only in this bench.
+[[extra_bench]]
+top = "htf_tile_tb"
+files = ["tb/htf_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # The readout rings sit in the rest of the design, which the bench simulates around the tile.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
