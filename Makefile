@@ -28,7 +28,7 @@ TILE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
-	frame-spacing tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-antenna-eco tile-clock-eco tile-antenna-eco2 tile-finish tile-gds tile-abstract tile-plan-views top top-synth top-floorplan top-place top-cts \
+	frame-spacing tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-antenna-eco tile-clock-eco tile-antenna-eco2 tile-clock-repair tile-antenna-eco3 tile-finish tile-gds tile-abstract tile-plan-views top top-synth top-floorplan top-place top-cts \
 	top-grt top-route top-eco top-short-eco top-timing-eco top-timing-eco2 top-timing-eco3 top-timing-eco4 top-timing-eco5 top-antenna-eco top-antenna-eco2 top-antenna-eco3 top-antenna-eco4 top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
@@ -76,14 +76,14 @@ TILE_ABSTRACT_AFTER = $(if $(filter 4_cts,$(TILE_ABSTRACT_SOURCE)),tile-cts,tile
 # its fourth round (TILE_PLAN_FROM), finished and written in a folder of
 # their own (tile-plan-views), and merges the final tile's GDS. Its
 # sign-off, flat timing, power and hand-off views read the final tile's
-# views. The clock round that follows changes the tile's own clock and one
-# trunk net only: in run R25 the views moved by up to 0.043 ns on the
-# tile's clock-to-output arcs, and the top, laid out against the earlier
-# views, is timed with the final ones. TILE_PLAN_FROM=5_9_antenna_eco2
-# lays the top out against the final tile.
+# views. In run R25 the clock and repair rounds that follow moved the views
+# by up to 0.071 ns (slow corner, halo_hi_in[15]'s setup and hold and
+# cand_data[179]'s clock-to-output), and the top, laid out against the
+# earlier views, is timed with the final ones. TILE_PLAN_FROM=
+# 5_11_antenna_eco3 lays the top out against the final tile.
 TILE_PLAN_FROM ?= 5_7_antenna_eco
 TILE_PLAN_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/htf_tile/plan
-TOP_TILE_RESULTS = $(if $(filter 5_9_antenna_eco2,$(TILE_PLAN_FROM)),$(TILE_RESULTS),$(TILE_PLAN_RESULTS))
+TOP_TILE_RESULTS = $(if $(filter 5_11_antenna_eco3,$(TILE_PLAN_FROM)),$(TILE_RESULTS),$(TILE_PLAN_RESULTS))
 
 # Tile
 tile: tile-abstract
@@ -251,12 +251,29 @@ tile-antenna-eco2: tile-clock-eco
 		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_8_clock_eco.odb \
 		ECO_NAME=5_9_antenna_eco2 RUN_LOG_NAME_STEM=5_9_antenna_eco2 $(ANTENNA_ECO_RUN)
 
-# The tile's finish starts from the clock round's antenna repair. The
-# first version of the repair rerouted 1,522 nets, whose new routes
-# detoured, and took setup from -1.34 to -2.29 ns (run R10).
-tile-finish: tile-antenna-eco2
-	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_9_antenna_eco2.odb $(TILE_FLOW)" \
-		$(TAKE_ECO) $(TILE_RESULTS)/5_9_antenna_eco2.odb $(TILE_ORFS) do-finish
+# A repair round after the clock round, with the fourth round's settings
+# and path buffering, then its own antenna repair. The copies of the rank
+# clock's leaf buffers bring selection's registers their clock earlier,
+# and R25's sign-off of the clock round missed setup by 0.006 ns into
+# u_select/taken[6], behind an sg13g2_a22oi_1 driving 88 fF at 1.16 ns of
+# slew.
+tile-clock-repair: tile-antenna-eco2
+	$(STAGE) $(STAMPS)/htf_tile-clock-repair "$(TILE_RESULTS)/5_9_antenna_eco2.odb $(TIMING_ECO_TCL) $(TILE_ECO_PRE) $(TILE_ECO4_PRE) $(PATH_BUFFER_TCL)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_PRE_TCL=$(TILE_ECO4_PRE) \
+		ECO_MAX_WIRE_LENGTH=0 ECO_DESIGN_MARGIN=10 ECO_PATH_SLACK=0.05 ECO_INPUT=5_9_antenna_eco2.odb ECO_NAME=5_10_clock_repair $(TILE_ECO_PLACE) \
+		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_10_clock_repair,$(TIMING_ECO_RUN))
+
+tile-antenna-eco3: tile-clock-repair
+	$(STAGE) $(STAMPS)/htf_tile-antenna-eco3 "$(TILE_RESULTS)/5_10_clock_repair.odb $(ROUTE_ECO_TCL)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TILE_CONFIG) ECO_INPUT=5_10_clock_repair.odb \
+		ECO_NAME=5_11_antenna_eco3 RUN_LOG_NAME_STEM=5_11_antenna_eco3 $(ANTENNA_ECO_RUN)
+
+# The tile's finish starts from the last antenna repair. The first version
+# of the repair rerouted 1,522 nets, whose new routes detoured, and took
+# setup from -1.34 to -2.29 ns (run R10).
+tile-finish: tile-antenna-eco3
+	$(STAGE) $(STAMPS)/htf_tile-finish "$(TILE_RESULTS)/5_11_antenna_eco3.odb $(TILE_FLOW)" \
+		$(TAKE_ECO) $(TILE_RESULTS)/5_11_antenna_eco3.odb $(TILE_ORFS) do-finish
 
 tile-gds: tile-finish
 	$(STAGE) $(STAMPS)/htf_tile-gds "$(TILE_RESULTS)/6_final.def $(TILE_FLOW)" \
@@ -275,7 +292,7 @@ tile-abstract: $(TILE_ABSTRACT_AFTER)
 # stage that TILE_PLAN_FROM names, in a folder of their own
 PLAN_ORFS = $(TILE_ORFS) FLOW_VARIANT=plan
 tile-plan-views: tile-antenna-eco
-	$(if $(filter 5_9_antenna_eco2,$(TILE_PLAN_FROM)),@echo "tile-plan-views: the top takes the final views",\
+	$(if $(filter 5_11_antenna_eco3,$(TILE_PLAN_FROM)),@echo "tile-plan-views: the top takes the final views",\
 	$(STAGE) $(STAMPS)/htf_tile-plan-views "$(TILE_RESULTS)/$(TILE_PLAN_FROM).odb $(TILE_RESULTS)/5_route.sdc $(TILE_SDC) $(ABSTRACT_TCL) $(TILE_FLOW)" \
 		sh -c 'mkdir -p $(TILE_PLAN_RESULTS) && cp $(TILE_RESULTS)/5_route.sdc $(TILE_PLAN_RESULTS)/5_route.sdc && \
 		cp $(TILE_RESULTS)/$(TILE_PLAN_FROM).odb $(TILE_PLAN_RESULTS)/5_route.odb && \
@@ -444,7 +461,7 @@ top-antenna-eco2: top-timing-eco3
 # cross tiles 1 and 2 on Metal5, and the repeaters can only stand at the
 # tiles' edges. It is left out.
 TOP_ECO4_REPEAT ?=
-TOP_CLOCK_ECO = $(PROJECT_DIR)/flow/nerite_htf/eco/clock_eco_r23.tcl $(PROJECT_DIR)/flow/nerite_htf/eco/clock_edit.tcl
+TOP_CLOCK_ECO = $(PROJECT_DIR)/flow/nerite_htf/eco/clock_eco_r25.tcl $(PROJECT_DIR)/flow/nerite_htf/eco/clock_edit.tcl
 TOP_VIEW_MARGIN = $(PROJECT_DIR)/flow/nerite_htf/eco/tile_view_margin.tcl
 TOP_ECO4_MARGIN ?= 0.05
 top-timing-eco4: top-antenna-eco2

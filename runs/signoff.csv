@@ -3,19 +3,19 @@ htf_tile,bench_frame_interval,5
 htf_tile,bench_latency,24
 htf_tile,bench_traffic_from_ns,2941.9
 htf_tile,bench_traffic_to_ns,13101
-htf_tile,cell_area_um2,829740
+htf_tile,cell_area_um2,830389
 htf_tile,core_area_um2,1.30734e+06
 htf_tile,die_area_um2,1.35677e+06
 htf_tile,excepted_endpoints,648
 htf_tile,exceptions,9
-htf_tile,hold_slack_ns,0.056731
+htf_tile,hold_slack_ns,0.056875
 htf_tile,multicycles,8
 htf_tile,period_ns,8.333
-htf_tile,power_mw,32.9051
-htf_tile,setup_slack_ns,0.030546
+htf_tile,power_mw,32.9354
+htf_tile,setup_slack_ns,0.031086
 htf_tile,synth_cells,64622
 htf_tile,timed_endpoints,18557
-htf_tile,wire_length_um,3.25411e+06
+htf_tile,wire_length_um,3.25668e+06
 nerite_htf,bench_frame_interval,5
 nerite_htf,bench_latency,24
 nerite_htf,bench_traffic_from_ns,2941.9
