@@ -29,7 +29,7 @@ TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nerite_htf/$(FLOW_VARIANT)
 
 .PHONY: all ci ci-function tile tile-synth tile-floorplan tile-place tile-cts tile-route \
 	frame-spacing tile-grt tile-eco tile-timing-eco tile-timing-eco2 tile-timing-eco3 tile-timing-eco4 tile-antenna-eco tile-clock-eco tile-antenna-eco2 tile-clock-repair tile-antenna-eco3 tile-finish tile-gds tile-abstract tile-plan-views top top-synth top-floorplan top-place top-cts \
-	top-grt top-route top-eco top-short-eco top-timing-eco top-timing-eco2 top-timing-eco3 top-timing-eco4 top-timing-eco5 top-antenna-eco top-antenna-eco2 top-antenna-eco3 top-antenna-eco4 top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
+	top-grt top-route top-eco top-short-eco top-timing-eco top-timing-eco2 top-timing-eco3 top-timing-eco4 top-timing-eco5 top-antenna-eco top-antenna-eco2 top-antenna-eco3 top-antenna-eco4 top-timing-eco6 top-antenna-eco5 top-timing-eco7 top-antenna-eco6 top-finish top-gds top-abstract views signoff check-floorplan ci-flow \
 	ci-tile ci-top clean-flow
 
 all: views
@@ -441,10 +441,10 @@ top-antenna-eco2: top-timing-eco3
 
 # A fourth round on the third round's antenna repair, with the mode's SDC
 # read again on the routed clock (ECO_ROUTED_SDC=1, eco/reference_sdc.tcl)
-# and the clock and drive edits of eco/clock_eco_r23.tcl, which name the
-# cells of run R23's layout: the port registers toward the mean arrival,
-# copies of the clock drivers over the fanout limit, buffers up the tiles'
-# scan_mode pins and larger drivers at three SRAM pins. The round routes
+# and the clock and drive edits of eco/clock_eco_r25.tcl: the sorter's port
+# registers toward the mean arrival, buffers up the tiles' scan_mode pins,
+# and a copy beside each driver that the timer finds over the fanout limit
+# and a stronger driver at each SRAM pin over the slew limit. The round routes
 # the edits and repairs nothing (ECO_REPAIR=0): the fifth round repairs on
 # their extracted routes. In R23 a round that repaired in the same session
 # as the edits, on nets that had lost or gained sinks and still carried
@@ -500,6 +500,44 @@ top-antenna-eco4: top-timing-eco5
 		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_12_timing_eco5.odb ECO_NAME=5_13_antenna_eco4 \
 		RUN_LOG_NAME_STEM=5_13_antenna_eco4 $(ANTENNA_ECO_RUN)
 
+# A sixth round on the fifth round's antenna repair, with the edits of
+# eco/skew_eco_r25.tcl, which name the cells of run R25's layout: R25's
+# sign-off of the fifth round read the port skew at 0.723 ns against 0.5
+# (the feeder's input registers up to 0.64 ns early, two chain ends of
+# u_seg_ring's read_data and the readout's ro_data up to 0.75 ns late), the
+# A_CLK slew of u_seg_ring's bank 1 at 0.79 ns against 0.60 behind the
+# fourth round's copy of clock_retap_3 and 0.6 mm of its wire, and three
+# pins over their capacitance limit. Like the fourth round it routes the
+# edits and repairs nothing; the seventh round repairs on their extracted
+# routes as the fifth does. Each has its own antenna repair, and the finish
+# takes the last (TOP_FINISH_FROM=5_17_antenna_eco6).
+TOP_SKEW_ECO = $(PROJECT_DIR)/flow/nerite_htf/eco/skew_eco_r25.tcl $(PROJECT_DIR)/flow/nerite_htf/eco/clock_edit.tcl
+top-timing-eco6: top-antenna-eco4
+	$(STAGE) $(STAMPS)/nerite_htf-timing-eco6 "$(TOP_RESULTS)/5_13_antenna_eco4.odb $(TOP_TIMING_ECO_INPUTS) $(TOP_SKEW_ECO) $(TOP_VIEW_MARGIN)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
+		$(TOP_TIMING_ECO_SETTINGS) ECO_ROUTED_SDC=1 ECO_EDIT_TCL=$(firstword $(TOP_SKEW_ECO)) ECO_SDC_TCL=$(TOP_VIEW_MARGIN) ECO_REPAIR=0 \
+		ECO_INPUT=5_13_antenna_eco4.odb ECO_NAME=5_14_timing_eco6 \
+		$(subst ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(TOP_ECO4_MARGIN),$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_14_timing_eco6,$(TIMING_ECO_RUN)))
+
+top-antenna-eco5: top-timing-eco6
+	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco5 "$(TOP_RESULTS)/5_14_timing_eco6.odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
+		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_14_timing_eco6.odb ECO_NAME=5_15_antenna_eco5 \
+		RUN_LOG_NAME_STEM=5_15_antenna_eco5 $(ANTENNA_ECO_RUN)
+
+top-timing-eco7: top-antenna-eco5
+	$(STAGE) $(STAMPS)/nerite_htf-timing-eco7 "$(TOP_RESULTS)/5_15_antenna_eco5.odb $(TOP_TIMING_ECO_INPUTS) $(TOP_HOLD_CELLS) $(TOP_VIEW_MARGIN)" \
+		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
+		$(TOP_TIMING_ECO_SETTINGS) ECO_ROUTED_SDC=1 ECO_EDIT_TCL=$(TOP_HOLD_CELLS) ECO_SDC_TCL=$(TOP_VIEW_MARGIN) \
+		ECO_HOLD_CELL_SLACK=0.15 ECO_INPUT=5_15_antenna_eco5.odb ECO_NAME=5_16_timing_eco7 \
+		$(subst ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(TOP_ECO5_MARGIN),$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_16_timing_eco7,$(TIMING_ECO_RUN)))
+
+top-antenna-eco6: top-timing-eco7
+	$(STAGE) $(STAMPS)/nerite_htf-antenna-eco6 "$(TOP_RESULTS)/5_16_timing_eco7.odb $(ROUTE_ECO_TCL) $(TOP_ECO_LOAD)" \
+		$(call ORFS_WITH,$(ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
+		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_16_timing_eco7.odb ECO_NAME=5_17_antenna_eco6 \
+		RUN_LOG_NAME_STEM=5_17_antenna_eco6 $(ANTENNA_ECO_RUN)
+
 # A round that only routes again the nets of the route repair's last
 # shorts, with new guides (eco/reroute_shorts.tcl), and repairs nothing.
 # The route repair of run R15 left one Metal5 short in the channel between
@@ -518,17 +556,18 @@ top-short-eco: top-eco
 		ECO_INPUT=5_4_eco.odb ECO_NAME=5_5_short_eco \
 		$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_5_short_eco,$(TIMING_ECO_RUN))
 
-# The top's finish takes the antenna repair after the fifth timing repair
-# round (run R17: setup +0.094 ns and hold +0.024 ns at sign-off, every
-# clock and electrical limit met). R16 took the antenna repair after the
+# The top's finish takes the antenna repair after the seventh timing
+# repair round (run R25). TOP_FINISH_FROM=5_13_antenna_eco4 takes the one
+# after the fifth (run R17: setup +0.094 ns and hold +0.024 ns at
+# sign-off, every clock and electrical limit met). R16 took the antenna repair after the
 # second round (setup from -1.055 to +0.055 ns on their own extraction,
 # -0.110 ns at sign-off). Up to run R15 it took the route repair instead,
 # since the rounds of R11 and R14 had left shorts and antenna nets after
 # their reroute. TOP_FINISH_FROM=5_7_antenna_eco takes R16's choice.
 # TOP_FINISH_FROM=5_4_eco takes the route repair, and
 # TOP_FINISH_FROM=5_5_short_eco the round that only routes the shorts again.
-TOP_FINISH_FROM ?= 5_13_antenna_eco4
-TOP_FINISH_AFTER = $(if $(filter 5_4_eco,$(TOP_FINISH_FROM)),top-eco,$(if $(filter 5_5_short_eco,$(TOP_FINISH_FROM)),top-short-eco,$(if $(filter 5_9_antenna_eco2,$(TOP_FINISH_FROM)),top-antenna-eco2,$(if $(filter 5_11_antenna_eco3,$(TOP_FINISH_FROM)),top-antenna-eco3,$(if $(filter 5_13_antenna_eco4,$(TOP_FINISH_FROM)),top-antenna-eco4,top-antenna-eco)))))
+TOP_FINISH_FROM ?= 5_17_antenna_eco6
+TOP_FINISH_AFTER = $(if $(filter 5_4_eco,$(TOP_FINISH_FROM)),top-eco,$(if $(filter 5_5_short_eco,$(TOP_FINISH_FROM)),top-short-eco,$(if $(filter 5_9_antenna_eco2,$(TOP_FINISH_FROM)),top-antenna-eco2,$(if $(filter 5_11_antenna_eco3,$(TOP_FINISH_FROM)),top-antenna-eco3,$(if $(filter 5_13_antenna_eco4,$(TOP_FINISH_FROM)),top-antenna-eco4,$(if $(filter 5_17_antenna_eco6,$(TOP_FINISH_FROM)),top-antenna-eco6,top-antenna-eco))))))
 top-finish: $(TOP_FINISH_AFTER)
 	$(STAGE) $(STAMPS)/nerite_htf-finish "$(TOP_RESULTS)/$(TOP_FINISH_FROM).odb $(TOP_FLOW) $(TOP_FINISH_TCL) $(TOP_ECO_LOAD)" \
 		$(TAKE_ECO) $(TOP_RESULTS)/$(TOP_FINISH_FROM).odb $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FINISH_TCL) do-finish

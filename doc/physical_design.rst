@@ -44,9 +44,10 @@ the files' dates, and a change to a level's ``config.mk`` therefore reruns
 that level from synthesis. Each level runs at a fixed thread count
 (``TILE_CORES`` and ``TOP_CORES``, 8 by default, and 9 and 6 for the
 detailed routes, which run side by side), because the flow's results
-repeat exactly only at the same count. The top reads the tile's views from
-its final database. ``TILE_ABSTRACT_SOURCE=4_cts`` lets it start from the
-tile's clock-tree database while the tile routes.
+repeat exactly only at the same count. The top is laid out against the
+tile's planning views and signed off with its final views (below).
+``TILE_ABSTRACT_SOURCE=4_cts`` lets it start from the tile's clock-tree
+database while the tile routes.
 
 The settings of each level are in ``flow/htf_tile/config.mk`` and
 ``flow/nerite_htf/config.mk``. Both synthesize hierarchically with the
@@ -252,20 +253,39 @@ against 40% and 50% of the library's limits (``SLEW_MARGIN``,
 ``CAP_MARGIN``), since the route adds 0.4 to 0.6 ns to the global route's
 worst path (R19 to R21).
 
-Two more rounds close the tile's port skew. In the functional mode
-``scan_en`` reaches every flop, so sign-off holds all 3,394 flops within
-0.3 ns of their mean clock arrival, and the flops beside the clock pin on
-the east edge hang about 700 um from the leaf that feeds them, on a buffer
-that the tree stage splits off for far sinks. The sixth round
-(``make tile-skew-eco``, ``eco/port_skew.tcl``) lifts the input of each
-buffer that drives a flop more than 0.12 ns after the mean one level up its
-tree, then repairs as round 4 does, aimed 0.1 ns above the limit. The
-seventh (``make tile-skew-eco2``, ``eco/port_skew_far.tcl``) gives each
-far-sink buffer behind a flop still 0.2 ns late a new ``sg13g2_buf_16``
-higher up the tree, which drives the long wire alone, since on the upper
-driver the wire slowed the edge by as much as the lift gained (run R22).
-The tile's finish stage starts from the antenna repair after the seventh
-round (``TILE_ANTENNA_FROM``).
+Two rounds follow the antenna repair after round 4, each with its own
+antenna repair. The clock round (``make tile-clock-eco``,
+``eco/clock_fanout.tcl``) gives every clock buffer that drives more than 8
+sinks a copy beside it, which takes the half of the sinks on the far side,
+and routes both nets of each violation that the last router left again
+with new guides (``eco/reroute_shorts.tcl``). A clock net among them loses
+the tree's non-default rule first: under it, a trunk net of the cluster's
+batch-0 clock kept a Metal2 short with the selection cells below it
+through every reroute, and without it the router ended clean (run R25).
+The round repairs nothing. The repair round after it (``make
+tile-clock-repair``) repairs as round 4 does, since the copies bring
+selection's rank registers their clock earlier: R25's sign-off of the
+clock round missed setup by 0.006 ns into ``u_select/taken[6]``. The
+tile's finish starts from the repair round's antenna repair
+(``5_11_antenna_eco3``).
+
+The rounds that earlier layouts needed stay in ``flow/htf_tile/eco`` but
+are no longer targets: the fifth round with useful skew
+(``useful_skew.tcl``, ``timing_eco5_pre.tcl``, run R15) and the sixth and
+seventh rounds for the port skew of R22's layout (``port_skew.tcl``,
+``port_skew_far.tcl``). They run from the Makefile of commit ``a802253``
+(``make tile-timing-eco5``, ``make tile-skew-eco``, ``make
+tile-skew-eco2``). On R24's layout the sixth and seventh took setup to
+-0.342 and -0.940 ns.
+
+The top is laid out against the tile's views from the antenna repair
+after round 4 (``TILE_PLAN_FROM``), which ``make tile-plan-views``
+finishes and writes in ``results/ihp-sg13g2/htf_tile/plan``, so that the
+top does not wait for the tile's last rounds. The top's GDS merges the
+final tile, and its sign-off, flat timing, power and hand-off views read
+the final tile's views. In R25 the final views differ from the planning
+views by up to 0.071 ns at the slow corner, on the setup and hold arcs of
+``halo_hi_in[15]`` and the clock-to-output arc of ``cand_data[179]``.
 
 The top's rounds add two edits of their own. ``eco/timing_eco_early.tcl``
 removes the tree stage's chains of three or more ``sg13g2_buf_1`` rebuffer
@@ -300,14 +320,15 @@ that antenna repair's ``5_7_antenna_eco.odb`` (``scripts/take_eco.sh``).
 A third round with a 0.2 ns setup margin and its own antenna repair
 (``make top-timing-eco3``, ``make top-antenna-eco2``) follows it. The
 finish stage takes the database that ``TOP_FINISH_FROM`` names:
-``5_13_antenna_eco4``, after the fifth round, by default since R17;
+``5_17_antenna_eco6``, after the seventh round, by default since R25;
+``5_13_antenna_eco4``, after the fifth;
 ``5_4_eco`` the route repair, ``5_5_short_eco`` the reroute of the shorts,
 ``5_7_antenna_eco``, ``5_9_antenna_eco2`` and ``5_11_antenna_eco3`` the
 antenna repair after the second, third and fourth rounds.
 
 A fourth round (``make top-timing-eco4``, ``make top-antenna-eco3``,
 ``TOP_FINISH_FROM=5_11_antenna_eco3``) starts from the third round's antenna
-repair and makes the edits that no repair can (run R23):
+repair and makes the edits that no repair can:
 
 - **The constraints' reference register.** The functional SDC refers its
   port delays to the register at the mean clock arrival, picked when the
@@ -322,15 +343,19 @@ repair and makes the edits that no repair can (run R23):
   session does not read the SDC twice.
 - **The clock at the ports.** Sign-off holds each register on a path from
   or to a port, the scan chains' ends among them, within 0.5 ns of the mean
-  arrival of all the clock's registers. ``eco/clock_eco_r23.tcl``, with the
-  procedures of ``eco/clock_edit.tcl``, names the cells of R23's layout:
-  ``sg13g2_buf_2`` chains ahead of the subtrees of the early port registers
-  (the feeder's input registers, the sorter's track outputs, the readout's
-  reserved[], fifo_count and fifo_read_ptr) and at the clock pins of two
-  early scan chain ends, and two late chain ends one level up their tree.
-  It gives the three clock drivers over the fanout limit a copy beside
-  them that takes half their sinks, chains ``sg13g2_buf_8`` cells up the
-  tiles' ``scan_mode`` pins and makes three SRAM input drivers stronger.
+  arrival of all the clock's registers. ``eco/clock_eco_r25.tcl``, with the
+  procedures of ``eco/clock_edit.tcl``, puts one ``sg13g2_buf_2`` ahead of
+  the sorter's ``trk_control`` and ``trk_data`` gates, whose port
+  registers stood 0.40 to 0.46 ns before the mean on the third round of
+  run R25, and chains ``sg13g2_buf_8`` cells up the tiles' ``scan_mode``
+  pins. The drivers over the fanout limit and the SRAM pins over the slew
+  limit are found by the timer in the round's own session
+  (``report_check_types -violators``), not named: each such driver gets a
+  copy beside it that takes half its sinks, and each such SRAM pin a
+  stronger driver or an ``sg13g2_buf_16`` after it. In R25 it split ten
+  drivers (merge_01's beat-0 gate buffer with 16 sinks, the ring taps,
+  four trunk buffers and two fanout buffers of the repair); the SRAM pins'
+  slew was within the limit once the splits were in.
 - **The tiles' views.** They read the paths from the top into a tile more
   optimistically than flat timing does (up to 0.41 ns on R17's views,
   ``make views-readback``), since the tile's Liberty view carries no
@@ -343,9 +368,7 @@ The fourth round only routes its edits (``ECO_REPAIR=0``). The edited nets
 keep the parasitics of their old sinks, and new nets have none, until they
 are routed and extracted: a version that repaired in the same session
 inserted 421 hold buffers, one of 1.18 ns on ``ro_ready``, and ended at
--0.947 ns (run R23). The delayed feeder registers launch the paths into the
-tiles' root gate enables, which the round's path buffering and the fifth
-round's repair take up.
+-0.947 ns (run R23).
 
 The repair's buffering fails on routed nets (RSZ-0075).
 ``TOP_ECO4_REPEAT=1`` (``flow/common/eco/path_repeater.tcl``) puts a
@@ -359,13 +382,38 @@ margin, and one edit of its own (``flow/common/eco/hold_cells.tcl``): each
 delay cell on a path below 0.15 ns becomes an ``sg13g2_buf_4`` in place,
 and goes back if hold through it then falls below 0.15 ns at either
 corner, since an earlier hold repair may have put it on a path whose
-clocks have moved since. In R23 it made 3 of 4 such cells buffers, added
-101 hold buffers and ended at setup +0.083 ns and hold +0.050 ns on its
-own extraction.
+clocks have moved since. In R25 it made the one such cell a buffer,
+inserted 4 hold buffers, made the two split copies of the repair's fanout
+buffers ``sg13g2_buf_4`` and ended at setup +0.037 ns and hold +0.052 ns
+on its own extraction.
 
-The edits of R17's fourth round, for R16's layout, stay in
-``eco/clock_eco.tcl`` outside the chain; they run at commit ``0e7071d``
-(``make top-timing-eco4``).
+A sixth round (``make top-timing-eco6``, ``make top-antenna-eco5``) makes
+the edits that R25's sign-off of the fifth round called for, with the
+procedures of ``eco/clock_edit.tcl`` (``eco/skew_eco_r25.tcl``, which
+names R25's cells). That sign-off read the port skew at 0.723 ns against
+0.5, about a mean of 4.766 ns over all ``trg_clk`` registers: the
+figures behind the fourth round's edits had read the port registers
+against their own mean, 0.2 ns later, and had left the scan chain ends
+out. The round delays the feeder's three early subtrees by
+three, two and one ``sg13g2_buf_2``, and the sorter's ``trk_control``
+gate by one more; it lifts two scan chain ends of ``u_seg_ring``'s
+``read_data`` three levels up their tree and the readout's output gate
+onto the tap above its retap buffer. The fourth round's copy of
+``clock_retap_3`` stood beside it and drove 0.33 pF of wire 0.6 mm up to
+bank 1's SRAMs (A_CLK slew 0.79 ns against 0.60); it becomes an
+``sg13g2_buf_16``, and a new ``sg13g2_buf_16`` among the bank's SRAM and
+capture-gate clock pins drives them. Two flops over their capacitance
+limit become ``sg13g2_sdfrbpq_2`` and a hold cell gets a buffer after it.
+The round routes the edits and repairs nothing; on its own extraction
+every port register stood within 0.40 ns of the mean. The seventh round
+(``make top-timing-eco7``, ``make top-antenna-eco6``) repairs as the
+fifth does.
+
+Edits written for earlier layouts stay in the tree outside the chain:
+those of R17's fourth round, for R16's layout (``eco/clock_eco.tcl``), run
+at commit ``0e7071d``, and those of R23's fourth round, which name R23's
+cells (``eco/clock_eco_r23.tcl``), run at commit ``a802253``, each with
+``make top-timing-eco4``.
 
 The flow's SPEF reader drops the parasitics of the 100 nets of the tree's
 delay chains, whose names are also instance names (STA-1652 on their
