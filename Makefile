@@ -509,8 +509,9 @@ top-antenna-eco4: top-timing-eco5
 # fourth round's copy of clock_retap_3 and 0.6 mm of its wire, and three
 # pins over their capacitance limit. Like the fourth round it routes the
 # edits and repairs nothing; the seventh round repairs on their extracted
-# routes as the fifth does. Each has its own antenna repair, and the finish
-# takes the last (TOP_FINISH_FROM=5_17_antenna_eco6).
+# routes as the fifth does, with the tiles' view margin raised to 0.55 ns
+# (eco/tile_view_margin_r25.tcl). Each has its own antenna repair, and the
+# finish takes the last (TOP_FINISH_FROM=5_17_antenna_eco6).
 TOP_SKEW_ECO = $(PROJECT_DIR)/flow/nerite_htf/eco/skew_eco_r25.tcl $(PROJECT_DIR)/flow/nerite_htf/eco/clock_edit.tcl
 top-timing-eco6: top-antenna-eco4
 	$(STAGE) $(STAMPS)/nerite_htf-timing-eco6 "$(TOP_RESULTS)/5_13_antenna_eco4.odb $(TOP_TIMING_ECO_INPUTS) $(TOP_SKEW_ECO) $(TOP_VIEW_MARGIN)" \
@@ -525,10 +526,11 @@ top-antenna-eco5: top-timing-eco6
 		ECO_LOAD_TCL=$(TOP_ECO_LOAD) ECO_INPUT=5_14_timing_eco6.odb ECO_NAME=5_15_antenna_eco5 \
 		RUN_LOG_NAME_STEM=5_15_antenna_eco5 $(ANTENNA_ECO_RUN)
 
+TOP_VIEW_MARGIN7 = $(PROJECT_DIR)/flow/nerite_htf/eco/tile_view_margin_r25.tcl
 top-timing-eco7: top-antenna-eco5
-	$(STAGE) $(STAMPS)/nerite_htf-timing-eco7 "$(TOP_RESULTS)/5_15_antenna_eco5.odb $(TOP_TIMING_ECO_INPUTS) $(TOP_HOLD_CELLS) $(TOP_VIEW_MARGIN)" \
+	$(STAGE) $(STAMPS)/nerite_htf-timing-eco7 "$(TOP_RESULTS)/5_15_antenna_eco5.odb $(TOP_TIMING_ECO_INPUTS) $(TOP_HOLD_CELLS) $(TOP_VIEW_MARGIN) $(TOP_VIEW_MARGIN7)" \
 		$(call ORFS_WITH,$(TIMING_ECO_CORES)) DESIGN_CONFIG=$(TOP_CONFIG) TILE_RESULTS=$(TOP_TILE_RESULTS) \
-		$(TOP_TIMING_ECO_SETTINGS) ECO_ROUTED_SDC=1 ECO_EDIT_TCL=$(TOP_HOLD_CELLS) ECO_SDC_TCL=$(TOP_VIEW_MARGIN) \
+		$(TOP_TIMING_ECO_SETTINGS) ECO_ROUTED_SDC=1 ECO_EDIT_TCL=$(TOP_HOLD_CELLS) ECO_SDC_TCL=$(TOP_VIEW_MARGIN7) \
 		ECO_HOLD_CELL_SLACK=0.15 ECO_INPUT=5_15_antenna_eco5.odb ECO_NAME=5_16_timing_eco7 \
 		$(subst ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(TOP_ECO5_MARGIN),$(subst RUN_LOG_NAME_STEM=5_5_timing_eco,RUN_LOG_NAME_STEM=5_16_timing_eco7,$(TIMING_ECO_RUN)))
 

@@ -407,7 +407,12 @@ limit become ``sg13g2_sdfrbpq_2`` and a hold cell gets a buffer after it.
 The round routes the edits and repairs nothing; on its own extraction
 every port register stood within 0.40 ns of the mean. The seventh round
 (``make top-timing-eco7``, ``make top-antenna-eco6``) repairs as the
-fifth does.
+fifth does, with the tiles' view margin raised to 0.55 ns
+(``eco/tile_view_margin_r25.tcl``): on the fifth round's views the worst
+path from the top into a tile, from the feeder's ``input_hits[108]``
+through tile control 0 into tile 0's ``beat_end``, read +0.533 ns in the
+views and +0.004 ns in flat timing, and the sixth round delays its launch
+clock.
 
 Edits written for earlier layouts stay in the tree outside the chain:
 those of R17's fourth round, for R16's layout (``eco/clock_eco.tcl``), run
