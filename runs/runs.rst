@@ -143,6 +143,31 @@ R24  htf_tile    ECO rnd 6   12        -0.342    -0.4      -0.004            0  
 R24  htf_tile    ECO rnd 7   12        -0.940    -22.2     0.046             0                r24_tile_check_flags
 R24  htf_tile    antenna     12                                              7                r24_tile_check_flags
 R24  htf_tile    sign-off    12        0.031     0.000     0.057   0         2    829,740     r24_tile_check_flags
+R25  htf_tile    clock ECO   12        -0.006    -0.006    0.051             0                r25_both_levels_present_rtl
+R25  htf_tile    antenna     12                                              0                r25_both_levels_present_rtl
+R25  htf_tile    sign-off    12        -0.006    -0.006    0.057   0         0    829,830     r25_both_levels_present_rtl
+R25  htf_tile    clock rep.  12        0.010     0.000     0.051             0                r25_both_levels_present_rtl
+R25  htf_tile    antenna     12                                              0                r25_both_levels_present_rtl
+R25  htf_tile    sign-off    12        0.031     0.000     0.057   0         0    830,389     r25_both_levels_present_rtl
+R25  nerite_htf  clock tree  12        0.014     0.000     0.050                              r25_both_levels_present_rtl
+R25  nerite_htf  global rte  12        -0.610    -1.0      -0.002  0                          r25_both_levels_present_rtl
+R25  nerite_htf  det. route  12                                    0         0                r25_both_levels_present_rtl
+R25  nerite_htf  route rep.  12        -0.792    -7.6      -0.128            0                r25_both_levels_present_rtl
+R25  nerite_htf  timing ECO  12        -1.425    -17.4     0.034             0                r25_both_levels_present_rtl
+R25  nerite_htf  ECO rnd 2   12        -0.075    -0.075    0.040             0                r25_both_levels_present_rtl
+R25  nerite_htf  antenna     12                                              0                r25_both_levels_present_rtl
+R25  nerite_htf  ECO rnd 3   12        -1.043    -5.4      0.051             0                r25_both_levels_present_rtl
+R25  nerite_htf  antenna     12                                              0                r25_both_levels_present_rtl
+R25  nerite_htf  ECO rnd 4   12        -0.795    -1.7      -0.032            0                r25_both_levels_present_rtl
+R25  nerite_htf  antenna     12                                              0                r25_both_levels_present_rtl
+R25  nerite_htf  ECO rnd 5   12        0.037     0.000     0.052             0                r25_both_levels_present_rtl
+R25  nerite_htf  antenna     12                                              0                r25_both_levels_present_rtl
+R25  nerite_htf  sign-off    12        0.060     0.000     0.048   0         0    727,030     r25_both_levels_present_rtl
+R25  nerite_htf  ECO rnd 6   12        -0.266    -0.54     -0.034            0                r25_both_levels_present_rtl
+R25  nerite_htf  antenna     12                                              0                r25_both_levels_present_rtl
+R25  nerite_htf  ECO rnd 7   12        -0.032    -0.032    0.052             0                r25_both_levels_present_rtl
+R25  nerite_htf  antenna     12                                              0                r25_both_levels_present_rtl
+R25  nerite_htf  sign-off    12        0.059     0.000     0.052   0         0    727,500     r25_both_levels_present_rtl
 ===  ==========  ==========  ========  ========  ========  ======  ========  ===  ==========  ==========================
 
 The area of R01 is the Yosys mapping at 12 rows. The area of R03 is the
@@ -312,3 +337,15 @@ after rounds 2 to 5; and the full sign-off on the last (recorded,
 ``SIGNOFF FAIL`` on the gate-level runs alone; hold at the fast corner,
 the sign-off deck's DRC count and the placed standard-cell area).
 
+
+R25's tile rows continue R24's database after its fourth round's antenna
+repair: the clock round and its antenna repair (the router's count), the
+full sign-off of that (recorded, ``SIGNOFF FAIL`` on setup alone), the
+repair round after it and its antenna repair, and the full sign-off of
+that (recorded, ``SIGNOFF PASS``). The top's rows are the top laid out
+from synthesis against the tile's planning views: the tree and the
+global route after their repairs (estimates; the global route's TNS is
+the endpoints' total), the detailed route, the route repair and the
+repair rounds, each on its own extraction after its reroute, their
+antenna repairs, and the full sign-offs (recorded; hold at the fast
+corner, the sign-off deck's DRC count and the placed standard-cell area).

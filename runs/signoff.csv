@@ -20,16 +20,16 @@ nerite_htf,bench_frame_interval,5
 nerite_htf,bench_latency,24
 nerite_htf,bench_traffic_from_ns,2941.9
 nerite_htf,bench_traffic_to_ns,13101
-nerite_htf,cell_area_um2,721534
+nerite_htf,cell_area_um2,727502
 nerite_htf,core_area_um2,1.42036e+07
 nerite_htf,die_area_um2,1.43639e+07
-nerite_htf,excepted_endpoints,6124
+nerite_htf,excepted_endpoints,6030
 nerite_htf,exceptions,19
-nerite_htf,hold_slack_ns,0.029773
+nerite_htf,hold_slack_ns,0.052468
 nerite_htf,max_delays_ns,48.333
 nerite_htf,period_ns,8.333
-nerite_htf,power_mw,194.468
-nerite_htf,setup_slack_ns,0.077038
+nerite_htf,power_mw,194.81
+nerite_htf,setup_slack_ns,0.05894
 nerite_htf,synth_cells,27361
-nerite_htf,timed_endpoints,29088
-nerite_htf,wire_length_um,8.43316e+06
+nerite_htf,timed_endpoints,29041
+nerite_htf,wire_length_um,8.53673e+06
