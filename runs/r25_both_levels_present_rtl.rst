@@ -239,7 +239,9 @@ Levels                                 pass, on R25's tile report
 =====================================  ==========================================
 
 The two pins stand in ``signoff/pending`` (``nerite_htf:electrical:
-capacitance/*``); the row was written after this run began. Round 7's
+capacitance/*``); the row was written after this run began, and a run of
+``signoff run --only electrical`` with it (unrecorded, its own output
+folder) read the check as open: ``SIGNOFF PARTIAL``, open: electrical. Round 7's
 own reading had counted two capacitance violations after its repair.
 
 Own checks on the final netlists and databases of both levels:

@@ -24,7 +24,7 @@ full `signoff run` ends in `SIGNOFF PASS htf_tile` (27 checks): setup met
 by +0.031 ns, hold by +0.057 ns, port skew 0.198 ns against 0.3, every
 electrical limit, routing, DRC on the kit's main rules, LVS, antennas,
 equivalence, the gate-level runs (18 of 18 from three random starts and
-all ones), coverage, mutants, power, IR drop and the grid. The top's full `signoff run` on the antenna repair after its seventh repair round ends in `SIGNOFF FAIL nerite_htf: 29 passed; failed: electrical`: setup met by +0.059 ns, hold by +0.052 ns, port skew 0.407 ns against 0.5, clock slew, the gate-level runs (24 of 24 on the synthesized and final netlists from three random starts and all ones), routing, DRC on the kit's 590 main rules (3,806 s), LVS, antennas, IR drop, bench, coverage, mutants and levels passed; electrical fails on two pins over their capacitance limit (`nerite_htf:electrical:capacitance/*`). `make flat-timing` misses setup by 0.011 ns on one path from the top into a tile, and `make power` misses the 8% target (0.463 against 0.45).
+all ones), coverage, mutants, power, IR drop and the grid. The top's full `signoff run` on the antenna repair after its seventh repair round ends in `SIGNOFF FAIL nerite_htf: 29 passed; failed: electrical`: setup met by +0.059 ns, hold by +0.052 ns, port skew 0.407 ns against 0.5, clock slew, the gate-level runs (24 of 24 on the synthesized and final netlists from three random starts and all ones), routing, DRC on the kit's 590 main rules (3,806 s), LVS, antennas, IR drop, bench, coverage, mutants and levels passed; electrical fails on two pins over their capacitance limit (`nerite_htf:electrical:capacitance/*`). The row for those two pins was written after that run began; `signoff run --only electrical` with it reads the check as open. `make flat-timing` misses setup by 0.011 ns on one path from the top into a tile, and `make power` misses the 8% target (0.463 against 0.45).
 Every open item stands in `signoff/pending`
 (`runs/r25_both_levels_present_rtl.rst`).
 
