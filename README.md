@@ -107,7 +107,7 @@ Open, each with its figure in `signoff/pending`:
   flop at 313.1 fF against 300 and a fanout buffer at 672.4 fF against
   600 in the shift mode. The mend, as the sixth round made for three such
   pins, needs another routed round and a new sign-off.
-- Flat timing across the hierarchy (`make flat-timing`): setup misses by 0.011 ns on one of 416 paths from the top into a tile, from the feeder's `input_hits[108]` through tile control 0 into tile 0's `beat_end`, whose input carries the tile's 1.6 ns hold buffer (R25); every other group, hold and the shift mode are met.
+- Flat timing across the hierarchy (`make flat-timing`, `flat_timing`): setup misses by 0.011 ns on one of 416 paths from the top into a tile, from the feeder's `input_hits[108]` through tile control 0 into tile 0's `beat_end`, whose input carries the tile's 1.6 ns hold buffer (R25); every other group, hold and the shift mode are met.
 - The tiles' views read the paths from the top into a tile 0.54 ns, and
   those between tiles 0.16 ns, more optimistically than flat timing
   (`make views-readback` on R25's views fails with 2 findings), since the
